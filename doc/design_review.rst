@@ -1,0 +1,132 @@
+=========================
+Sculptor-TFE design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it
+and reported faults that they could show. A second set of cases was later raised
+by reading the plan against the requirements. The results are kept in the
+following table, with the fix now in the specification and the test or run that
+covers each. A test named ``bench:NAME`` is a run of the block testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A pipe with one credit gets two covered groups on consecutive edges,
+       because a registered ready was computed before the first group took the
+       credit.
+     - serious
+     - ``grp_ready`` is computed from the count after the group accepted at this
+       edge and the credits arriving in this cycle.
+     - bench:credits, bench:workload
+   * - R2
+     - A bubble after a group gates a stage while the group is still valid, so
+       the next stage loads it twice; coverage gating leaves stale u, v in an
+       uncovered mate.
+     - serious
+     - The valid chain is never gated. Data registers are gated by the valid of
+       the group being loaded, never by coverage.
+     - bench:bubbles
+   * - R3
+     - Mirrored B-edge pin pairs swap columns and cannot route on one layer
+       pair. Inner B inputs and outer A inputs had no driver.
+     - moderate
+     - Crossing pairs route on M3/M4 and M5/M6. Inner B inputs are driven by
+       the facing outer outputs, outer A inputs and straps are tied in the
+       edge band.
+     - trial route of the row channel, undriven-input query
+   * - R4
+     - A replayed toggle handshake makes the settings after a ring reset depend
+       on the number of earlier writes.
+     - serious
+     - The whole settings vector is mirrored with an update toggle, and the core
+       takes a snapshot at its own release.
+     - bench:ring_reset, bench:core_reset
+   * - R5
+     - With 22 quads in flight a core reset either overruns or loses credits.
+     - serious
+     - Counters clear at reset, ``cred_open`` rises after release and the pipes
+       return their free entries. In-flight groups are discarded.
+     - bench:core_reset
+   * - R6
+     - A scanned reset synchronizer clears the chains in the middle of a shift.
+     - serious
+     - Internal resets act synchronously, so shift ignores them. The
+       synchronizers stay scanned.
+     - scan shift simulation (not built yet)
+   * - R7
+     - A ring write in the first cycle after ``ring_rst_n`` rises meets a
+       register still held in reset.
+     - serious
+     - Transport registers have no reset, and the settings are written at the
+       fourth transport stage, after the reset has released.
+     - bench:ring_reset
+   * - R8
+     - Mates at u = +20000 and -20000 wrap at 24 bits.
+     - moderate
+     - The difference is formed at 25 bits and saturated to s15.8.
+     - bench:formats, tile quad bench
+   * - R9
+     - 28,000 cells do not fit 90 x 75 um at 58% utilization.
+     - serious
+     - The tile is sized from trial synthesis at 58%, about 8,200 um2.
+     - floorplan check of utilization
+   * - R10
+     - A mate path at FF with 100 ps of flop-to-flop skew needs about 130 ps of
+       minimum delay, and the channels hold no cells.
+     - serious
+     - 105 ps of derated minimum delay inside the receiving tile, set by a
+       minimum input delay on every neighbor input, and both tiles of a column
+       half on one strip clock buffer.
+     - flat timing script at FF (not built yet)
+   * - R11
+     - A coarse-only exchange stage makes a mode change send two quads to one
+       pipe in one cycle.
+     - moderate
+     - The exchange stage exists in both modes.
+     - bench:ring_traffic
+   * - C1
+     - A write for a distant unit, still on the 48-unit ring when the reset
+       ends, reaches its unit later and overwrites the reset settings.
+     - serious
+     - The ring reset must last at least the transport depth of the whole ring
+       plus 2 cycles with the source idle, and the rule that ``ring_in_valid``
+       is low in reset applies to the source only.
+     - bench:ring_reset (a word sent into a unit during its reset is not
+       applied); the whole ring is not simulated
+   * - C2
+     - The block's IR-drop run could load its grid with the strip and SRAMs
+       alone, leaving out the tiles' current.
+     - serious
+     - The sign-off command loads each tile instance with the power of the
+       tile's own run by default.
+     - sign-off ir check of the block (not run yet)
+   * - C3
+     - An asynchronous assertion of the core reset changes result valid bits
+       and SRAM enables inside their setup windows.
+     - serious
+     - The core reset is synchronized for assertion as well as release, and
+       every register has a synchronous reset. Coefficient sets survive a core
+       reset.
+     - bench:core_reset
+   * - C4
+     - The snapshot at core release races a ring write and captures a mix of
+       the old and new settings.
+     - serious
+     - After release, ``grp_ready`` stays low for 16 cycles, and a toggle edge
+       in that time is sampled as usual before the first group.
+     - bench:reset_race
+   * - C5
+     - Lowering ``scan_en`` for capture lets a scanned synchronizer clear the
+       loaded pattern asynchronously.
+     - serious
+     - No register has an asynchronous clear, so capture keeps the loaded
+       state and the synchronizer value acts as ordinary logic.
+     - load, capture and unload simulation (not built yet)

@@ -1,0 +1,337 @@
+===========================
+Sculptor-TFE specification
+===========================
+
+Sculptor-TFE is the texture-coordinate interpolation and footprint front end of
+one GPU texture unit. It accepts one 4x4-pixel group per cycle from the
+rasterizer, evaluates the primitive's i/w, j/w and 1/w planes at each pixel
+center, forms perspective-correct barycentrics and the texture coordinates u and
+v, differences them with the pixel's quad-mates, and from these derivatives
+computes the anisotropic sample count, the LOD and the step along the major
+axis. One quad leaves to each of four filter pipes per cycle. The GPU holds 48
+such blocks, one per texture unit.
+
+The block is built in ASAP7 at 1.0 GHz as two levels: the hardened tile
+``tfe_tile``, placed 16 times, one per pixel of the group, and the block
+``sculptor_tfe``, which holds the tiles, the control strip as flat logic and
+seven coefficient SRAMs. The ports, registers and protocols are given in the
+Sculptor-TFE interface document, and every arithmetic result is defined bit for
+bit by the reference model, ``model/tfe_model_pkg.sv``.
+
+1. Names
+========
+
+Every script, constraint and limits file uses the names in the following table.
+
+=========================  ==================  ========================================
+Item                       Name                Notes
+=========================  ==================  ========================================
+Block (top level)          ``sculptor_tfe``    strip flat, 7 SRAMs, 16 tile instances
+Tile (hardened partition)  ``tfe_tile``        one master, ``u_tile_r<row>c<col>``
+Core clock                 ``clk``             1.0 ns in ``func``, 10 ns in ``scan_shift``
+Ring clock                 ``ring_clk``        10 ns, asynchronous to ``clk``
+Modes                      ``func``            functional
+\                          ``scan_shift``      both clocks at 100 MHz, ``scan_en`` high
+Resets                     ``rst_n``           core, active low
+\                          ``ring_rst_n``      ring, active low
+=========================  ==================  ========================================
+
+2. Clocks and resets
+====================
+
+The core domain holds the strip pipeline, the credit counters, the settings copy
+and all 16 tiles. The ring domain holds the register ring and the settings
+registers. The two clocks are asynchronous, and the only signals that cross are
+the settings vector with its update toggle, from ring to core.
+
+Both resets are asynchronous at the pins and are synchronized by two flip-flops
+in their own domain, for assertion as well as release. The synchronized reset
+acts synchronously, so no register in the block has an asynchronous clear. This
+keeps every output and every SRAM pin changing only at a clock edge, also when
+the reset asserts, and it lets every register be an ordinary scan flip-flop.
+Only valid bits, control state and counters have a reset. Data registers and
+the pass-through have none.
+
+2.1 Core reset alone
+--------------------
+
+The core reset clears the strip's valid chain, the tiles' valid chains, the
+credit counters, ``grp_ready``, ``cw_ready`` and ``cred_open``. Groups in flight
+are discarded. The coefficient store keeps every set, so primitive setup need not
+write sets again after a core reset. The ring domain runs on, and writes that
+arrive during the core reset are taken by the core after the release, because
+the core takes a snapshot of the settings then. The release sequence is given in
+the interface document, section 1.1.
+
+2.2 Ring reset alone
+--------------------
+
+The ring reset returns the settings to their reset values and ignores ring
+writes while it lasts. Ring transport goes on, so words already on the ring
+drain out of it. The core keeps its copy until the ring reset ends and then
+takes the reset values. The GPU must hold ``ring_rst_n`` asserted for at least
+the transport depth of the whole ring plus 2 ``ring_clk`` cycles with the source
+idle (for 48 units, 4 x 48 + 2 = 194 cycles). Only then can no write from before
+the reset reach a unit after its release.
+
+3. Arithmetic
+=============
+
+The arithmetic follows the dissertation *Floating-Point Arithmetic Circuits for
+Multimedia Processing*: round to nearest even as in its section 2.2.1, a fused
+sum of products with one rounding as in section 2.4, and a table-seeded
+reciprocal with one Newton-Raphson step as in sections 3.5.1 and 3.5.2. All
+values are two's complement fixed point. A format sX.Y has a sign bit, X integer
+bits and Y fraction bits, so s7.24 is 32 bits wide. Every rounding is to nearest
+even, and every result saturates to its format. The model gives each step
+exactly, and the RTL matches it bit for bit.
+
+3.1 Plane values
+----------------
+
+Each of the three planes has terms a, b and c in s7.24. A pixel at offset (dx, dy)
+in the group at origin (4 gx, 4 gy) has its center at x = 4 gx + dx + 0.5 and
+y = 4 gy + dy + 0.5. The value a x + b y + c is formed exactly, with 25 fraction
+bits, rounded once to 24 fraction bits and saturated to s7.24.
+
+The strip computes the exact origin value a 4 gx + b 4 gy + c and clamps it to
+s11.24. The tile adds a (2 dx + 1) + b (2 dy + 1) to twice the origin value and
+rounds. The offset terms add less than 896 in magnitude, so an origin value
+beyond 2^11 gives a saturated pixel value whether clamped or not, and the clamp
+changes no result.
+
+3.2 Reciprocal
+--------------
+
+The 1/w value q (s7.24, as an integer Q) is turned into w = m 2^(e - 23), with a
+16-bit mantissa m in [2^15, 2^16 - 1] and a 6-bit exponent e in [1, 31]. A value
+of Q at or below zero is taken as Q = 1.
+
+1. Normalize. p is the position of the leading one of Q, and d is Q aligned to
+   24 bits with the leading one at bit 23 (low bits dropped when p > 23).
+2. Seed. x0 = 256 + T[d[22:15]], a 9-bit value with x0 / 512 close to 1/d. The
+   8-bit table T is defined by T[i] = round(262144 / (513 + 2 i)) - 256, the
+   reciprocal at the middle of each interval.
+3. Newton-Raphson step x1 = x0 (2 - d x0). The product d x0 (33 bits) is
+   subtracted from 2^33, the difference is truncated by 16 bits to 18 bits, and
+   multiplied by x0 to 27 bits.
+4. Round x1 to 16 bits (9 bits dropped), then limit it to [2^15, 2^16 - 1]. The
+   exponent is e = 31 - p.
+
+The seed has about 9 bits of precision and the step doubles it, so the 16-bit
+mantissa is within about 2 units of its last place of 1/d.
+
+3.3 Barycentrics and texture coordinates
+----------------------------------------
+
+The barycentric i is (i/w) w, computed as Q_i m shifted right by 33 - e with
+rounding, and saturated to s2.14. The barycentric j is formed alike. The texture
+coordinate u = u0 + i (u1 - u0) + j (u2 - u0) is one fused dot product: the two
+products (s2.14 by s15.8) and u0 are summed exactly with 22 fraction bits, and
+the sum is rounded once to s15.8. v is formed alike. Vertex terms are in texels.
+
+3.4 Derivatives
+---------------
+
+Fine derivatives difference each pixel row and column of the quad on its own:
+du/dx is u of the right pixel less u of the left pixel in the same row, and du/dy
+is u of the lower pixel less u of the upper pixel in the same column. The
+difference is formed at 25 bits and saturated to s15.8, so mates at u = +20000
+and -20000 give +32767.996 and not a wrapped value. Coarse derivatives use the
+quad's row 0 for x and its column 0 for y, for all four pixels. The derivative
+mode is a ring setting.
+
+3.5 Footprint
+-------------
+
+The squared footprint lengths Sx = (du/dx)^2 + (dv/dx)^2 and Sy, alike in y, are
+formed exactly (48 bits, 16 fraction bits) and rounded to a 12-bit mantissa with
+a 6-bit exponent. The longer of the two (x when equal) is the major axis. With
+the anisotropy limit L (1 to 16), the sample count N is the least k in 1..L for
+which the major squared length is at most k^2 times the minor one, compared
+exactly on the rounded values, and L if there is none. This is N =
+min(ceil(Pmax / Pmin), L) for the lengths Pmax and Pmin, without a square root.
+
+The LOD is log2(Pmax / N) = (log2 Smax - 2 log2 N) / 2. The log of the major
+squared length is its exponent plus a 64-entry table of log2 of the mantissa
+(index: the six bits below the leading one, value in 1/32 units), and 2 log2 N
+comes from a 16-entry table in 1/32 units. The difference is rounded to s4.4. A
+zero major length gives -16.0. The sum of the primitive's bias and the unit's
+bias is added, the result is limited to the upper clamp (the lesser of
+``LOD_MAX`` and 16 times the larger log2 texture size, in s4.4 units), and then
+to the lower clamp ``LOD_MIN``. When ``LOD_MIN`` is above the upper clamp, the
+result is ``LOD_MIN``.
+
+The step is the major-axis derivative vector divided by N: each component times
+round(65536 / N), rounded by 16 bits to s15.8.
+
+3.6 Tables
+----------
+
+The four tables are generated by ``scripts/gen_tables.py`` from the definitions
+above. The model computes each entry from the same definitions independently,
+so the testbench checks the generator as well.
+
+4. Pipeline
+===========
+
+4.1 Strip
+---------
+
+The strip pipeline is given below, counted from the edge n at which a group is
+accepted.
+
+=====  ===========================================================================
+Edge   Work
+=====  ===========================================================================
+n      group input register, credit count, SRAM read address, settings attached
+n + 1  SRAM read and write (both ports on ``clk``)
+n + 2  set register with the write-to-read bypass
+n + 3  origin products of the three planes
+n + 4  origin sums and clamp, LOD bias, upper clamp and limit
+n + 5  broadcast launch registers, one copy per inner tile
+=====  ===========================================================================
+
+4.2 Tile
+--------
+
+The tile captures the broadcast at edge n + 6 and loads its result register at
+edge n + 32, 27 register levels in all. The reciprocal-to-footprint chain is the
+deepest arithmetic, and its wide multiplies are spread over two stages each.
+The quad-mate exchange takes one cycle from the register that holds u and v,
+across the channel, through the 25-bit subtraction into the mate's capture
+register. The derivative exchange follows in the next cycles, in both modes, so
+the latency does not depend on the mode.
+
+4.3 Credit loop
+---------------
+
+A group takes its pipe's credit at edge n, its quads leave after edge n + 32,
+and the pipe takes them at edge n + 33. With a return delay of k cycles in the
+pipe, 34 + k entries keep the block at one group per cycle.
+
+5. Memories
+===========
+
+The coefficient store holds 128 sets of 448 bits in seven ``fakeregfile_128x64``
+1R1W macros (8.36 x 33.6 um, pins on one long edge in M4), one 64-bit word of a
+set in each. Beat b writes macros 2b and 2b + 1, and beat 3 writes macro 6. The
+macros sit behind the wrapper ``tfe_coef_ram``. The kit's Verilog model of the
+macro does not have the pins of its LEF, so the project uses its own model with
+the LEF's pins. A read and a write of one row in one cycle is not defined for the
+macro, so the strip forwards the written word to the read. The macros have a
+typical-only Liberty view, so they are timed with a 10% derate, and every figure
+that rests on them is an estimate.
+
+6. Floorplan
+============
+
+6.1 Tile
+--------
+
+The tile is sized from its cell area at 58% utilization and from the pins on its
+edges. Edge A (south in the master) carries the broadcast input and the two
+result outputs, about 720 pins. Edge B (north) carries the broadcast
+feed-through and input, the results between the two tiles of a column half and
+the vertical mate ports, about 1,400 pins, on M3 and M5. Edges W and E carry the
+horizontal mate ports, the pass-through and the scan chains.
+
+Inner and outer tiles of one column half meet B to B, the outer one mirrored
+about x (MX). A pin therefore faces the same pin of its neighbor, and every
+B-edge output is placed one track from the input that it drives. The two nets of
+such a pair swap columns in the channel, so one routes on M3/M4 and the other on
+M5/M6.
+
+6.2 Block
+---------
+
+The tiles stand in four rows and four columns. Rows 0 and 1 are north of the
+strip and rows 2 and 3 south of it, so no quad straddles the strip. Rows are
+placed MX, R0, MX, R0 from north to south, so that edge A of an inner tile faces
+the strip and edge A of an outer tile faces the die edge. Channels between tiles
+are plain routing channels of 6 to 10 um. The strip band spans the full width,
+with the seven SRAMs in its middle third and a row of broadcast drivers along
+both long edges, so that every strip-to-tile net stays under 20 um. Bands of a
+few rows along the die edges hold the port buffers, the outer tiles' clock
+buffers and the ties of the outer tiles' unused inputs. No top-level signal
+route runs over a tile.
+
+The ports sit on the edges given in the following table.
+
+=====  ===================================================================
+Edge   Ports
+=====  ===================================================================
+West   ``pt_in``, group input, ring input, ``ring_id``, clocks, resets,
+       ``scan_en``, ``scan_in``
+East   ``pt_out``, coefficient writes, ring output, ``scan_out``
+North  results and credits of pipes ``n0`` and ``n1``
+South  results and credits of pipes ``s0`` and ``s1``, ``cred_open``
+=====  ===================================================================
+
+Tiles route signals on M1 to M6 and the block on M1 to M7. M8 and M9 carry power.
+
+7. Timing budgets
+=================
+
+The block's port budgets are the requirements' figures, counted from the mean
+clock arrival at the port registers. The tile's partition budgets are derived
+from them as follows.
+
+====================================================  ==========================
+Path                                                  Budget at the slow corner
+====================================================  ==========================
+tile output, register to pin                          150 ps
+feed-through A to B or B to A                         150 ps
+quad-mate exchange (register, channel, subtract)      one cycle, 150 ps of setup
+                                                      slack planned
+strip launch register to inner-tile capture           300 ps
+result from an inner tile through the outer tile      570 ps
+to the port
+tile input from a neighbor, hold                      105 ps of derated minimum
+                                                      delay inside the tile at FF
+====================================================  ==========================
+
+The result budget is the cycle less the 400 ps output delay and the 30 ps setup
+uncertainty. The hold budget is the 100 ps skew target, plus 8 ps of hold
+uncertainty, 5% of the non-common clock latency on both sides and the hold time,
+less the least clock-to-output. It is set as a minimum input delay on every
+neighbor input of the tile, and the hold buffers that it needs count in the tile
+area. Both tiles of a column half branch from one strip clock buffer, so that
+little of their clock paths is not common.
+
+8. Test and low power
+=====================
+
+Every register is scanned, the synchronizers included. The tile has four chains
+from W to E, and the block stitches each tile row into four chains from west to
+east, so chain r of the block runs through the four tiles of its row. The strip
+has four chains of its own, and the ``ring_clk`` registers a fifth. Scan is
+inserted in the layout flow on the synthesized netlist. Because the internal
+resets act synchronously, a shifted pattern never clears a chain, and the capture
+cycle after a load sees the loaded state.
+
+Clock gates sit behind the wrapper ``tfe_clock_gate``, whose test enable is
+``scan_en``. The valid chain is never gated. The data registers of a stage are
+gated by the valid bit of the group being loaded into it, which is the same in
+all 16 tiles, and never by coverage. The pass-through is never gated.
+
+9. Sizes and budgets
+====================
+
+The planned sizes are given in the following table. They are estimates until the
+first synthesis of each level.
+
+================  ==========================================================
+Item              Planned
+================  ==========================================================
+Tile              28,000 cells, about 7,000 registers, about 8,200 um2 at 58%
+Strip logic       19,000 cells, with about 4,000 broadcast launch registers
+Block             about 465,000 cells, 7 SRAMs, 16 tiles
+SLVT share        at most 35% of all cells, counted flat; LVT is the base
+Static IR drop    3% per rail, 1.5% in the tile and 1.5% in the block grid
+================  ==========================================================
+
+The tile area follows from about 7,000 scan flip-flops at 0.36 um2 and 21,000
+other cells at about 0.105 um2, 4,760 um2 of cells, which at 58% gives 8,200 um2.
+The IR-drop limit is shared between the levels because their drops add. Each
+SRAM is counted at 3 mW.
