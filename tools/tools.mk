@@ -1,0 +1,48 @@
+# =============================================================================
+# tools.mk : tool names, command lines and options
+# =============================================================================
+
+TOOLS_DIR := tools
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+SYNTH         := gatesyn
+SYNTH_THREADS := 4
+SYNTH_SCRIPT  := $(TOOLS_DIR)/synth.tcl
+
+# $(call synth_run,top,files,include dirs,sdc,out dir,resets)
+synth_run = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_INCLUDE='$(3)' \
+    SYNTH_SDC='$(4)' SYNTH_SDC_DIR='$(SIGNOFF_DIR)' SYNTH_OUT='$(5)' \
+    SYNTH_RESETS='$(6)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+    SYNTH_LIBS='$(KIT_LIBS_SS)' SYNTH_TECH_LEF='$(KIT_TECH_LEF)' \
+    SYNTH_CELL_LEFS='$(KIT_CELL_LEFS)' SYNTH_DONT_USE='$(KIT_DONT_USE)' \
+    $(SYNTH) $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Place and route
+# -----------------------------------------------------------------------------
+PNR         := laypnr
+PNR_THREADS := 4
+
+# $(call pnr_run,script,log)
+pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1) > /dev/null
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+SIM := poppy
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+EQUIV         := eqcheck
+EQUIV_THREADS := 4
+EQUIV_WALL    := 3600
+
+# $(call equiv_run,top,rtl files,netlist,out dir,clock,removed ports,held inputs)
+equiv_run = EQUIV_TOP='$(1)' EQUIV_RTL='$(2)' EQUIV_NETLIST='$(3)' \
+    EQUIV_OUT='$(4)' EQUIV_CLOCK='$(5)' EQUIV_REMOVE='$(6)' EQUIV_HOLD='$(7)' \
+    EQUIV_LIBS='$(KIT_LIBS_SS)' EQUIV_THREADS='$(EQUIV_THREADS)' \
+    EQUIV_WALL='$(EQUIV_WALL)' SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' \
+    sh $(TOOLS_DIR)/equiv.sh
