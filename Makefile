@@ -1,0 +1,52 @@
+# =============================================================================
+# Makefile : Sculptor-TFE synthesis, layout and checks
+# =============================================================================
+# The tool commands stand in tools/tools.mk; see tools/README.rst.
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD       := build
+FLOW_HOME   ?= /opt/orfs/flow
+SIGNOFF     := signoff
+SIGNOFF_DIR := /opt/signoff
+
+include tools/tools.mk
+include flow/kit.mk
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage depends on a stamp that holds the hash of its inputs' content and
+# of the settings text given as the argument. The stamp is rewritten only when
+# the hash changes, so a stage runs again when its inputs change and not when
+# they are only touched or rebuilt alike.
+#   $(STAMP)/NAME: INPUTS FORCE
+#   	$(call stamp,SETTINGS)
+define stamp
+@mkdir -p $(@D)
+@hash=$$( { sha256sum $(filter-out FORCE,$^); printf '%s' "$(1)"; } | sha256sum | cut -c1-64 ); \
+ if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo "$$hash" > $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+# Each level's include adds its results to ALL_TARGETS and its CI checks to
+# TEST_TARGETS.
+ALL_TARGETS  :=
+TEST_TARGETS :=
+
+include flow/tile.mk
+-include flow/block.mk
+
+.PHONY: all test
+all: $(ALL_TARGETS)
+
+# CI: each level adds its checks to TEST_TARGETS
+test: $(TEST_TARGETS)

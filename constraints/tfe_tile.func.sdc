@@ -1,0 +1,107 @@
+# =============================================================================
+# tfe_tile.func.sdc : tile constraints, functional mode
+# =============================================================================
+# Times in ps, capacitances in fF.
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+set period 1000
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Functional mode: the scan flops take their data pins and the clock gates
+# follow their enables. Shift is timed in the scan_shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Port environment
+# -----------------------------------------------------------------------------
+# The tile's timing views are written with TILE_VIEWS set, because a driving
+# cell would be counted into every arc of the view.
+if {![info exists ::env(TILE_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Partition budgets
+# -----------------------------------------------------------------------------
+# A register to its pin, in the sending partition
+set launch 150
+# 10 um of plain channel: about 1 ps of wire by Elmore, the rest for slew
+set channel 20
+# A to B or B to A, pin to pin
+set feed 150
+# Setup slack kept in hand on the quad-mate exchange
+set mate_slack 150
+# Derated minimum delay that the receiving tile holds from a neighbor's pin,
+# less the 8 ps hold uncertainty that the check adds itself: 105 - 8 = 97
+set hold_inside 97
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Strip and die-edge band (A edge, straps)
+set strip_inputs [get_ports {bcast_a_in[*] rst_n scan_en pos_x[*] pos_y[*]}]
+set_input_delay {*}$outside -max $launch $strip_inputs
+set_input_delay {*}$outside -min 0 $strip_inputs
+
+# Broadcast into an outer tile: strip launch, inner feed-through, channel
+# 150 + 150 + 20 = 320
+set_input_delay {*}$outside -max [expr {$launch + $feed + $channel}] [get_ports {bcast_b_in[*]}]
+set_input_delay {*}$outside -min [expr {-$hold_inside}] [get_ports {bcast_b_in[*]}]
+
+# Inner result into the outer tile: 150 + 20 = 170
+set_input_delay {*}$outside -max [expr {$launch + $channel}] [get_ports {res_b_in[*]}]
+set_input_delay {*}$outside -min [expr {-$hold_inside}] [get_ports {res_b_in[*]}]
+
+# Quad-mate exchange: neighbor's register and channel, plus the planned slack
+# 150 + 20 + 150 = 320
+set mate_inputs [get_ports {vmate_in[*] hmate_w_in[*] hmate_e_in[*]}]
+set_input_delay {*}$outside -max [expr {$launch + $channel + $mate_slack}] $mate_inputs
+set_input_delay {*}$outside -min [expr {-$hold_inside}] $mate_inputs
+
+# Pass-through from the west neighbor: 150 + 20 = 170
+set_input_delay {*}$outside -max [expr {$launch + $channel}] [get_ports {pt_in[*]}]
+set_input_delay {*}$outside -min [expr {-$hold_inside}] [get_ports {pt_in[*]}]
+
+# Scan chain from the west neighbor, whose lockup latch launches on the
+# falling edge: 150 + 20 = 170 after it. The half cycle covers hold.
+set_input_delay {*}$outside -clock_fall -max [expr {$launch + $channel}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports {scan_in[*]}]
+
+# Registered outputs: 1000 - 150 = 850
+set registered_outputs [get_ports {res_a_out[*] res_b_out[*] vmate_out[*] hmate_w_out[*] hmate_e_out[*] pt_out[*]}]
+set_output_delay {*}$outside -max [expr {$period - $launch}] $registered_outputs
+set_output_delay {*}$outside -min 0 $registered_outputs
+
+# Chain ends: the lockup latch opens on the falling edge, and the east
+# neighbor captures on the next rising one: 1000 / 2 - 150 = 350
+set_output_delay {*}$outside -max [expr {$period / 2 - $launch}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Broadcast feed-through A to B: 1000 - 150 - 150 = 700
+set_output_delay {*}$outside -max [expr {$period - $launch - $feed}] [get_ports {bcast_b_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {bcast_b_out[*]}]
+
+# Result feed-through B to A: 1000 - 170 - 150 = 680. No register of this tile
+# captures res_b_in, so the hold margin that its minimum delay takes off is
+# given back here, and the feed-through is held to its own delay.
+set_output_delay {*}$outside -max [expr {$period - $launch - $channel - $feed}] [get_ports {res_a_fwd[*]}]
+set_output_delay {*}$outside -min $hold_inside [get_ports {res_a_fwd[*]}]

@@ -1,0 +1,140 @@
+# =============================================================================
+# tile.mk : tfe_tile synthesis, floorplan, placement and checks
+# =============================================================================
+
+TILE_TOP     := tfe_tile
+TILE_DESIGN  := designs/tfe_tile.json
+TILE_CONFIG  := signoff/tfe_tile.toml
+TILE         ?= $(BUILD)/tfe_tile
+TILE_STAMP   := $(TILE)/stamp
+TILE_SCRIPTS := flow/tile
+TILE_SDC     := constraints/tfe_tile.func.sdc
+TILE_SDCS    := constraints/tfe_tile.func.sdc constraints/tfe_tile.scan_shift.sdc
+
+# The RTL file list is the one that sign-off reads.
+TILE_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_DESIGN)"))["files"]))')
+TILE_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_DESIGN)"))["inc"]))')
+
+# Resizing may use the scan flops of other sizes, but no other cell that
+# synthesis is barred from.
+KIT_DONT_USE_PNR := $(filter-out SDF*,$(KIT_DONT_USE)) SDFL*
+
+tile_env = KIT_LIBS='$(KIT_LIBS_SS)' KIT_TECH_LEF='$(KIT_TECH_LEF)' \
+    KIT_CELL_LEFS='$(KIT_CELL_LEFS)' KIT_RC_TCL='$(KIT_RC_TCL)' \
+    KIT_TRACKS_TCL='$(KIT_DIR)/openRoad/make_tracks.tcl' KIT_SITE='$(KIT_SITE)' \
+    KIT_TAP_CELL='$(KIT_TAP_CELL)' KIT_DONT_USE='$(KIT_DONT_USE_PNR)' \
+    TILE_TOP='$(TILE_TOP)' TILE_SDC='$(TILE_SDC)'
+
+# $(call tile_run,script,input,output base[,more environment])
+tile_run = $(tile_env) $(4) STAGE_IN='$(2)' STAGE_OUT='$(3)' $(call pnr_run,$(TILE_SCRIPTS)/$(1),$(3).log)
+
+TILE_COMMON := $(TILE_SCRIPTS)/load.tcl $(TILE_SCRIPTS)/settings.tcl $(TILE_SDC)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+tile_synth = $(call synth_run,$(TILE_TOP),$(TILE_RTL),$(TILE_INCLUDE),$(TILE_SDC),$(TILE)/synth,rst_n)
+
+$(TILE_STAMP)/1_synth: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(tile_synth))
+
+$(TILE)/1_synth.v: $(TILE_STAMP)/1_synth
+	@mkdir -p $(TILE)/synth
+	@echo "synthesis: $(TILE_TOP)"
+	@start=$$(date +%s); $(tile_synth); echo "synthesis: $$(( $$(date +%s) - start )) s"
+	@cp $(TILE)/synth/synth.v $@
+	@grep -E "^(cells|registers|area|worst|total)" $(TILE)/synth/results.rpt || true
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+# $(call tile_step,stage,script,input file,more inputs)
+define tile_step
+$(TILE_STAMP)/$(1): $(TILE)/$(3) $(TILE_SCRIPTS)/$(2) $(TILE_COMMON) $(4) FORCE
+	$$(call stamp,$$(call tile_run,$(2),$(TILE)/$(3),$(TILE)/$(1)))
+
+$(TILE)/$(1).odb: $(TILE_STAMP)/$(1)
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); $$(call tile_run,$(2),$(TILE)/$(3),$(TILE)/$(1)); \
+	 echo "layout: $(1) $$$$(( $$$$(date +%s) - start )) s"
+
+$(TILE)/$(1).def: $(TILE)/$(1).odb
+	@test -f $$@
+endef
+
+$(eval $(call tile_step,2_1_floorplan,floorplan.tcl,1_synth.v))
+$(eval $(call tile_step,2_2_pins,pins.tcl,2_1_floorplan.odb))
+$(eval $(call tile_step,2_3_pdn,pdn.tcl,2_2_pins.odb))
+$(eval $(call tile_step,2_4_scan,scan_swap.tcl,2_3_pdn.odb))
+$(eval $(call tile_step,3_1_gplace,gplace.tcl,2_4_scan.odb))
+$(eval $(call tile_step,3_2_stitch,stitch.tcl,3_1_gplace.odb))
+$(eval $(call tile_step,3_3_repair,repair.tcl,3_2_stitch.odb))
+$(eval $(call tile_step,3_4_tplace,tplace.tcl,3_3_repair.odb))
+$(eval $(call tile_step,3_5_place,dplace.tcl,3_4_tplace.odb,$(TILE_SCRIPTS)/report.tcl))
+
+.PHONY: synth-tile floorplan-tile place-tile
+synth-tile: $(TILE)/1_synth.v
+floorplan-tile: $(TILE)/2_4_scan.odb
+place-tile: $(TILE)/3_5_place.odb
+
+# -----------------------------------------------------------------------------
+# Views for the block: LEF abstract and one Liberty view a corner
+# -----------------------------------------------------------------------------
+TILE_VIEWS := $(TILE)/views
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+$(TILE_VIEWS)/tfe_tile.lef $(TILE_VIEWS)/tfe_tile_ss.lib: $(TILE)/3_5_place.odb $(TILE_SCRIPTS)/views.tcl
+	@mkdir -p $(TILE_VIEWS)
+	@$(call tile_run,views.tcl,$<,$(TILE_VIEWS)/tfe_tile_ss,TILE_VIEWS=1 VIEW_LEF='$(TILE_VIEWS)/tfe_tile.lef')
+
+# Each corner is written in a session of its own, with only its libraries,
+# so that no view takes another corner's clock-to-output.
+$(TILE_VIEWS)/tfe_tile_%.lib: $(TILE)/3_5_place.odb $(TILE_SCRIPTS)/views.tcl
+	@mkdir -p $(TILE_VIEWS)
+	@$(call tile_run,views.tcl,$<,$(TILE_VIEWS)/tfe_tile_$*,TILE_VIEWS=1 KIT_LIBS='$(KIT_LIBS_$(call upper,$*))')
+
+.PHONY: views-tile
+views-tile: $(TILE_VIEWS)/tfe_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/tfe_tile_$(corner).lib)
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+$(TILE)/tfe_tile.png: $(TILE)/3_5_place.def $(TILE_SCRIPTS)/picture.tcl
+	@KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' STAGE_IN='$<' STAGE_OUT='$@' \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(TILE)/picture.log \
+	    $(TILE_SCRIPTS)/picture.tcl > /dev/null
+
+.PHONY: picture-tile
+picture-tile: $(TILE)/tfe_tile.png
+
+ALL_TARGETS += place-tile views-tile picture-tile
+
+# -----------------------------------------------------------------------------
+# CI checks
+# -----------------------------------------------------------------------------
+# The flow through timing-driven global placement, held to its constraints,
+# macros and supplies. STA warnings for objects that match nothing fail too.
+$(TILE)/ci/check.v: $(TILE)/3_4_tplace.odb $(TILE_SCRIPTS)/check.tcl
+	@mkdir -p $(TILE)/ci
+	@$(call tile_run,check.tcl,$<,$(TILE)/ci/check) || { grep "CHECK FAIL" $(TILE)/ci/check.log; exit 1; }
+	@if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing)" $(TILE)/ci/check.log; then \
+	     echo "CHECK FAIL: a constraint matches nothing"; exit 1; fi
+	@grep "CHECK PASS" $(TILE)/ci/check.log
+
+# The placed netlist against the RTL, in functional mode: scan outputs off
+# and scan_en held at 0.
+$(TILE)/ci/equiv.pass: $(TILE)/ci/check.v $(TILE_RTL) $(TOOLS_DIR)/equiv.sh
+	@$(call equiv_run,$(TILE_TOP),$(TILE_RTL),$<,$(TILE)/ci/equiv,clk,scan_out,scan_en=0)
+	@touch $@
+
+.PHONY: ci-tile equiv-tile early-tile bench-tile
+ci-tile: $(TILE)/ci/check.v
+equiv-tile: $(TILE)/ci/equiv.pass
+
+early-tile: $(TILE)/3_4_tplace.def
+	$(SIGNOFF) run $(TILE_CONFIG) --early $<
+
+bench-tile:
+	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench
+
+TEST_TARGETS += bench-tile ci-tile equiv-tile early-tile

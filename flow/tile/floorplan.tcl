@@ -1,0 +1,80 @@
+# =============================================================================
+# floorplan.tcl : tile outline, rows, tracks and taps
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $::env(KIT_TECH_LEF)
+foreach lef $::env(KIT_CELL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(KIT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(STAGE_IN)
+link_design $::env(TILE_TOP)
+read_sdc $::env(TILE_SDC)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# -----------------------------------------------------------------------------
+# Cell area with scan flops
+# -----------------------------------------------------------------------------
+# The swap to scan flops comes after the floorplan, so each flop is counted
+# at the area of its scan twin.
+set cell_area 0.0
+set flops     0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavor]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavor]
+        incr flops
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(KIT_SITE)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_w     [expr {double([$site getWidth]) / $dbu}]
+set row_h      [expr {double([$site getHeight]) / $dbu}]
+set tech       [$db getTech]
+set in_pitch   [expr {double([[$tech findLayer $pin_in_layer] getPitch]) / $dbu}]
+
+# The B edge holds one output and one input for every bit that crosses it.
+set pairs [llength [get_ports {bcast_b_out[*] res_b_out[*] vmate_out[*]}]]
+set pin_wall [expr {$pairs * $pin_pair_tracks * $in_pitch}]
+
+set core_area [expr {$cell_area / $tile_utilization}]
+set core_w    [expr {max(sqrt($core_area * $tile_aspect), $pin_wall)}]
+set core_w    [expr {ceil($core_w / $site_w) * $site_w}]
+set core_h    [expr {ceil($core_area / $core_w / $row_h) * $row_h}]
+
+set die_w [expr {$core_w + 2 * $tile_margin}]
+set die_h [expr {$core_h + 2 * $tile_margin}]
+
+puts [format "Tile outline: %.0f um2 of cells (%d flops as scan), B-edge pin wall %.1f um" \
+          $cell_area $flops $pin_wall]
+puts [format "Tile outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+          $core_w $core_h $die_w $die_h [expr {100 * $cell_area / ($core_w * $core_h)}]]
+
+initialize_floorplan -site $::env(KIT_SITE) \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list $tile_margin $tile_margin [expr {$tile_margin + $core_w}] [expr {$tile_margin + $core_h}]]
+source $::env(KIT_TRACKS_TCL)
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+tapcell -distance $tile_tap_pitch -tapcell_master $tile_tap_cell -endcap_master $tile_tap_cell
+
+write_db  $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

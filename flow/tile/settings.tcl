@@ -1,0 +1,53 @@
+# =============================================================================
+# settings.tcl : tile floorplan, grid and placement settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set tile_utilization 0.58
+# Width over height of the core, as planned (99 x 83 um)
+set tile_aspect      1.2
+# Die margin around the core. The supply straps end at the core, so the pin
+# tracks at the die edges stay free.
+set tile_margin      1.08
+set tile_tap_cell    TAPCELL_ASAP7_75t_L
+set tile_tap_pitch   25
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# B-edge pairs: output on M3, input on M5, one track apart. Each pair takes at
+# least two M5 tracks, so a free track lies beside every input for the jog of
+# the crossing net in the row channel.
+set pin_out_layer    M3
+set pin_in_layer     M5
+set pin_pair_tracks  2
+set pin_side_layer   M4
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set rail_width       0.018
+set strap_m5_width   0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch   5.4
+set strap_m5_offset  0.3
+set strap_m6_width   0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch   5.4
+set strap_m6_offset  0.513
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set place_density    0.68
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+set scan_lockup_cell   DLLx1_ASAP7_75t_L
+# Height of one stripe of a chain's snake, in um
+set scan_stripe_height 2.16
