@@ -73,8 +73,8 @@ module sculptor_tfe (
   logic [6:0]   s0_prim;
   logic         s1_valid;
   logic         s2_valid;
-  logic [11:0]  s2_x;
-  logic [11:0]  s2_y;
+  logic [11:0]  s1_x;
+  logic [11:0]  s1_y;
   logic [15:0]  s2_cov;
   logic [32:0]  s2_settings;
   logic [447:0] s2_set;
@@ -142,9 +142,9 @@ module sculptor_tfe (
     .s0_valid    (s0_valid),
     .s0_prim     (s0_prim),
     .s1_valid    (s1_valid),
+    .s1_x        (s1_x),
+    .s1_y        (s1_y),
     .s2_valid    (s2_valid),
-    .s2_x        (s2_x),
-    .s2_y        (s2_y),
     .s2_cov      (s2_cov),
     .s2_settings (s2_settings)
   );
@@ -168,9 +168,10 @@ module sculptor_tfe (
     .clk         (clk),
     .scan_en     (scan_en),
     .core_rst_n  (core_rst_n),
+    .s1_valid    (s1_valid),
+    .s1_x        (s1_x),
+    .s1_y        (s1_y),
     .s2_valid    (s2_valid),
-    .s2_x        (s2_x),
-    .s2_y        (s2_y),
     .s2_cov      (s2_cov),
     .s2_settings (s2_settings),
     .s2_set      (s2_set),

@@ -16,9 +16,10 @@ module tfe_group_input (
   output logic        s0_valid,
   output logic [6:0]  s0_prim,
   output logic        s1_valid,
+  output logic [11:0] s1_x,
+  output logic [11:0] s1_y,
   output logic        s2_valid,
-  output logic [11:0] s2_x,
-  output logic [11:0] s2_y,
+
   output logic [15:0] s2_cov,
   output logic [32:0] s2_settings
 );
@@ -31,8 +32,6 @@ module tfe_group_input (
   logic [11:0] s0_y;
   logic [15:0] s0_cov;
   logic [32:0] s0_settings;
-  logic [11:0] s1_x;
-  logic [11:0] s1_y;
   logic [15:0] s1_cov;
   logic [32:0] s1_settings;
 
@@ -90,8 +89,6 @@ module tfe_group_input (
   );
 
   always_ff @(posedge s2_clk) begin
-    s2_x        <= s1_x;
-    s2_y        <= s1_y;
     s2_cov      <= s1_cov;
     s2_settings <= s1_settings;
   end
