@@ -1,0 +1,141 @@
+# ==============================================================================
+# sculptor_tfe.scan_shift.sdc : block constraints, scan shift mode
+# ==============================================================================
+
+# Times in ps, loads in fF.
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan enable held high: every register shifts, and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drive, load and derates
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The coefficient SRAM has a typical view only, so its own delays take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+
+# The functional ports keep their functional budgets, so that no port is left
+# unconstrained while the chains shift.
+
+# ------------------------------------------------------------------------------
+# clk : group input (west)
+# ------------------------------------------------------------------------------
+
+set core [at_mean_arrival clk]
+
+set_input_delay  {*}$core -max 450 [get_ports {grp_valid grp_x* grp_y* grp_prim* grp_cov*}]
+set_input_delay  {*}$core -min 0   [get_ports {grp_valid grp_x* grp_y* grp_prim* grp_cov*}]
+set_output_delay {*}$core -max 450 [get_ports grp_ready]
+set_output_delay {*}$core -min 0   [get_ports grp_ready]
+
+# ------------------------------------------------------------------------------
+# clk : coefficient writes (east)
+# ------------------------------------------------------------------------------
+
+set_input_delay  {*}$core -max 500 [get_ports {cw_valid cw_set* cw_beat* cw_data*}]
+set_input_delay  {*}$core -min 0   [get_ports {cw_valid cw_set* cw_beat* cw_data*}]
+set_output_delay {*}$core -max 500 [get_ports cw_ready]
+set_output_delay {*}$core -min 0   [get_ports cw_ready]
+
+# ------------------------------------------------------------------------------
+# clk : results and credits (north and south)
+# ------------------------------------------------------------------------------
+
+set_output_delay {*}$core -max 400 [get_ports res_*]
+set_output_delay {*}$core -min 0   [get_ports res_*]
+
+set_input_delay  {*}$core -max 400 [get_ports {cred_n0 cred_n1 cred_s0 cred_s1}]
+set_input_delay  {*}$core -min 0   [get_ports {cred_n0 cred_n1 cred_s0 cred_s1}]
+set_output_delay {*}$core -max 400 [get_ports cred_open]
+set_output_delay {*}$core -min 0   [get_ports cred_open]
+
+# ------------------------------------------------------------------------------
+# clk : pass-through (west in, east out)
+# ------------------------------------------------------------------------------
+
+set_input_delay  {*}$core -max 550 [get_ports pt_in*]
+set_input_delay  {*}$core -min 0   [get_ports pt_in*]
+set_output_delay {*}$core -max 550 [get_ports pt_out*]
+set_output_delay {*}$core -min 0   [get_ports pt_out*]
+
+# ------------------------------------------------------------------------------
+# clk : scan chains 0 to 19
+# ------------------------------------------------------------------------------
+
+set core_scan_in  [get_ports {scan_in[?] scan_in[1?]}]
+set core_scan_out [get_ports {scan_out[?] scan_out[1?]}]
+
+set_input_delay  {*}$core -max 4000 $core_scan_in
+set_input_delay  {*}$core -min 0    $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
+
+# ------------------------------------------------------------------------------
+# ring_clk : register ring (west in, east out)
+# ------------------------------------------------------------------------------
+
+set ring [at_mean_arrival ring_clk]
+
+set_input_delay  {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data* ring_id*}]
+set_input_delay  {*}$ring -min 0    [get_ports {ring_in_valid ring_in_data* ring_id*}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
+
+# ------------------------------------------------------------------------------
+# ring_clk : scan chain 20
+# ------------------------------------------------------------------------------
+
+set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[20]}]
+set_input_delay  {*}$ring -min 0    [get_ports {scan_in[20]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -min 0    [get_ports {scan_out[20]}]
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+
+# rst_n enters only the two-flop synchronizer of the core. The bound of one
+# clk period keeps the pin-to-first-stage wire short. Hold has no meaning on
+# an asynchronous pin, so it is removed.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n enters only the two-flop synchronizer of the ring, bounded by one
+# ring_clk period for the same reason.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ------------------------------------------------------------------------------
+# Crossing ring_clk to clk : settings vector and update toggle
+# ------------------------------------------------------------------------------
+
+# The ring side holds the settings vector stable for at least one ring cycle
+# after every toggle edge, and the core samples it 2 clk cycles after the
+# synchronized edge. One clk period bounds both the vector and the toggle, so
+# the vector has settled well before it is sampled. Hold is removed because the
+# vector is never sampled near the edge that launched it.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,69 @@
+# =============================================================================
+# sculptor_tfe.toml : block sign-off configuration
+# =============================================================================
+
+include = "signoff/sculptor_tfe.limits.toml"
+design  = "designs/sculptor_tfe.json"
+
+[files]
+synth = "build/sculptor_tfe/1_synth.v"
+def   = "build/sculptor_tfe/6_final.def"
+gds   = "build/sculptor_tfe/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sculptor_tfe.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/sculptor_tfe.scan_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The kit ships a typical view only, and a model whose ports differ from the LEF.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tfe_tile"
+lef  = "build/tfe_tile/views/tfe_tile.lef"
+gds  = "build/tfe_tile/6_final.gds"
+lib  = { slow = "build/tfe_tile/views/tfe_tile_ss.lib", typical = "build/tfe_tile/views/tfe_tile_tt.lib", fast = "build/tfe_tile/views/tfe_tile_ff.lib" }
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "outside pins, each taken only by the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.update_toggle"]
+reason = "the ring's update toggle, taken into the core by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.aniso_limit", "u_ring.deriv_mode", "u_ring.lod_bias", "u_ring.lod_min", "u_ring.lod_max"]
+reason = "the settings vector is held for at least one ring cycle after every toggle edge and copied through a clock gate that opens 2 clk cycles after the synchronized edge"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
