@@ -40,6 +40,11 @@ set_reset_inputs $::env(SYNTH_RESETS)
 read_rtl -top $top {*}[lmap dir $::env(SYNTH_INCLUDE) {list -include $dir}] $::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Port delays count from the mean clock arrival at the registers, so the
+# clock tree neither shortens input paths nor lengthens output paths. A
+# latency of 0 keeps the estimate from counting the tree at the ports.
+set_clock_latency 0 [all_clocks]
+
 # Clock gates that the RTL instantiates stay as written, the always-enabled
 # ones included.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
@@ -56,4 +61,5 @@ write_netlist $out_dir/synth.v
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
+report_estimate > $out_dir/estimate.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/checks.rpt
