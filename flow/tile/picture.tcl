@@ -8,4 +8,6 @@ foreach lef $::env(KIT_CELL_LEFS) {
 }
 read_def $::env(STAGE_IN)
 
-save_image -width 1200 $::env(STAGE_OUT)
+# The rails and straps would hide the cells
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(STAGE_OUT)

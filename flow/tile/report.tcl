@@ -42,6 +42,8 @@ puts $out [format "%-24s %12.1f" core_area_um2 $core_area]
 puts $out [format "%-24s %12.1f" utilization_pct [expr {100.0 * $area / $core_area}]]
 puts $out [format "%-24s %12.1f" wns_ps [sta::worst_slack -max]]
 puts $out [format "%-24s %12.1f" tns_ps [sta::total_negative_slack -max]]
+puts $out [format "%-24s %12.1f" hold_wns_ps [sta::worst_slack -min]]
+puts $out [format "%-24s %12.1f" hold_tns_ps [sta::total_negative_slack -min]]
 close $out
 
 report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} \
