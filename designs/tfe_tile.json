@@ -34,7 +34,6 @@
     "files": [
       "rtl/tfe_sync.sv",
       "rtl/tfe_coef_ram.sv",
-      "rtl/strip/tfe_reset_tree.sv",
       "rtl/strip/tfe_group_input.sv",
       "rtl/strip/tfe_credits.sv",
       "rtl/strip/tfe_coef_store.sv",
