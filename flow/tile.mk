@@ -116,10 +116,11 @@ ALL_TARGETS += place-tile views-tile picture-tile
 # macros and supplies. STA warnings for objects that match nothing fail too.
 $(TILE)/ci/check.v: $(TILE)/3_4_tplace.odb $(TILE_SCRIPTS)/check.tcl
 	@mkdir -p $(TILE)/ci
-	@$(call tile_run,check.tcl,$<,$(TILE)/ci/check) || { grep "CHECK FAIL" $(TILE)/ci/check.log; exit 1; }
-	@if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing)" $(TILE)/ci/check.log; then \
-	     echo "CHECK FAIL: a constraint matches nothing"; exit 1; fi
-	@grep "CHECK PASS" $(TILE)/ci/check.log
+	@status=0; $(call tile_run,check.tcl,$<,$(TILE)/ci/check) || status=1; \
+	 grep "CHECK FAIL" $(TILE)/ci/check.log || true; \
+	 if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing)" $(TILE)/ci/check.log; then \
+	     echo "CHECK FAIL: a constraint matches nothing"; status=1; fi; \
+	 [ $$status -eq 0 ] && grep "CHECK PASS" $(TILE)/ci/check.log
 
 # The placed netlist against the RTL, in functional mode: scan outputs off
 # and scan_en held at 0.
