@@ -63,7 +63,6 @@ module sculptor_tfe (
   // ===========================================================================
 
   logic         core_rst_n;
-  logic [3:0]   tile_rst_n;
   logic         ring_sync_rst_n;
   logic [32:0]  ring_settings;
   logic         update_toggle;
@@ -82,14 +81,19 @@ module sculptor_tfe (
   logic [493:0] launch_word [8];
 
   // Resets
-  tfe_reset_tree u_reset_tree (
-    .clk             (clk),
-    .ring_clk        (ring_clk),
-    .rst_n           (rst_n),
-    .ring_rst_n      (ring_rst_n),
-    .core_rst_n      (core_rst_n),
-    .tile_rst_n      (tile_rst_n),
-    .ring_sync_rst_n (ring_sync_rst_n)
+  // The synchronized core reset drives the strip and every tile rst_n pin
+  // from one flop, so that strip and tiles enter and leave reset at the same
+  // edge.
+  tfe_sync u_core_reset_sync (
+    .clk      (clk),
+    .async_in (rst_n),
+    .sync_out (core_rst_n)
+  );
+
+  tfe_sync u_ring_reset_sync (
+    .clk      (ring_clk),
+    .async_in (ring_rst_n),
+    .sync_out (ring_sync_rst_n)
   );
 
   // Register ring and settings
@@ -292,7 +296,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r0c0 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[0]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[0][0]),
     .res_a_out   (res_a_out[0][0]),
@@ -317,7 +321,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r0c1 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[0]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[0][1]),
     .res_a_out   (res_a_out[0][1]),
@@ -342,7 +346,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r0c2 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[0]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[0][2]),
     .res_a_out   (res_a_out[0][2]),
@@ -367,7 +371,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r0c3 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[0]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[0][3]),
     .res_a_out   (res_a_out[0][3]),
@@ -392,7 +396,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r1c0 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[1]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[1][0]),
     .res_a_out   (res_a_out[1][0]),
@@ -417,7 +421,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r1c1 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[1]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[1][1]),
     .res_a_out   (res_a_out[1][1]),
@@ -442,7 +446,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r1c2 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[1]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[1][2]),
     .res_a_out   (res_a_out[1][2]),
@@ -467,7 +471,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r1c3 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[1]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[1][3]),
     .res_a_out   (res_a_out[1][3]),
@@ -492,7 +496,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r2c0 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[2]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[2][0]),
     .res_a_out   (res_a_out[2][0]),
@@ -517,7 +521,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r2c1 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[2]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[2][1]),
     .res_a_out   (res_a_out[2][1]),
@@ -542,7 +546,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r2c2 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[2]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[2][2]),
     .res_a_out   (res_a_out[2][2]),
@@ -567,7 +571,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r2c3 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[2]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[2][3]),
     .res_a_out   (res_a_out[2][3]),
@@ -592,7 +596,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r3c0 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[3]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[3][0]),
     .res_a_out   (res_a_out[3][0]),
@@ -617,7 +621,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r3c1 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[3]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[3][1]),
     .res_a_out   (res_a_out[3][1]),
@@ -642,7 +646,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r3c2 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[3]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[3][2]),
     .res_a_out   (res_a_out[3][2]),
@@ -667,7 +671,7 @@ module sculptor_tfe (
 
   tfe_tile u_tile_r3c3 (
     .clk         (clk),
-    .rst_n       (tile_rst_n[3]),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bcast_a_in  (bcast_a_in[3][3]),
     .res_a_out   (res_a_out[3][3]),

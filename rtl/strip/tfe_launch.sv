@@ -13,13 +13,15 @@ module tfe_launch (
   // Each copy sits under its own tile and must stay a separate register with
   // its own clock gate, so that no strip-to-tile net runs across the strip.
   for (genvar t = 0; t < 8; t++) begin : g_copy
-    logic launch_clk;
+    logic         launch_clk;
+    logic         launch_valid;
+    logic [493:1] launch_data;
 
     always_ff @(posedge clk)
       if (!core_rst_n)
-        launch_word[t][0] <= 1'b0;
+        launch_valid <= 1'b0;
       else
-        launch_word[t][0] <= s4_word[0];
+        launch_valid <= s4_word[0];
 
     tfe_clock_gate u_gate (
       .clk       (clk),
@@ -29,7 +31,9 @@ module tfe_launch (
     );
 
     always_ff @(posedge launch_clk)
-      launch_word[t][493:1] <= s4_word[493:1];
+      launch_data <= s4_word[493:1];
+
+    assign launch_word[t] = {launch_data, launch_valid};
   end
 
 endmodule
