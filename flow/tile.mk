@@ -112,24 +112,28 @@ ALL_TARGETS += place-tile views-tile picture-tile
 # -----------------------------------------------------------------------------
 # CI checks
 # -----------------------------------------------------------------------------
-# The flow through timing-driven global placement, held to its constraints,
-# macros and supplies. STA warnings for objects that match nothing fail too.
-$(TILE)/ci/check.v: $(TILE)/3_4_tplace.odb $(TILE_SCRIPTS)/check.tcl
+# The flow through timing-driven global placement, held in each mode to its
+# constraints, macros and supplies. STA warnings for objects that match
+# nothing fail too.
+TILE_MODES := func scan_shift
+
+$(TILE)/ci/%.pass: $(TILE)/3_4_tplace.odb $(TILE_SCRIPTS)/check.tcl constraints/tfe_tile.%.sdc
 	@mkdir -p $(TILE)/ci
-	@status=0; $(call tile_run,check.tcl,$<,$(TILE)/ci/check) || status=1; \
-	 grep "CHECK FAIL" $(TILE)/ci/check.log || true; \
-	 if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing)" $(TILE)/ci/check.log; then \
+	@status=0; $(call tile_run,check.tcl,$<,$(TILE)/ci/$*,TILE_SDC=constraints/tfe_tile.$*.sdc) || status=1; \
+	 grep "CHECK FAIL" $(TILE)/ci/$*.log || true; \
+	 if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing)" $(TILE)/ci/$*.log; then \
 	     echo "CHECK FAIL: a constraint matches nothing"; status=1; fi; \
-	 [ $$status -eq 0 ] && grep "CHECK PASS" $(TILE)/ci/check.log
+	 [ $$status -eq 0 ] && echo "CHECK PASS: $*"
+	@touch $@
 
 # The placed netlist against the RTL, in functional mode: scan outputs off
 # and scan_en held at 0.
-$(TILE)/ci/equiv.pass: $(TILE)/ci/check.v $(TILE_RTL) $(TOOLS_DIR)/equiv.sh
-	@$(call equiv_run,$(TILE_TOP),$(TILE_RTL),$<,$(TILE)/ci/equiv,clk,scan_out,scan_en=0)
+$(TILE)/ci/equiv.pass: $(TILE)/ci/func.pass $(TILE_RTL) $(TOOLS_DIR)/equiv.sh
+	@$(call equiv_run,$(TILE_TOP),$(TILE_RTL),$(TILE)/ci/func.v,$(TILE)/ci/equiv,clk,scan_out,scan_en=0)
 	@touch $@
 
 .PHONY: ci-tile equiv-tile early-tile bench-tile
-ci-tile: $(TILE)/ci/check.v
+ci-tile: $(foreach mode,$(TILE_MODES),$(TILE)/ci/$(mode).pass)
 equiv-tile: $(TILE)/ci/equiv.pass
 
 early-tile: $(TILE)/3_4_tplace.def
