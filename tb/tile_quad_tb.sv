@@ -9,8 +9,7 @@ module tile_quad_tb;
   // ---------------------------------------------------------------------------
   // Run settings
   // ---------------------------------------------------------------------------
-  localparam int LATENCY  = 26;
-  localparam int WATCHDOG = 400000;
+  localparam int LATENCY = 26;
 
   int          quad_index;
   int          group_count;
@@ -245,6 +244,9 @@ module tile_quad_tb;
     SHAPE_ORIGIN_CLAMP,
     SHAPE_PIXEL_EDGE,
     SHAPE_TIES,
+    SHAPE_LARGE_Q,
+    SHAPE_BARY_LIMIT,
+    SHAPE_COORD_LIMIT,
     SHAPE_COUNT
   } shape_t;
 
@@ -259,6 +261,9 @@ module tile_quad_tb;
     longint              target;
     longint              a;
     int                  lead;
+    int                  m;
+    int                  e;
+    longint              weight;
     int                  plane;
     set = '0;
     for (int k = 0; k < SET_BITS / 32; k++)
@@ -390,6 +395,55 @@ module tile_quad_tb;
                     random_signed(11, 0) <<< 13, random_signed(10, 0) <<< 14);
       end
 
+      SHAPE_LARGE_Q: begin
+        // 1/w in its top binade, unsaturated, with planes at their bounds
+        gx = 0;
+        gy = 0;
+        put_plane(set, 2, random_signed(8, 4), random_signed(8, 4),
+                  (longint'(1) <<< 30) + longint'(next_random() & 64'h3fff_f000));
+        for (int k = 0; k < 2; k++) begin
+          if (coin())
+            put_plane(set, k, random_signed(32, 8), random_signed(32, 8),
+                      coin() ? longint'(32'h7fff_0000) : -(longint'(1) <<< 31));
+          else
+            put_plane(set, k, random_signed(20, 8), random_signed(20, 8), random_signed(32, 4));
+        end
+        random_terms(set);
+      end
+
+      SHAPE_BARY_LIMIT: begin
+        // w = 1 gives m = 65535, so i/w near +-4 rounds onto the s2.14 bounds
+        gx = 0;
+        gy = 0;
+        put_plane(set, 2, 0, 0, ONE);
+        for (int k = 0; k < 2; k++) begin
+          if (coin())
+            put_plane(set, k, random_signed(7, 0), 0, (longint'(1) <<< 26) + 640 + longint'(pick(256)));
+          else
+            put_plane(set, k, random_signed(7, 0), 0, -(longint'(1) <<< 26) - 1280 - longint'(pick(512)));
+        end
+        random_terms(set);
+      end
+
+      SHAPE_COORD_LIMIT: begin
+        // u = t0 + bj * t2 / 2^14 with t0 at a bound and bj * t2 just past half an LSB
+        gx = 0;
+        gy = 0;
+        put_plane(set, 2, 0, 0, ONE);
+        put_plane(set, 0, 0, 0, 0);
+        put_plane(set, 1, 0, 0, 4096 + longint'(pick(4096)));
+        reciprocal(ONE, m, e);
+        weight = barycentric(sfield(set, 160, 32), m, e);
+        for (int coord = 0; coord < 2; coord++) begin
+          if (coin())
+            put_terms(set, coord, longint'(8388607), random_signed(24, 0),
+                      (8192 + longint'(pick(8192))) / weight);
+          else
+            put_terms(set, coord, -longint'(8388608), random_signed(24, 0),
+                      -(8192 + longint'(pick(8192))) / weight);
+        end
+      end
+
       default: begin
       end
     endcase
@@ -424,6 +478,9 @@ module tile_quad_tb;
     EDGE_BARY_TIE,
     EDGE_COORD_TIE,
     EDGE_LENGTH_TIE,
+    EDGE_W_TOP_BINADE,
+    EDGE_BARY_ROUNDS_PAST_BOUND,
+    EDGE_COORD_ROUNDS_PAST_BOUND,
     EDGE_COUNT
   } edge_t;
 
@@ -434,7 +491,8 @@ module tile_quad_tb;
     "one axis zero", "origin clamped high", "origin clamped low", "origin on a bound",
     "pixel value saturated", "pixel value on a bound", "quad partly covered", "quad not covered",
     "group in the first cycle after reset", "barycentric rounding tie",
-    "coordinate rounding tie", "length rounding tie"
+    "coordinate rounding tie", "length rounding tie", "1/w in the top binade",
+    "barycentric rounds past its bound", "coordinate rounds past its bound"
   };
 
   int edge_hits [EDGE_COUNT];
@@ -553,12 +611,16 @@ module tile_quad_tb;
       q = plane_at(sfield(set, 192, 32), sfield(set, 224, 32), sfield(set, 256, 32),
                    gx, gy, pixel[n] % 4, pixel[n] / 4);
       reciprocal(q, m, e);
+      if (q >= (longint'(1) <<< 30) && q < longint'(32'h7fff_ffff))
+        hit[EDGE_W_TOP_BINADE] = 1'b1;
       for (int k = 0; k < 2; k++) begin
         plane_value[k] = plane_at(sfield(set, 96 * k, 32), sfield(set, 96 * k + 32, 32),
                                   sfield(set, 96 * k + 64, 32), gx, gy, pixel[n] % 4, pixel[n] / 4);
         product = plane_value[k] * longint'(m);
         if ((product & ((longint'(1) <<< (33 - e)) - 1)) == (longint'(1) <<< (32 - e)))
           hit[EDGE_BARY_TIE] = 1'b1;
+        if (rne_shift(product, 33 - e) == 65536 || rne_shift(product, 33 - e) == -65537)
+          hit[EDGE_BARY_ROUNDS_PAST_BOUND] = 1'b1;
         bary[k] = barycentric(plane_value[k], m, e);
       end
       for (int coord = 0; coord < 2; coord++) begin
@@ -567,6 +629,8 @@ module tile_quad_tb;
                 + bary[1] * sfield(set, 336 + 72 * coord, 24);
         if ((product & 64'h3fff) == 64'h2000)
           hit[EDGE_COORD_TIE] = 1'b1;
+        if (rne_shift(product, 14) == 8388608 || rne_shift(product, 14) == -8388609)
+          hit[EDGE_COORD_ROUNDS_PAST_BOUND] = 1'b1;
       end
     end
     for (int n = 0; n < 2; n++) begin
@@ -783,16 +847,20 @@ module tile_quad_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
     end
-    $display("BENCH FAIL: %0d errors", errors);
-    $fatal(1);
   end
 
   // ---------------------------------------------------------------------------
   // Watchdog
   // ---------------------------------------------------------------------------
+  // The run takes group_count + LATENCY + 4 cycles, so this leaves it twice that.
   initial begin
-    #(WATCHDOG);
+    #1;
+    repeat (2 * (group_count + LATENCY + 100))
+      @(posedge clk);
     $display("BENCH FAIL: watchdog at %0t", $time);
     $fatal(1);
   end

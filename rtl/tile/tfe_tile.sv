@@ -42,13 +42,22 @@ module tfe_tile (
   // ---------------------------------------------------------------------------
   // Position straps
   // ---------------------------------------------------------------------------
-  logic outer;
-  logic quad_x;
-  logic quad_y;
+  // The straps are tied, but a tile is timed alone, where they are inputs with
+  // a strip budget. The copies below take their fan-out off that budget.
+  logic       outer;
+  logic [1:0] offset_x;
+  logic [1:0] offset_y;
+  logic       quad_x;
+  logic       quad_y;
 
-  assign outer  = (pos_y == 2'd0) || (pos_y == 2'd3);
-  assign quad_x = pos_x[0];
-  assign quad_y = pos_y[0];
+  always_ff @(posedge clk) begin
+    offset_x <= pos_x;
+    offset_y <= pos_y;
+  end
+
+  assign outer  = (offset_y == 2'd0) || (offset_y == 2'd3);
+  assign quad_x = offset_x[0];
+  assign quad_y = offset_y[0];
 
   // ---------------------------------------------------------------------------
   // Reset and valid chain
@@ -147,8 +156,8 @@ module tfe_tile (
     .origin    (i_origin),
     .coef_a    (i_coef_a),
     .coef_b    (i_coef_b),
-    .offset_x  (pos_x),
-    .offset_y  (pos_y),
+    .offset_x  (offset_x),
+    .offset_y  (offset_y),
     .value     (i_plane)
   );
 
@@ -157,8 +166,8 @@ module tfe_tile (
     .origin    (j_origin),
     .coef_a    (j_coef_a),
     .coef_b    (j_coef_b),
-    .offset_x  (pos_x),
-    .offset_y  (pos_y),
+    .offset_x  (offset_x),
+    .offset_y  (offset_y),
     .value     (j_plane)
   );
 
@@ -167,8 +176,8 @@ module tfe_tile (
     .origin    (q_origin),
     .coef_a    (q_coef_a),
     .coef_b    (q_coef_b),
-    .offset_x  (pos_x),
-    .offset_y  (pos_y),
+    .offset_x  (offset_x),
+    .offset_y  (offset_y),
     .value     (q_plane)
   );
 
@@ -218,6 +227,8 @@ module tfe_tile (
   // Stages 12-14: u and v
   // ---------------------------------------------------------------------------
   logic [143:0] terms_q11;
+  logic [23:0]  u_next;
+  logic [23:0]  v_next;
   logic [23:0]  u;
   logic [23:0]  v;
 
@@ -228,31 +239,31 @@ module tfe_tile (
   );
 
   tfe_tile_coord u_u_coord (
-    .stage_clk (stage_clk),
-    .bary_i    (bary_i),
-    .bary_j    (bary_j),
-    .term_0    (terms_q11[23:0]),
-    .term_1    (terms_q11[47:24]),
-    .term_2    (terms_q11[71:48]),
-    .coord     (u)
+    .stage_clk  (stage_clk),
+    .bary_i     (bary_i),
+    .bary_j     (bary_j),
+    .term_0     (terms_q11[23:0]),
+    .term_1     (terms_q11[47:24]),
+    .term_2     (terms_q11[71:48]),
+    .coord_next (u_next),
+    .coord      (u)
   );
 
   tfe_tile_coord u_v_coord (
-    .stage_clk (stage_clk),
-    .bary_i    (bary_i),
-    .bary_j    (bary_j),
-    .term_0    (terms_q11[95:72]),
-    .term_1    (terms_q11[119:96]),
-    .term_2    (terms_q11[143:120]),
-    .coord     (v)
+    .stage_clk  (stage_clk),
+    .bary_i     (bary_i),
+    .bary_j     (bary_j),
+    .term_0     (terms_q11[95:72]),
+    .term_1     (terms_q11[119:96]),
+    .term_2     (terms_q11[143:120]),
+    .coord_next (v_next),
+    .coord      (v)
   );
 
   // ---------------------------------------------------------------------------
   // Stages 15-17: quad-mate exchange
   // ---------------------------------------------------------------------------
   logic        coarse_q16;
-  logic [95:0] hmate_in;
-  logic [95:0] hmate_out;
   logic [23:0] dudx;
   logic [23:0] dvdx;
   logic [23:0] dudy;
@@ -264,25 +275,25 @@ module tfe_tile (
     .data_out  (coarse_q16)
   );
 
-  assign hmate_in    = quad_x ? hmate_w_in : hmate_e_in;
-  assign hmate_w_out = hmate_out;
-  assign hmate_e_out = hmate_out;
-
   tfe_tile_mate u_mate (
-    .stage_clk (stage_clk),
-    .quad_x    (quad_x),
-    .quad_y    (quad_y),
-    .own_u     (u),
-    .own_v     (v),
-    .hmate_in  (hmate_in),
-    .vmate_in  (vmate_in),
-    .coarse    (coarse_q16),
-    .hmate_out (hmate_out),
-    .vmate_out (vmate_out),
-    .dudx      (dudx),
-    .dvdx      (dvdx),
-    .dudy      (dudy),
-    .dvdy      (dvdy)
+    .stage_clk   (stage_clk),
+    .quad_x      (quad_x),
+    .quad_y      (quad_y),
+    .u_next      (u_next),
+    .v_next      (v_next),
+    .own_u       (u),
+    .own_v       (v),
+    .hmate_w_in  (hmate_w_in),
+    .hmate_e_in  (hmate_e_in),
+    .vmate_in    (vmate_in),
+    .coarse      (coarse_q16),
+    .hmate_w_out (hmate_w_out),
+    .hmate_e_out (hmate_e_out),
+    .vmate_out   (vmate_out),
+    .dudx        (dudx),
+    .dvdx        (dvdx),
+    .dudy        (dudy),
+    .dvdy        (dvdy)
   );
 
   // ---------------------------------------------------------------------------
@@ -372,13 +383,13 @@ module tfe_tile (
   logic [47:0] coord_q25;
   logic [3:0]  quad_coverage;
 
-  assign quad_coverage = {coverage[{pos_y[1], 1'b1, pos_x[1], 1'b1}],
-                          coverage[{pos_y[1], 1'b1, pos_x[1], 1'b0}],
-                          coverage[{pos_y[1], 1'b0, pos_x[1], 1'b1}],
-                          coverage[{pos_y[1], 1'b0, pos_x[1], 1'b0}]};
+  assign quad_coverage = {coverage[{offset_y[1], 1'b1, offset_x[1], 1'b1}],
+                          coverage[{offset_y[1], 1'b1, offset_x[1], 1'b0}],
+                          coverage[{offset_y[1], 1'b0, offset_x[1], 1'b1}],
+                          coverage[{offset_y[1], 1'b0, offset_x[1], 1'b0}]};
 
   always_ff @(posedge stage_clk[1])
-    coverage_q1 <= {|quad_coverage, coverage[{pos_y, pos_x}]};
+    coverage_q1 <= {|quad_coverage, coverage[{offset_y, offset_x}]};
 
   tfe_tile_delay #(.WIDTH(2), .FIRST(2), .LAST(25)) u_coverage_delay (
     .stage_clk (stage_clk),

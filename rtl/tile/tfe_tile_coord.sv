@@ -9,6 +9,7 @@ module tfe_tile_coord (
   input  logic [23:0] term_0,
   input  logic [23:0] term_1,
   input  logic [23:0] term_2,
+  output logic [23:0] coord_next,
   output logic [23:0] coord
 );
 
@@ -46,7 +47,6 @@ module tfe_tile_coord (
   // ---------------------------------------------------------------------------
   logic               round_up;
   logic signed [28:0] rounded;
-  logic [23:0]        coord_next;
 
   assign round_up = sum_q13[13] & ((|sum_q13[12:0]) | sum_q13[14]);
   assign rounded  = sum_q13[42:14] + 29'(round_up);

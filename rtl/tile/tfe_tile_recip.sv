@@ -22,8 +22,9 @@ module tfe_tile_recip (
   logic [22:0] fraction_q3;
   logic [4:0]  zeros_q3;
 
-  // A value of zero or below takes 1 in place of itself.
-  assign shift_0 = (plane[31] || plane == 32'd0) ? 32'd2 : {plane[30:0], 1'b0};
+  // A value below zero takes 1 in place of itself. Zero passes the shifter as
+  // zero and takes the count of 1 at the end, so no wide compare leads the stage.
+  assign shift_0 = plane[31] ? 32'd2 : {plane[30:0], 1'b0};
 
   assign zeros[4] = (shift_0[31:16] == '0);
   assign shift_1  = zeros[4] ? {shift_0[15:0], 16'd0} : shift_0;
@@ -38,7 +39,7 @@ module tfe_tile_recip (
 
   always_ff @(posedge stage_clk[3]) begin
     fraction_q3 <= shift_5[30:8];
-    zeros_q3    <= zeros;
+    zeros_q3    <= shift_5[31] ? zeros : 5'd30;
   end
 
   // ---------------------------------------------------------------------------
