@@ -83,15 +83,18 @@ place-tile: $(TILE)/3_5_place.odb
 TILE_VIEWS := $(TILE)/views
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-$(TILE_VIEWS)/tfe_tile.lef $(TILE_VIEWS)/tfe_tile_ss.lib: $(TILE)/3_5_place.odb $(TILE_SCRIPTS)/views.tcl
+$(TILE_STAMP)/views: $(TILE)/3_5_place.odb $(TILE_SCRIPTS)/views.tcl $(TILE_COMMON) FORCE
+	$(call stamp,$(tile_env) $(KIT_LIBS_TT) $(KIT_LIBS_FF))
+
+$(TILE_VIEWS)/tfe_tile.lef $(TILE_VIEWS)/tfe_tile_ss.lib &: $(TILE_STAMP)/views
 	@mkdir -p $(TILE_VIEWS)
-	@$(call tile_run,views.tcl,$<,$(TILE_VIEWS)/tfe_tile_ss,TILE_VIEWS=1 VIEW_LEF='$(TILE_VIEWS)/tfe_tile.lef')
+	@$(call tile_run,views.tcl,$(TILE)/3_5_place.odb,$(TILE_VIEWS)/tfe_tile_ss,TILE_VIEWS=1 VIEW_LEF='$(TILE_VIEWS)/tfe_tile.lef')
 
 # Each corner is written in a session of its own, with only its libraries,
 # so that no view takes another corner's clock-to-output.
-$(TILE_VIEWS)/tfe_tile_%.lib: $(TILE)/3_5_place.odb $(TILE_SCRIPTS)/views.tcl
+$(TILE_VIEWS)/tfe_tile_%.lib: $(TILE_STAMP)/views
 	@mkdir -p $(TILE_VIEWS)
-	@$(call tile_run,views.tcl,$<,$(TILE_VIEWS)/tfe_tile_$*,TILE_VIEWS=1 KIT_LIBS='$(KIT_LIBS_$(call upper,$*))')
+	@$(call tile_run,views.tcl,$(TILE)/3_5_place.odb,$(TILE_VIEWS)/tfe_tile_$*,TILE_VIEWS=1 KIT_LIBS='$(KIT_LIBS_$(call upper,$*))')
 
 .PHONY: views-tile
 views-tile: $(TILE_VIEWS)/tfe_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/tfe_tile_$(corner).lib)
@@ -99,8 +102,11 @@ views-tile: $(TILE_VIEWS)/tfe_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/t
 # -----------------------------------------------------------------------------
 # Layout picture
 # -----------------------------------------------------------------------------
-$(TILE)/tfe_tile.png: $(TILE)/3_5_place.def $(TILE_SCRIPTS)/picture.tcl
-	@KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' STAGE_IN='$<' STAGE_OUT='$@' \
+$(TILE_STAMP)/picture: $(TILE)/3_5_place.def $(TILE_SCRIPTS)/picture.tcl FORCE
+	$(call stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS))
+
+$(TILE)/tfe_tile.png: $(TILE_STAMP)/picture
+	@KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' STAGE_IN='$(TILE)/3_5_place.def' STAGE_OUT='$@' \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(TILE)/picture.log \
 	    $(TILE_SCRIPTS)/picture.tcl > /dev/null
 
@@ -117,9 +123,12 @@ ALL_TARGETS += place-tile views-tile picture-tile
 # nothing fail too.
 TILE_MODES := func scan_shift
 
-$(TILE)/ci/%.pass: $(TILE)/3_4_tplace.odb $(TILE_SCRIPTS)/check.tcl constraints/tfe_tile.%.sdc
+$(TILE_STAMP)/ci_%: $(TILE)/3_4_tplace.odb $(TILE_SCRIPTS)/check.tcl $(TILE_COMMON) constraints/tfe_tile.%.sdc FORCE
+	$(call stamp,$(tile_env))
+
+$(TILE)/ci/%.pass: $(TILE_STAMP)/ci_%
 	@mkdir -p $(TILE)/ci
-	@status=0; $(call tile_run,check.tcl,$<,$(TILE)/ci/$*,TILE_SDC=constraints/tfe_tile.$*.sdc) || status=1; \
+	@status=0; $(call tile_run,check.tcl,$(TILE)/3_4_tplace.odb,$(TILE)/ci/$*,TILE_SDC=constraints/tfe_tile.$*.sdc) || status=1; \
 	 grep "CHECK FAIL" $(TILE)/ci/$*.log || true; \
 	 if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing)" $(TILE)/ci/$*.log; then \
 	     echo "CHECK FAIL: a constraint matches nothing"; status=1; fi; \
@@ -128,7 +137,13 @@ $(TILE)/ci/%.pass: $(TILE)/3_4_tplace.odb $(TILE_SCRIPTS)/check.tcl constraints/
 
 # The placed netlist against the RTL, in functional mode: scan outputs off
 # and scan_en held at 0.
-$(TILE)/ci/equiv.pass: $(TILE)/ci/func.pass $(TILE_RTL) $(TOOLS_DIR)/equiv.sh
+$(TILE)/ci/func.v: $(TILE)/ci/func.pass
+	@test -f $@
+
+$(TILE_STAMP)/equiv: $(TILE)/ci/func.v $(TILE_RTL) $(TOOLS_DIR)/equiv.sh FORCE
+	$(call stamp,$(call equiv_run,$(TILE_TOP),$(TILE_RTL),$(TILE)/ci/func.v,$(TILE)/ci/equiv,clk,scan_out,scan_en=0))
+
+$(TILE)/ci/equiv.pass: $(TILE_STAMP)/equiv
 	@$(call equiv_run,$(TILE_TOP),$(TILE_RTL),$(TILE)/ci/func.v,$(TILE)/ci/equiv,clk,scan_out,scan_en=0)
 	@touch $@
 
