@@ -82,15 +82,19 @@ set_output_delay {*}$core -min 0   [get_ports pt_out*]
 # clk : scan chains 0 to 19
 # ------------------------------------------------------------------------------
 
-# Scan data is timed in this mode too, with the shift budget, so that no port
-# is left unconstrained.
-set core_scan_in  [get_ports {scan_in[?] scan_in[1?]}]
-set core_scan_out [get_ports {scan_out[?] scan_out[1?]}]
+# Only the last flip-flop of each chain reaches scan_out in this mode, so the
+# scan ports take the result budget.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 
-set_input_delay  {*}$core -max 4000 $core_scan_in
-set_input_delay  {*}$core -min 0    $core_scan_in
-set_output_delay {*}$core -max 4000 $core_scan_out
-set_output_delay {*}$core -min 0    $core_scan_out
+set_input_delay  {*}$core -max 400 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
 # ------------------------------------------------------------------------------
 # ring_clk : register ring (west in, east out)
@@ -107,10 +111,10 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
 # ring_clk : scan chain 20
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[20]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[20]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[20]}]
-set_output_delay {*}$ring -min 0    [get_ports {scan_out[20]}]
+set_input_delay  {*}$ring -max 400 [get_ports {scan_in[20]}]
+set_input_delay  {*}$ring -min 0   [get_ports {scan_in[20]}]
+set_output_delay {*}$ring -max 400 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -min 0   [get_ports {scan_out[20]}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

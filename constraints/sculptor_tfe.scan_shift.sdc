@@ -85,8 +85,12 @@ set_output_delay {*}$core -min 0   [get_ports pt_out*]
 # clk : scan chains 0 to 19
 # ------------------------------------------------------------------------------
 
-set core_scan_in  [get_ports {scan_in[?] scan_in[1?]}]
-set core_scan_out [get_ports {scan_out[?] scan_out[1?]}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 
 set_input_delay  {*}$core -max 4000 $core_scan_in
 set_input_delay  {*}$core -min 0    $core_scan_in

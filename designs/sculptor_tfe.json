@@ -4,7 +4,6 @@
     "rtl/tfe_sync.sv",
     "rtl/tfe_clock_gate.sv",
     "rtl/tfe_coef_ram.sv",
-    "rtl/strip/tfe_reset_tree.sv",
     "rtl/strip/tfe_group_input.sv",
     "rtl/strip/tfe_credits.sv",
     "rtl/strip/tfe_coef_store.sv",

@@ -92,7 +92,7 @@ $(BLOCK)/r3/trial_route.log: $(BLOCK)/2_floorplan.odb $(BLOCK_SCRIPTS)/trial_rou
 	$(block_env) STAGE_IN='$<' STAGE_OUT='$(BLOCK)/r3/trial_route' $(call pnr_run,$(BLOCK_SCRIPTS)/trial_route.tcl,$@)
 	@grep "^trial route" $@
 
-$(BLOCK)/undriven.rpt: $(BLOCK)/2_floorplan.odb $(BLOCK_SCRIPTS)/undriven.tcl
+$(BLOCK)/undriven.rpt: $(BLOCK)/3_place.odb $(BLOCK_SCRIPTS)/undriven.tcl
 	$(block_env) STAGE_IN='$<' STAGE_OUT='$(BLOCK)/undriven' $(call pnr_run,$(BLOCK_SCRIPTS)/undriven.tcl,$(BLOCK)/undriven.log)
 	@cat $@
 

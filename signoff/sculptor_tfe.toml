@@ -23,6 +23,41 @@ name = "scan_shift"
 sdc  = ["constraints/sculptor_tfe.scan_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets outside the specification's
+# -----------------------------------------------------------------------------
+
+# The specification budgets no scan port. In shift they take 40% of the
+# 10 ns period, and in functional mode, where only the last flip-flop of each
+# chain reaches them, the result budget of 0.4 ns.
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["scan_shift"]
+input_ns   = [0.0, 4.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["scan_shift"]
+output_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func"]
+input_ns   = [0.0, 0.4]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_ns  = [0.0, 0.4]
+
+# In shift every port keeps at least its functional budget, the smallest of
+# which is 0.4 ns.
+[[timing.port]]
+name       = "*"
+modes      = ["scan_shift"]
+input_ns   = [0.0, 0.4]
+output_ns  = [0.0, 0.4]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
