@@ -79,6 +79,61 @@ module tile_quad_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Tables against the model's definitions
+  // ---------------------------------------------------------------------------
+  logic [7:0]  seed_index;
+  logic [7:0]  seed_value;
+  logic [5:0]  log_index;
+  logic [5:0]  log_value;
+  logic [3:0]  count_index;
+  logic [8:0]  log_count_value;
+  logic [16:0] step_scale_value;
+
+  tfe_seed_rom u_seed_rom (
+    .index (seed_index),
+    .value (seed_value)
+  );
+
+  tfe_log_rom u_log_rom (
+    .index (log_index),
+    .value (log_value)
+  );
+
+  tfe_log_count_rom u_log_count_rom (
+    .index (count_index),
+    .value (log_count_value)
+  );
+
+  tfe_step_scale_rom u_step_scale_rom (
+    .index (count_index),
+    .value (step_scale_value)
+  );
+
+  // Each entry gets a time step of its own, so that every simulator settles it.
+  task automatic check_tables();
+    for (int i = 0; i < 256; i++) begin
+      seed_index = 8'(i);
+      #1;
+      if (int'(seed_value) != seed_entry(i))
+        report_error($sformatf("seed table entry %0d is %0d, the model gives %0d", i, seed_value, seed_entry(i)));
+    end
+    for (int k = 0; k < 64; k++) begin
+      log_index = 6'(k);
+      #1;
+      if (int'(log_value) != log_entry(k))
+        report_error($sformatf("log table entry %0d is %0d, the model gives %0d", k, log_value, log_entry(k)));
+    end
+    for (int n = 1; n <= 16; n++) begin
+      count_index = 4'(n - 1);
+      #1;
+      if (int'(log_count_value) != log_count_entry(n))
+        report_error($sformatf("log count entry %0d is %0d, the model gives %0d", n, log_count_value, log_count_entry(n)));
+      if (int'(step_scale_value) != step_scale_entry(n))
+        report_error($sformatf("step scale entry %0d is %0d, the model gives %0d", n, step_scale_value, step_scale_entry(n)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Quad wiring: the two tiles of a column meet at edge B, n ^ 2 is the other
   // ---------------------------------------------------------------------------
   int inner_tile [2];
@@ -786,6 +841,7 @@ module tile_quad_tb;
     outer_junk[1] = '0;
     for (int n = 0; n < 4; n++)
       mate_junk[n] = '0;
+    check_tables();
 
     for (int cycle = 0; cycle < group_count + LATENCY + 4; cycle++) begin
       @(posedge clk);
