@@ -108,6 +108,7 @@ module tfe_tile (
   always_ff @(posedge stage_clk[0])
     capture <= bcast[493:1];
 
+  // broadcast fields
   logic [15:0] coverage;
   logic [35:0] i_origin;
   logic [31:0] i_coef_a;
@@ -115,9 +116,9 @@ module tfe_tile (
   logic [35:0] j_origin;
   logic [31:0] j_coef_a;
   logic [31:0] j_coef_b;
-  logic [35:0] q_origin;
-  logic [31:0] q_coef_a;
-  logic [31:0] q_coef_b;
+  logic [35:0] inverse_w_origin;
+  logic [31:0] inverse_w_coef_a;
+  logic [31:0] inverse_w_coef_b;
   logic [71:0] u_terms;
   logic [71:0] v_terms;
   logic [9:0]  lod_bias;
@@ -126,30 +127,30 @@ module tfe_tile (
   logic [3:0]  limit_m1;
   logic        coarse;
 
-  assign coverage = capture[16:1];
-  assign i_origin = capture[52:17];
-  assign i_coef_a = capture[84:53];
-  assign i_coef_b = capture[116:85];
-  assign j_origin = capture[152:117];
-  assign j_coef_a = capture[184:153];
-  assign j_coef_b = capture[216:185];
-  assign q_origin = capture[252:217];
-  assign q_coef_a = capture[284:253];
-  assign q_coef_b = capture[316:285];
-  assign u_terms  = capture[388:317];
-  assign v_terms  = capture[460:389];
-  assign lod_bias = capture[470:461];
-  assign lod_min  = capture[479:471];
-  assign lod_max  = capture[488:480];
-  assign limit_m1 = capture[492:489];
-  assign coarse   = capture[493];
+  assign coverage         = capture[16:1];
+  assign i_origin         = capture[52:17];
+  assign i_coef_a         = capture[84:53];
+  assign i_coef_b         = capture[116:85];
+  assign j_origin         = capture[152:117];
+  assign j_coef_a         = capture[184:153];
+  assign j_coef_b         = capture[216:185];
+  assign inverse_w_origin = capture[252:217];
+  assign inverse_w_coef_a = capture[284:253];
+  assign inverse_w_coef_b = capture[316:285];
+  assign u_terms          = capture[388:317];
+  assign v_terms          = capture[460:389];
+  assign lod_bias         = capture[470:461];
+  assign lod_min          = capture[479:471];
+  assign lod_max          = capture[488:480];
+  assign limit_m1         = capture[492:489];
+  assign coarse           = capture[493];
 
   // ---------------------------------------------------------------------------
   // Stages 1-2: planes at the pixel center
   // ---------------------------------------------------------------------------
   logic [31:0] i_plane;
   logic [31:0] j_plane;
-  logic [31:0] q_plane;
+  logic [31:0] inverse_w_plane;
 
   tfe_tile_plane u_i_plane (
     .stage_clk (stage_clk),
@@ -171,14 +172,14 @@ module tfe_tile (
     .value     (j_plane)
   );
 
-  tfe_tile_plane u_q_plane (
+  tfe_tile_plane u_inverse_w_plane (
     .stage_clk (stage_clk),
-    .origin    (q_origin),
-    .coef_a    (q_coef_a),
-    .coef_b    (q_coef_b),
+    .origin    (inverse_w_origin),
+    .coef_a    (inverse_w_coef_a),
+    .coef_b    (inverse_w_coef_b),
     .offset_x  (offset_x),
     .offset_y  (offset_y),
-    .value     (q_plane)
+    .value     (inverse_w_plane)
   );
 
   // ---------------------------------------------------------------------------
@@ -190,7 +191,7 @@ module tfe_tile (
 
   tfe_tile_recip u_recip (
     .stage_clk (stage_clk),
-    .plane     (q_plane),
+    .plane     (inverse_w_plane),
     .mantissa  (w_mantissa),
     .lead      (w_lead)
   );
