@@ -68,9 +68,9 @@ module tfe_ring (
     endcase
 
   // Settings registers
-  // While the toggle falls at the start of a ring reset, the core copies the
-  // settings, so they keep their old values for that ring cycle and take the
-  // reset values one cycle later.
+  // A ring reset that finds the toggle high clears it, and the core copies the
+  // settings on that edge. The settings therefore keep their old values for
+  // that ring cycle and take the reset values one cycle later.
   always_ff @(posedge ring_clk)
     if (!ring_sync_rst_n) begin
       if (!update_toggle) begin
