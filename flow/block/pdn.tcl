@@ -70,3 +70,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
 
 pdngen
+
+# Every supply shape, the tile and SRAM pins among them, must join the mesh.
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning

@@ -30,4 +30,9 @@ link_design sculptor_tfe
 
 read_sdc $::env(BLOCK_SDC)
 source $::env(KIT_RC_TCL)
+
+# The kit gives M8 and M9 no resistance, which stops any drop analysis of the
+# mesh. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(KIT_DONT_USE)
