@@ -7,6 +7,8 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -eo pipefail -c
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
+# Stamps made by pattern rules are kept, or every run would build anew
+.SECONDARY:
 
 BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow

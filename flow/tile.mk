@@ -44,6 +44,7 @@ $(TILE)/1_synth.v: $(TILE_STAMP)/1_synth
 	@start=$$(date +%s); $(tile_synth); echo "synthesis: $$(( $$(date +%s) - start )) s"
 	@cp $(TILE)/synth/synth.v $@
 	@grep -E "^(cells|registers|area|worst|total)" $(TILE)/synth/results.rpt || true
+	@echo "slvt $$(grep -c '_ASAP7_75t_SL ' $@) of $$(grep -c '_ASAP7_75t_[A-Z]* ' $@) cells" | tee $(TILE)/synth/slvt.rpt
 
 # -----------------------------------------------------------------------------
 # Layout stages
