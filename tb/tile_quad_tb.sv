@@ -715,11 +715,60 @@ module tile_quad_tb;
   int checked_groups;
   int checked_quads;
 
-  function automatic bit delivered(int capture_edge);
-    for (int e = capture_edge - 1; e <= capture_edge + LATENCY - 1; e++)
+  // The group captured at this edge is still valid in the register of the given stage.
+  function automatic bit reaches(int capture_edge, int stage);
+    if (!valid_at.exists(capture_edge) || !valid_at[capture_edge])
+      return 1'b0;
+    for (int e = capture_edge - 1; e <= capture_edge + stage - 1; e++)
       if (!reset_at.exists(e) || !reset_at[e])
         return 1'b0;
     return 1'b1;
+  endfunction
+
+  function automatic logic [23:0] fine_difference(group_result_t g, int later, int earlier, int lsb);
+    return 24'(difference(signed_24(g.pixel[later][lsb +: 24]), signed_24(g.pixel[earlier][lsb +: 24])));
+  endfunction
+
+  // Mate ports: u and v in the register of stage 14, fine derivatives in that of stage 16.
+  task automatic check_mates(int e);
+    int            pixel;
+    int            left;
+    int            top;
+    logic [47:0]   coord;
+    logic [47:0]   across;
+    logic [47:0]   down;
+    group_result_t g;
+
+    if (reaches(e - 14, 14)) begin
+      g = result_at[e - 14];
+      for (int n = 0; n < 4; n++) begin
+        pixel = 4 * (2 * quad_row + n / 2) + 2 * quad_col + n % 2;
+        coord = g.pixel[pixel][47:0];
+        if (vmate_out[n][47:0] !== coord || hmate_w_out[n][47:0] !== coord || hmate_e_out[n][47:0] !== coord)
+          report_error($sformatf("tile %0d mate ports do not carry u and v of the group of edge %0d", n, e - 14));
+      end
+    end
+
+    if (reaches(e - 16, 16)) begin
+      g = result_at[e - 16];
+      for (int n = 0; n < 4; n++) begin
+        pixel  = 4 * (2 * quad_row + n / 2) + 2 * quad_col + n % 2;
+        left   = pixel - pixel % 2;
+        top    = pixel - 4 * ((pixel / 4) % 2);
+        across = {fine_difference(g, left + 1, left, 24), fine_difference(g, left + 1, left, 0)};
+        down   = {fine_difference(g, top + 4, top, 24), fine_difference(g, top + 4, top, 0)};
+        if (vmate_out[n][95:48] !== across)
+          report_error($sformatf("tile %0d vmate_out derivatives %h, expected %h (group of edge %0d)",
+                                 n, vmate_out[n][95:48], across, e - 16));
+        if (hmate_w_out[n][95:48] !== down || hmate_e_out[n][95:48] !== down)
+          report_error($sformatf("tile %0d hmate derivatives %h %h, expected %h (group of edge %0d)",
+                                 n, hmate_w_out[n][95:48], hmate_e_out[n][95:48], down, e - 16));
+      end
+    end
+  endtask
+
+  function automatic bit delivered(int capture_edge);
+    return reaches(capture_edge, LATENCY);
   endfunction
 
   task automatic report_error(string what);
@@ -755,10 +804,12 @@ module tile_quad_tb;
       seen[inner_tile[qx]] = res_a_fwd[outer_tile[qx]];
     end
 
+    check_mates(e);
+
     k = e - LATENCY;
     if (!reset_at.exists(k - 1))
       return;
-    expect_valid = delivered(k) && valid_at.exists(k) && valid_at[k];
+    expect_valid = delivered(k);
     if (expect_valid)
       g = result_at[k];
 
