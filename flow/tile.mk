@@ -25,8 +25,12 @@ tile_env = KIT_LIBS='$(KIT_LIBS_SS)' KIT_TECH_LEF='$(KIT_TECH_LEF)' \
     KIT_TAP_CELL='$(KIT_TAP_CELL)' KIT_DONT_USE='$(KIT_DONT_USE_PNR)' \
     TILE_TOP='$(TILE_TOP)' TILE_SDC='$(TILE_SDC)'
 
+# Runs in the tile folder take a lock, because the block's build may start
+# tile stages while the tile's own build runs.
+TILE_LOCK = flock $(TILE)/.lock env
+
 # $(call tile_run,script,input,output base[,more environment])
-tile_run = $(tile_env) $(4) STAGE_IN='$(2)' STAGE_OUT='$(3)' $(call pnr_run,$(TILE_SCRIPTS)/$(1),$(3).log)
+tile_run = $(TILE_LOCK) $(tile_env) $(4) STAGE_IN='$(2)' STAGE_OUT='$(3)' $(call pnr_run,$(TILE_SCRIPTS)/$(1),$(3).log)
 
 TILE_COMMON := $(TILE_SCRIPTS)/load.tcl $(TILE_SCRIPTS)/settings.tcl $(TILE_SDC)
 
@@ -41,7 +45,7 @@ $(TILE_STAMP)/1_synth: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) FORCE
 $(TILE)/1_synth.v: $(TILE_STAMP)/1_synth
 	@mkdir -p $(TILE)/synth
 	@echo "synthesis: $(TILE_TOP)"
-	@start=$$(date +%s); $(tile_synth); echo "synthesis: $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); $(TILE_LOCK) $(tile_synth); echo "synthesis: $$(( $$(date +%s) - start )) s"
 	@cp $(TILE)/synth/synth.v $@
 	@grep -E "^(cells|registers|area|worst|total)" $(TILE)/synth/results.rpt || true
 	@echo "slvt $$(grep -c '_ASAP7_75t_SL ' $@) of $$(grep -c '_ASAP7_75t_[A-Z]* ' $@) cells" | tee $(TILE)/synth/slvt.rpt
