@@ -9,7 +9,6 @@ TILE         ?= $(BUILD)/tfe_tile
 TILE_STAMP   := $(TILE)/stamp
 TILE_SCRIPTS := flow/tile
 TILE_SDC     := constraints/tfe_tile.func.sdc
-TILE_SDCS    := constraints/tfe_tile.func.sdc constraints/tfe_tile.scan_shift.sdc
 
 # The RTL file list is the one that sign-off reads.
 TILE_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_DESIGN)"))["files"]))')
