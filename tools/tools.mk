@@ -11,11 +11,11 @@ SYNTH         := gatesyn
 SYNTH_THREADS := 4
 SYNTH_SCRIPT  := $(TOOLS_DIR)/synth.tcl
 
-# $(call synth_run,top,files,include dirs,sdc,out dir,resets)
+# $(call synth_run,top,files,include dirs,sdc,out dir,resets[,more libraries])
 synth_run = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_INCLUDE='$(3)' \
     SYNTH_SDC='$(4)' SYNTH_SDC_DIR='$(SIGNOFF_DIR)' SYNTH_OUT='$(5)' \
     SYNTH_RESETS='$(6)' SYNTH_THREADS='$(SYNTH_THREADS)' \
-    SYNTH_LIBS='$(KIT_LIBS_SS)' SYNTH_TECH_LEF='$(KIT_TECH_LEF)' \
+    SYNTH_LIBS='$(KIT_LIBS_SS) $(7)' SYNTH_TECH_LEF='$(KIT_TECH_LEF)' \
     SYNTH_CELL_LEFS='$(KIT_CELL_LEFS)' SYNTH_DONT_USE='$(KIT_DONT_USE)' \
     $(SYNTH) $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1
 
