@@ -189,10 +189,20 @@ module tile_quad_tb;
   // ---------------------------------------------------------------------------
   localparam longint ONE = longint'(1) <<< 24;
 
+  // Fields by part-select, which compiles far smaller than the model's bit loop.
+  function automatic longint field_32(logic [SET_BITS-1:0] set, int lsb);
+    return longint'($signed(set[lsb +: 32]));
+  endfunction
+
+  function automatic longint field_24(logic [SET_BITS-1:0] set, int lsb);
+    return longint'($signed(set[lsb +: 24]));
+  endfunction
+
   function automatic void put_field(ref logic [SET_BITS-1:0] set, input int lsb,
                                     input int width, input longint value);
-    for (int k = 0; k < width; k++)
-      set[lsb + k] = value[k];
+    logic [SET_BITS-1:0] mask;
+    mask = ((SET_BITS'(1) << width) - SET_BITS'(1)) << lsb;
+    set  = (set & ~mask) | ((SET_BITS'(value) << lsb) & mask);
   endfunction
 
   function automatic void put_plane(ref logic [SET_BITS-1:0] set, input int plane,
@@ -245,9 +255,9 @@ module tile_quad_tb;
   localparam longint ORIGIN_MIN = -(longint'(1) <<< 35);
 
   function automatic longint origin_exact(logic [SET_BITS-1:0] set, int plane, int gx, int gy);
-    return sfield(set, 96 * plane, 32) * longint'(4 * gx)
-         + sfield(set, 96 * plane + 32, 32) * longint'(4 * gy)
-         + sfield(set, 96 * plane + 64, 32);
+    return field_32(set, 96 * plane) * longint'(4 * gx)
+         + field_32(set, 96 * plane + 32) * longint'(4 * gy)
+         + field_32(set, 96 * plane + 64);
   endfunction
 
   function automatic logic [493:0] make_broadcast(logic [SET_BITS-1:0] set, int gx, int gy,
@@ -488,7 +498,7 @@ module tile_quad_tb;
         put_plane(set, 0, 0, 0, 0);
         put_plane(set, 1, 0, 0, 4096 + longint'(pick(4096)));
         reciprocal(ONE, m, e);
-        weight = barycentric(sfield(set, 160, 32), m, e);
+        weight = barycentric(field_32(set, 160), m, e);
         for (int coord = 0; coord < 2; coord++) begin
           if (coin())
             put_terms(set, coord, longint'(8388607), random_signed(24, 0),
@@ -611,7 +621,7 @@ module tile_quad_tb;
     end
 
     for (int n = 0; n < 4; n++) begin
-      q = plane_at(sfield(set, 192, 32), sfield(set, 224, 32), sfield(set, 256, 32),
+      q = plane_at(field_32(set, 192), field_32(set, 224), field_32(set, 256),
                    gx, gy, pixel[n] % 4, pixel[n] / 4);
       if (q <= 0)
         hit[EDGE_W_NEGATIVE] = 1'b1;
@@ -619,8 +629,8 @@ module tile_quad_tb;
         hit[EDGE_W_TINY] = 1'b1;
       for (int plane = 0; plane < 3; plane++) begin
         twice = 2 * origin_exact(set, plane, gx, gy)
-              + sfield(set, 96 * plane, 32) * longint'(odd_x[n])
-              + sfield(set, 96 * plane + 32, 32) * longint'(odd_y[n]);
+              + field_32(set, 96 * plane) * longint'(odd_x[n])
+              + field_32(set, 96 * plane + 32) * longint'(odd_y[n]);
         if (twice > 2 * longint'(32'h7fff_ffff) + 1 || twice < -(longint'(1) <<< 32) - 1)
           hit[EDGE_PIXEL_SATURATED] = 1'b1;
         if ((twice >= 2 * longint'(32'h7fff_ffff) - 2 && twice <= 2 * longint'(32'h7fff_ffff) + 2) ||
@@ -663,14 +673,14 @@ module tile_quad_tb;
 
     // rounding ties on the way to u and v, and in the lengths
     for (int n = 0; n < 4; n++) begin
-      q = plane_at(sfield(set, 192, 32), sfield(set, 224, 32), sfield(set, 256, 32),
+      q = plane_at(field_32(set, 192), field_32(set, 224), field_32(set, 256),
                    gx, gy, pixel[n] % 4, pixel[n] / 4);
       reciprocal(q, m, e);
       if (q >= (longint'(1) <<< 30) && q < longint'(32'h7fff_ffff))
         hit[EDGE_W_TOP_BINADE] = 1'b1;
       for (int k = 0; k < 2; k++) begin
-        plane_value[k] = plane_at(sfield(set, 96 * k, 32), sfield(set, 96 * k + 32, 32),
-                                  sfield(set, 96 * k + 64, 32), gx, gy, pixel[n] % 4, pixel[n] / 4);
+        plane_value[k] = plane_at(field_32(set, 96 * k), field_32(set, 96 * k + 32),
+                                  field_32(set, 96 * k + 64), gx, gy, pixel[n] % 4, pixel[n] / 4);
         product = plane_value[k] * longint'(m);
         if ((product & ((longint'(1) <<< (33 - e)) - 1)) == (longint'(1) <<< (32 - e)))
           hit[EDGE_BARY_TIE] = 1'b1;
@@ -679,9 +689,9 @@ module tile_quad_tb;
         bary[k] = barycentric(plane_value[k], m, e);
       end
       for (int coord = 0; coord < 2; coord++) begin
-        product = (sfield(set, 288 + 72 * coord, 24) <<< 14)
-                + bary[0] * sfield(set, 312 + 72 * coord, 24)
-                + bary[1] * sfield(set, 336 + 72 * coord, 24);
+        product = (field_24(set, 288 + 72 * coord) <<< 14)
+                + bary[0] * field_24(set, 312 + 72 * coord)
+                + bary[1] * field_24(set, 336 + 72 * coord);
         if ((product & 64'h3fff) == 64'h2000)
           hit[EDGE_COORD_TIE] = 1'b1;
         if (rne_shift(product, 14) == 8388608 || rne_shift(product, 14) == -8388609)
@@ -856,50 +866,22 @@ module tile_quad_tb;
   logic [SET_BITS-1:0] set;
   group_result_t       g;
 
-  initial begin
-    if (!$value$plusargs("quad=%d", quad_index))
-      quad_index = 0;
-    if (!$value$plusargs("groups=%d", group_count))
-      group_count = 4000;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    quad_col  = quad_index % 2;
-    quad_row  = quad_index / 2;
-    inner_qy  = (quad_row == 0) ? 1 : 0;
-    for (int qx = 0; qx < 2; qx++) begin
-      inner_tile[qx] = 2 * inner_qy + qx;
-      outer_tile[qx] = 2 * (1 - inner_qy) + qx;
-    end
-    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed) ^ (longint'(quad_index) << 32);
-    for (int n = 0; n < 4; n++) begin
-      pos_x[n] = 2'(2 * quad_col + n % 2);
-      pos_y[n] = 2'(2 * quad_row + n / 2);
-    end
-    $display("quad %0d (tiles x %0d-%0d, y %0d-%0d), %0d groups, seed %0d",
-             quad_index, 2 * quad_col, 2 * quad_col + 1, 2 * quad_row, 2 * quad_row + 1,
-             group_count, seed);
+  logic running = 1'b0;
+  logic done    = 1'b0;
+  int   cycle   = -1;
+  int   last_cycle;
 
-    scan_en     = 1'b0;
-    rst_n       = 1'b0;
-    bcast       = '0;
-    edge_index  = 0;
-    errors      = 0;
-    reset_left  = 6;
-    after_reset = 0;
-    for (int n = 0; n < 4; n++)
-      pt_in[n] = '0;
-    outer_junk[0] = '0;
-    outer_junk[1] = '0;
-    for (int n = 0; n < 4; n++)
-      mate_junk[n] = '0;
-    check_tables();
-
-    for (int cycle = 0; cycle < group_count + LATENCY + 4; cycle++) begin
-      @(posedge clk);
-      edge_index = cycle;
+  always @(posedge clk) begin
+    if (running && !done) begin
+      cycle           = cycle + 1;
+      edge_index      = cycle;
       reset_at[cycle] = rst_n;
-      pt_at[cycle] = {pt_in[3], pt_in[2], pt_in[1], pt_in[0]};
-      @(negedge clk);
+      pt_at[cycle]    = {pt_in[3], pt_in[2], pt_in[1], pt_in[0]};
+    end
+  end
+
+  always @(negedge clk) begin
+    if (running && !done && cycle >= 0) begin
       check_edge(cycle);
 
       // next edge: reset, junk on ignored inputs, pass-through
@@ -941,7 +923,54 @@ module tile_quad_tb;
       end
       if (rst_n && after_reset > 0)
         after_reset--;
+      if (cycle == last_cycle)
+        done = 1'b1;
     end
+  end
+
+  initial begin
+    if (!$value$plusargs("quad=%d", quad_index))
+      quad_index = 0;
+    if (!$value$plusargs("groups=%d", group_count))
+      group_count = 4000;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    quad_col  = quad_index % 2;
+    quad_row  = quad_index / 2;
+    inner_qy  = (quad_row == 0) ? 1 : 0;
+    for (int qx = 0; qx < 2; qx++) begin
+      inner_tile[qx] = 2 * inner_qy + qx;
+      outer_tile[qx] = 2 * (1 - inner_qy) + qx;
+    end
+    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed) ^ (longint'(quad_index) << 32);
+    for (int n = 0; n < 4; n++) begin
+      pos_x[n] = 2'(2 * quad_col + n % 2);
+      pos_y[n] = 2'(2 * quad_row + n / 2);
+    end
+    $display("quad %0d (tiles x %0d-%0d, y %0d-%0d), %0d groups, seed %0d",
+             quad_index, 2 * quad_col, 2 * quad_col + 1, 2 * quad_row, 2 * quad_row + 1,
+             group_count, seed);
+
+    scan_en     = 1'b0;
+    rst_n       = 1'b0;
+    bcast       = '0;
+    edge_index  = 0;
+    errors      = 0;
+    reset_left  = 6;
+    after_reset = 0;
+    for (int n = 0; n < 4; n++)
+      pt_in[n] = '0;
+    outer_junk[0] = '0;
+    outer_junk[1] = '0;
+    for (int n = 0; n < 4; n++)
+      mate_junk[n] = '0;
+    check_tables();
+
+    // The cycles run in the edge processes below, which keeps the model's
+    // large inlined functions out of this timed process.
+    last_cycle = group_count + LATENCY + 3;
+    running    = 1'b1;
+    wait (done);
 
     $display("checked %0d groups, %0d valid quads", checked_groups, checked_quads);
     for (int b = 0; b < EDGE_COUNT; b++) begin
