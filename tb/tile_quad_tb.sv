@@ -966,7 +966,7 @@ module tile_quad_tb;
       mate_junk[n] = '0;
     check_tables();
 
-    // The cycles run in the edge processes below, which keeps the model's
+    // The cycles run in the edge processes above, which keeps the model's
     // large inlined functions out of this timed process.
     last_cycle = group_count + LATENCY + 3;
     running    = 1'b1;
