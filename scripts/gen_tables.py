@@ -46,6 +46,9 @@ def write_rom(folder, name, description, index_bits, value_bits, values):
         assert 0 <= value < (1 << value_bits), (name, value)
 
     digits = (value_bits + 3) // 4
+    index_range = f"[{index_bits - 1}:0]"
+    value_range = f"[{value_bits - 1}:0]"
+    column = max(len(index_range), len(value_range))
     lines = [
         RULE,
         f"// {name}.sv : {description}",
@@ -53,8 +56,8 @@ def write_rom(folder, name, description, index_bits, value_bits, values):
         RULE,
         "",
         f"module {name} (",
-        f"  input  logic [{index_bits - 1}:0] index,",
-        f"  output logic [{value_bits - 1}:0] value",
+        f"  input  logic {index_range:<{column}} index,",
+        f"  output logic {value_range:<{column}} value",
         ");",
         "",
         "  always_comb begin",

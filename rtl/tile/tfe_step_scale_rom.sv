@@ -4,7 +4,7 @@
 // =============================================================================
 
 module tfe_step_scale_rom (
-  input  logic [3:0] index,
+  input  logic [3:0]  index,
   output logic [16:0] value
 );
 
