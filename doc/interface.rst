@@ -431,8 +431,10 @@ unchanged, because the pixel offsets add less than 2^10 and any origin beyond
 Each tile sends its u and v (bits 23..0 and 47..24) and its fine derivatives on
 its mate ports. The horizontal mate ports carry the derivatives in y (bits
 71..48 du/dy, 95..72 dv/dy) and the vertical mate port the derivatives in x (bits
-71..48 du/dx, 95..72 dv/dx), one cycle after the u and v that they come from. The
-same data leaves on both horizontal ports. A tile reads only the ports that face
+71..48 du/dx, 95..72 dv/dx), two cycles after the u and v that they come from,
+since the difference is captured in one cycle and saturated in the next. Each
+mate port is driven by registers of its own, and the same data leaves on both
+horizontal ports. A tile reads only the ports that face
 its mates. Inputs that face no mate are tied low or driven by a tile of the
 next quad, and are ignored.
 
