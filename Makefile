@@ -52,3 +52,8 @@ all: $(ALL_TARGETS)
 
 # CI: each level adds its checks to TEST_TARGETS
 test: $(TEST_TARGETS)
+
+# The CI entry point runs each check on its own and counts the results
+.PHONY: list-tests
+list-tests:
+	@echo $(TEST_TARGETS)

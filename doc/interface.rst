@@ -332,7 +332,10 @@ Port            Width  Dir  Description
 
 Chains 4r to 4r + 3 run through tile row r from west to east. Chains 16 to 19
 hold the strip's core registers and chain 20 the ``ring_clk`` registers. Every
-chain shifts on the rising edge of its clock. Scan is inserted in the layout
+chain shifts on the rising edge of its clock. The kit's scan flip-flop has an
+inverting output and a chain links each flip-flop's output straight to the next
+scan input, so every stage of a chain inverts the shifted bit. A tile chain ends
+in a lockup latch that passes the bit unchanged. Scan is inserted in the layout
 flow, so the RTL ties ``scan_out`` low.
 
 8. Tile ports
