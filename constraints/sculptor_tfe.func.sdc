@@ -15,11 +15,17 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ------------------------------------------------------------------------------
-# Mode
+# Mode and constants
 # ------------------------------------------------------------------------------
 
 # Scan enable held low: functional capture, and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
+
+# An outer tile's bcast_a_in is tied low and its bcast_b_out is a plain
+# feed-through of it, so bcast_b_out is constant. The tile's timing view has
+# no function to carry the tie through, so the constant is stated here, and
+# the inner tiles' unused bcast_b_in are not left as unclocked endpoints.
+set_case_analysis 0 [get_pins {u_tile_r0c*/bcast_b_out[*] u_tile_r3c*/bcast_b_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Drive, load and derates
@@ -82,8 +88,8 @@ set_output_delay {*}$core -min 0   [get_ports pt_out*]
 # clk : scan chains 0 to 19
 # ------------------------------------------------------------------------------
 
-# Only the last flip-flop of each chain reaches scan_out in this mode, so the
-# scan ports take the result budget.
+# The scan ports take the result budget, less 200 ps on scan_out, because each
+# tile chain ends in a lockup latch that launches on the falling edge of clk.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
@@ -93,7 +99,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
 
 set_input_delay  {*}$core -max 400 $core_scan_in
 set_input_delay  {*}$core -min 0   $core_scan_in
-set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -max 200 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 
 # ------------------------------------------------------------------------------
@@ -113,7 +119,7 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
 
 set_input_delay  {*}$ring -max 400 [get_ports {scan_in[20]}]
 set_input_delay  {*}$ring -min 0   [get_ports {scan_in[20]}]
-set_output_delay {*}$ring -max 400 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -max 200 [get_ports {scan_out[20]}]
 set_output_delay {*}$ring -min 0   [get_ports {scan_out[20]}]
 
 # ------------------------------------------------------------------------------

@@ -15,11 +15,17 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ------------------------------------------------------------------------------
-# Mode
+# Mode and constants
 # ------------------------------------------------------------------------------
 
 # Scan enable held high: every register shifts, and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+
+# An outer tile's bcast_a_in is tied low and its bcast_b_out is a plain
+# feed-through of it, so bcast_b_out is constant. The tile's timing view has
+# no function to carry the tie through, so the constant is stated here, and
+# the inner tiles' unused bcast_b_in are not left as unclocked endpoints.
+set_case_analysis 0 [get_pins {u_tile_r0c*/bcast_b_out[*] u_tile_r3c*/bcast_b_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Drive, load and derates
@@ -37,12 +43,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
 
 source /opt/signoff/sdc.tcl
 
-# The functional ports keep their functional budgets, so that no port is left
-# unconstrained while the chains shift.
-
 # ------------------------------------------------------------------------------
 # clk : group input (west)
 # ------------------------------------------------------------------------------
+
+# The functional ports keep their functional budgets, so that no port is left
+# unconstrained while the chains shift.
 
 set core [at_mean_arrival clk]
 

@@ -27,8 +27,9 @@ sdc  = ["constraints/sculptor_tfe.scan_shift.sdc"]
 # -----------------------------------------------------------------------------
 
 # The specification budgets no scan port. In shift they take 40% of the
-# 10 ns period, and in functional mode, where only the last flip-flop of each
-# chain reaches them, the result budget of 0.4 ns.
+# 10 ns period. In functional mode scan_in takes the result budget of 0.4 ns,
+# and scan_out 0.2 ns, because each tile chain ends in a lockup latch that
+# launches on the falling edge of clk.
 [[timing.port]]
 name       = "scan_in*"
 modes      = ["scan_shift"]
@@ -47,7 +48,7 @@ input_ns   = [0.0, 0.4]
 [[timing.port]]
 name       = "scan_out*"
 modes      = ["func"]
-output_ns  = [0.0, 0.4]
+output_ns  = [0.0, 0.2]
 
 # In shift every port keeps at least its functional budget, the smallest of
 # which is 0.4 ns.

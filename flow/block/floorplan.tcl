@@ -142,8 +142,15 @@ foreach name $srams {
 # ------------------------------------------------------------------------------
 
 # Each half of the tile array (tiles and channels) keeps rows only in the east
-# and west edge bands, so the channels stay plain routing channels.
-set halves [list $south_half $north_half]
+# and west edge bands, so the channels stay plain routing channels. A site and
+# a row are left free around the array, or the rails of the rows beside a tile
+# would touch its obstruction.
+set halves {}
+foreach half [list $south_half $north_half] {
+  lassign $half hx0 hy0 hx1 hy1
+  lappend halves [list [expr {$hx0 - $site_w}] [expr {$hy0 - $row_h}] \
+                       [expr {$hx1 + $site_w}] [expr {$hy1 + $row_h}]]
+}
 
 foreach row [$block getRows] {
   set box  [$row getBBox]

@@ -11,18 +11,21 @@ source [file join [file dirname [info script]] load.tcl]
 buffer_ports
 
 # ------------------------------------------------------------------------------
-# Strip logic
+# Regions
 # ------------------------------------------------------------------------------
 
-# The edge bands hold only port buffers (the one cell on a port's net), ties
-# and, later, clock buffers. All other strip cells are held in the strip band, or a register whose port is on
-# the north or south edge would be drawn into that edge band, far from the
-# rest of its logic.
+# Regions act as fences for the cells outside them. The driver region under
+# each inner tile holds its launch registers, and the strip region holds all
+# other strip logic, so that a register whose port is on the north or south
+# edge stays with the rest of its logic. The edge bands stay open to the
+# buffers of the ports beside the tiles (the one cell on a port's net), the
+# ties and, later, clock buffers.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
 
-set strip_y0 0
-set strip_y1 [[$block getDieArea] yMax]
+set strip_y0 [$die yMin]
+set strip_y1 [$die yMax]
 foreach inst [$block getInsts] {
   if {![regexp {^u_tile_r([12])c} [$inst getName]]} continue
   set box [$inst getBBox]
@@ -33,33 +36,112 @@ foreach inst [$block getInsts] {
   }
 }
 
-set port_cells {}
+set strip [odb::dbRegion_create $block strip]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip [$die xMin] $strip_y0 [$die xMax] $strip_y1
+
+# The ports at the ends of the strip keep their buffers in the strip.
+array set band_cell {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
-  lappend port_cells [[[lindex [$net getITerms] 0] getInst] getName]
+  set pin_y [[$bterm getBBox] yMin]
+  if {$pin_y >= $strip_y0 && $pin_y <= $strip_y1} continue
+  set band_cell([[[lindex [$net getITerms] 0] getInst] getName]) 1
 }
-set port_cells [lsort -unique $port_cells]
 
-set region [odb::dbRegion_create $block strip]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region 0 $strip_y0 [[$block getDieArea] xMax] $strip_y1
 set held 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isFixed] || [$inst getRegion] ne "NULL"} continue
-  if {[string match TIE* [$master getName]]} continue
-  if {[lsearch -sorted $port_cells [$inst getName]] >= 0} continue
-  $region addInst $inst
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getRegion] ne "NULL"} continue
+  if {[string match TIE* [[$inst getMaster] getName]] || [info exists band_cell([$inst getName])]} continue
+  $strip addInst $inst
   incr held
 }
-puts "place: $held strip cells held in the strip band"
+puts "place: $held cells held in the strip"
+
+# Cells that a repair or the tie split adds belong to no region. After each
+# such step, a new cell that stands in a driver region joins it, and every
+# other new cell but a tie joins the strip, since a repair works on strip
+# nets. The timing-driven placer's own buffers may not be placed yet, and go
+# by where they were put. The port buffers of the edge bands stay free, and
+# so does a new cell on the net of a port beside the tiles.
+proc hold_new_cells {} {
+  global band_cell strip_y0 strip_y1
+  set block [ord::get_db_block]
+  set strip [$block findRegion strip]
+  set held  0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getRegion] ne "NULL"} continue
+    if {[info exists band_cell([$inst getName])]} continue
+    set on_band_port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach bterm [$net getBTerms] {
+        set pin_y [[$bterm getBBox] yMin]
+        if {$pin_y < $strip_y0 || $pin_y > $strip_y1} { set on_band_port 1 }
+      }
+    }
+    if {$on_band_port} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set home ""
+    foreach region [$block getRegions] {
+      if {![string match drivers_* [$region getName]]} continue
+      set area [lindex [$region getBoundaries] 0]
+      if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+        set home $region
+      }
+    }
+    if {$home eq "" && ![string match TIE* [[$inst getMaster] getName]]} { set home $strip }
+    if {$home eq ""} continue
+    $home addInst $inst
+    incr held
+  }
+  return $held
+}
 
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
 global_placement -density 0.55 -pad_left 1 -pad_right 1
+
+# ------------------------------------------------------------------------------
+# Port buffers at their pins
+# ------------------------------------------------------------------------------
+
+# A port beside the tiles has a channel between it and the strip. Its buffer
+# is put beside the pin, legalized and locked there, and the port's net is
+# kept from repair, so that the channel wire starts at the buffer's output
+# and is not led back and forth through the channel. The buffer may still be
+# resized.
+set site   [[lindex [$block getRows] 0] getSite]
+set row_h  [expr {double([$site getHeight]) / $dbu}]
+set site_w [expr {double([$site getWidth]) / $dbu}]
+set die_x0 [expr {double([$die xMin]) / $dbu}]
+set die_y0 [expr {double([$die yMin]) / $dbu}]
+set die_x1 [expr {double([$die xMax]) / $dbu}]
+set die_y1 [expr {double([$die yMax]) / $dbu}]
+set pinned {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![info exists band_cell([$inst getName])]} continue
+  set pin [$bterm getBBox]
+  set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+  set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
+  set x [expr {min(max($x, $die_x0 + 2 * $site_w), $die_x1 - 12 * $site_w)}]
+  set y [expr {min(max($y, $die_y0 + $row_h), $die_y1 - 2 * $row_h)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  lappend pinned $inst
+  set_dont_touch [get_nets [$net getName]]
+}
+detailed_placement
+foreach inst $pinned { $inst setPlacementStatus LOCKED }
+puts "place: [llength $pinned] port buffers locked beside their pins"
 
 # ------------------------------------------------------------------------------
 # Channel nets
@@ -93,6 +175,7 @@ if {[llength $channel_nets]} {
 # scan_en is held by case analysis in both modes, so its buffer tree is asked for.
 estimate_parasitics -placement
 repair_design -case_ports
+puts "place: [hold_new_cells] new cells held in their regions"
 
 # ------------------------------------------------------------------------------
 # Timing-driven placement
@@ -100,10 +183,41 @@ repair_design -case_ports
 
 global_placement -incremental -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
+# ------------------------------------------------------------------------------
+# Outer tile feeds
+# ------------------------------------------------------------------------------
+
+# The reset and scan enable of an outer tile reach it through a channel, where
+# no buffer can stand, and enter at its edge A beside the die edge. Each gets
+# a buffer of its own in the edge band right at the pin, after the timing-driven
+# pass so that it stays there, and the channel wire ends in one buffer input.
+foreach inst [$block getInsts] {
+  if {![regexp {^u_tile_r([03])c([0-3])$} [$inst getName] - row column]} continue
+  set box [$inst getBBox]
+  foreach pin {rst_n scan_en} {
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set x [expr {floor(double([$pin_box xMin]) / $dbu / $site_w) * $site_w}]
+    if {$row == 0} {
+      set y [expr {ceil(double([$box yMax]) / $dbu / $row_h + 1) * $row_h}]
+    } else {
+      set y [expr {floor(double([$box yMin]) / $dbu / $row_h - 2) * $row_h}]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+                              -load_pins [get_pins [$inst getName]/$pin] \
+                              -location [list $x $y] \
+                              -buffer_name feed_r${row}c${column}_$pin \
+                              -net_name feed_r${row}c${column}_$pin]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set_dont_touch [get_cells [$buffer getName]]
+    set band_cell([$buffer getName]) 1
+  }
+}
+
 # The timing-driven pass moves cells after the first repair, so slew and load
 # are repaired again on the final positions.
 estimate_parasitics -placement
 repair_design -case_ports
+puts "place: [hold_new_cells] new cells held in their regions"
 
 # ------------------------------------------------------------------------------
 # Ties
@@ -136,11 +250,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $joined ties of inner tiles joined the driver regions"
+puts "place: [hold_new_cells] new cells held in their regions"
 
 # ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------
 
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+
+# Sizing and buffering on the legal placement, logic and pins kept, so that
+# the strip reaches the clock tree stage near its target.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+puts "place: [hold_new_cells] new cells held in their regions"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
