@@ -262,8 +262,16 @@ detailed_placement
 # Setup repair
 # ------------------------------------------------------------------------------
 
-# Sizing and buffering on the legal placement, logic and pins kept, so that
-# the strip reaches the clock tree stage near its target.
+# The repairs before and during the timing-driven pass leave chains of small
+# buffers on nets that have since moved (up to twenty in a row, 300 ps, on the
+# credit inputs). All buffers but the ones held by hand are taken out and the
+# nets are repaired once more on the legal placement, then sized and buffered
+# for setup, logic and pins kept.
+remove_buffers
+estimate_parasitics -placement
+repair_design -case_ports
+puts "place: [hold_new_cells] new cells held in their regions"
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 puts "place: [hold_new_cells] new cells held in their regions"
