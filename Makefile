@@ -46,6 +46,7 @@ TEST_TARGETS :=
 
 include flow/tile.mk
 -include flow/block.mk
+-include flow/checks.mk
 
 .PHONY: all test
 all: $(ALL_TARGETS)
