@@ -22,11 +22,12 @@ synth_run = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_INCLUDE='$(3)' \
 # -----------------------------------------------------------------------------
 # Place and route
 # -----------------------------------------------------------------------------
-PNR         := laypnr
-PNR_THREADS := 4
+PNR               := laypnr
+PNR_THREADS       := 4
+PNR_ROUTE_THREADS := 8
 
-# $(call pnr_run,script,log)
-pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1) > /dev/null
+# $(call pnr_run,script,log[,threads])
+pnr_run = $(PNR) -no_init -no_splash -threads $(or $(3),$(PNR_THREADS)) -exit -log $(2) $(1) > /dev/null
 
 # -----------------------------------------------------------------------------
 # Simulation
