@@ -28,8 +28,15 @@ tile_env = KIT_LIBS='$(KIT_LIBS_SS)' KIT_TECH_LEF='$(KIT_TECH_LEF)' \
 # tile stages while the tile's own build runs.
 TILE_LOCK = flock $(TILE)/.lock env
 
-# $(call tile_run,script,input,output base[,more environment])
-tile_run = $(TILE_LOCK) $(tile_env) $(4) STAGE_IN='$(2)' STAGE_OUT='$(3)' $(call pnr_run,$(TILE_SCRIPTS)/$(1),$(3).log)
+# $(call tile_run,script,input,output base[,more environment[,threads]])
+tile_run = $(TILE_LOCK) $(tile_env) $(4) STAGE_IN='$(2)' STAGE_OUT='$(3)' $(call pnr_run,$(TILE_SCRIPTS)/$(1),$(3).log,$(5))
+
+# Behind the clock tree the stages read the fast corner too, for hold, and
+# time the port delays from the mean clock arrival.
+tile_tree_env = KIT_LIBS_FAST='$(KIT_LIBS_FF)' CLOCK_TREE_BUILT=1
+
+# Routed stages extract their wires with the platform's rules
+tile_route_env = $(tile_tree_env) KIT_RCX_RULES='$(KIT_DIR)/rcx_patterns.rules'
 
 TILE_COMMON := $(TILE_SCRIPTS)/load.tcl $(TILE_SCRIPTS)/settings.tcl $(TILE_SDC)
 
@@ -52,14 +59,14 @@ $(TILE)/1_synth.v: $(TILE_STAMP)/1_synth
 # -----------------------------------------------------------------------------
 # Layout stages
 # -----------------------------------------------------------------------------
-# $(call tile_step,stage,script,input file,more inputs)
+# $(call tile_step,stage,script,input file,more inputs[,more environment[,threads]])
 define tile_step
 $(TILE_STAMP)/$(1): $(TILE)/$(3) $(TILE_SCRIPTS)/$(2) $(TILE_COMMON) $(4) FORCE
-	$$(call stamp,$$(call tile_run,$(2),$(TILE)/$(3),$(TILE)/$(1)))
+	$$(call stamp,$$(call tile_run,$(2),$(TILE)/$(3),$(TILE)/$(1),$(5),$(6)))
 
 $(TILE)/$(1).odb: $(TILE_STAMP)/$(1)
 	@echo "layout: $(1)"
-	@start=$$$$(date +%s); $$(call tile_run,$(2),$(TILE)/$(3),$(TILE)/$(1)); \
+	@start=$$$$(date +%s); $$(call tile_run,$(2),$(TILE)/$(3),$(TILE)/$(1),$(5),$(6)); \
 	 echo "layout: $(1) $$$$(( $$$$(date +%s) - start )) s"
 
 $(TILE)/$(1).def: $(TILE)/$(1).odb
@@ -75,11 +82,38 @@ $(eval $(call tile_step,3_2_stitch,stitch.tcl,3_1_gplace.odb))
 $(eval $(call tile_step,3_3_repair,repair.tcl,3_2_stitch.odb))
 $(eval $(call tile_step,3_4_tplace,tplace.tcl,3_3_repair.odb))
 $(eval $(call tile_step,3_5_place,dplace.tcl,3_4_tplace.odb,$(TILE_SCRIPTS)/report.tcl))
+$(eval $(call tile_step,4_1_cts,cts.tcl,3_5_place.odb,$(TILE_SCRIPTS)/report.tcl,$(tile_tree_env)))
+$(eval $(call tile_step,5_1_grt,groute.tcl,4_1_cts.odb,$(TILE_SCRIPTS)/report.tcl,$(tile_tree_env)))
+$(eval $(call tile_step,5_2_route,route.tcl,5_1_grt.odb,$(TILE_SCRIPTS)/report.tcl,$(tile_route_env),$(PNR_ROUTE_THREADS)))
+$(eval $(call tile_step,5_3_eco,eco.tcl,5_2_route.odb,$(TILE_SCRIPTS)/report.tcl,$(tile_route_env),$(PNR_ROUTE_THREADS)))
+$(eval $(call tile_step,6_final,final.tcl,5_3_eco.odb,$(TILE_SCRIPTS)/report.tcl,$(tile_route_env)))
 
-.PHONY: synth-tile floorplan-tile place-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_4_scan.odb
 place-tile: $(TILE)/3_5_place.odb
+cts-tile: $(TILE)/4_1_cts.odb
+grt-tile: $(TILE)/5_1_grt.odb
+route-tile: $(TILE)/5_3_eco.odb
+final-tile: $(TILE)/6_final.odb
+
+# -----------------------------------------------------------------------------
+# GDS: the final DEF merged with the kit's cell layouts
+# -----------------------------------------------------------------------------
+TILE_CELL_GDS := $(foreach flavor,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+TILE_LYT      := $(KIT_DIR)/KLayout/asap7.lyt
+
+$(TILE_STAMP)/gds: $(TILE)/6_final.def $(TILE_SCRIPTS)/gds.py FORCE
+	$(call stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_CELL_GDS) $(TILE_LYT))
+
+$(TILE)/6_final.gds: $(TILE_STAMP)/gds
+	@echo "gds: $(TILE_TOP)"
+	@klayout -zz -r $(TILE_SCRIPTS)/gds.py -rd top='$(TILE_TOP)' -rd design_def='$(TILE)/6_final.def' \
+	    -rd tech='$(TILE_LYT)' -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
+	    -rd cells='$(TILE_CELL_GDS)' -rd out='$@' > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
+
+.PHONY: gds-tile
+gds-tile: $(TILE)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Views for the block: LEF abstract and one Liberty view a corner
@@ -87,18 +121,22 @@ place-tile: $(TILE)/3_5_place.odb
 TILE_VIEWS := $(TILE)/views
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-$(TILE_STAMP)/views: $(TILE)/3_5_place.odb $(TILE_SCRIPTS)/views.tcl $(TILE_COMMON) FORCE
-	$(call stamp,$(tile_env) $(KIT_LIBS_TT) $(KIT_LIBS_FF))
+# The views are written from the final database, with the tree propagated and
+# the wires extracted.
+tile_view_env = TILE_VIEWS=1 CLOCK_TREE_BUILT=1 KIT_RCX_RULES='$(KIT_DIR)/rcx_patterns.rules'
+
+$(TILE_STAMP)/views: $(TILE)/6_final.odb $(TILE_SCRIPTS)/views.tcl $(TILE_COMMON) FORCE
+	$(call stamp,$(tile_env) $(tile_view_env) $(KIT_LIBS_TT) $(KIT_LIBS_FF))
 
 $(TILE_VIEWS)/tfe_tile.lef $(TILE_VIEWS)/tfe_tile_ss.lib &: $(TILE_STAMP)/views
 	@mkdir -p $(TILE_VIEWS)
-	@$(call tile_run,views.tcl,$(TILE)/3_5_place.odb,$(TILE_VIEWS)/tfe_tile_ss,TILE_VIEWS=1 VIEW_LEF='$(TILE_VIEWS)/tfe_tile.lef')
+	@$(call tile_run,views.tcl,$(TILE)/6_final.odb,$(TILE_VIEWS)/tfe_tile_ss,$(tile_view_env) VIEW_LEF='$(TILE_VIEWS)/tfe_tile.lef')
 
 # Each corner is written in a session of its own, with only its libraries,
 # so that no view takes another corner's clock-to-output.
 $(TILE_VIEWS)/tfe_tile_%.lib: $(TILE_STAMP)/views
 	@mkdir -p $(TILE_VIEWS)
-	@$(call tile_run,views.tcl,$(TILE)/3_5_place.odb,$(TILE_VIEWS)/tfe_tile_$*,TILE_VIEWS=1 KIT_LIBS='$(KIT_LIBS_$(call upper,$*))')
+	@$(call tile_run,views.tcl,$(TILE)/6_final.odb,$(TILE_VIEWS)/tfe_tile_$*,$(tile_view_env) KIT_LIBS='$(KIT_LIBS_$(call upper,$*))')
 
 .PHONY: views-tile
 views-tile: $(TILE_VIEWS)/tfe_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/tfe_tile_$(corner).lib)
@@ -106,18 +144,25 @@ views-tile: $(TILE_VIEWS)/tfe_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/t
 # -----------------------------------------------------------------------------
 # Layout picture
 # -----------------------------------------------------------------------------
-$(TILE_STAMP)/picture: $(TILE)/3_5_place.def $(TILE_SCRIPTS)/picture.tcl FORCE
+$(TILE_STAMP)/picture: $(TILE)/6_final.def $(TILE_SCRIPTS)/picture.tcl FORCE
 	$(call stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS))
 
 $(TILE)/tfe_tile.png: $(TILE_STAMP)/picture
-	@KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' STAGE_IN='$(TILE)/3_5_place.def' STAGE_OUT='$@' \
+	@KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' STAGE_IN='$(TILE)/6_final.def' STAGE_OUT='$@' \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(TILE)/picture.log \
 	    $(TILE_SCRIPTS)/picture.tcl > /dev/null
 
 .PHONY: picture-tile
 picture-tile: $(TILE)/tfe_tile.png
 
-ALL_TARGETS += place-tile views-tile picture-tile
+ALL_TARGETS += gds-tile views-tile picture-tile
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+.PHONY: signoff-tile
+signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
+	$(SIGNOFF) run $(TILE_CONFIG) -j 8
 
 # -----------------------------------------------------------------------------
 # CI checks

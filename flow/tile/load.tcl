@@ -4,10 +4,27 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-foreach lib $::env(KIT_LIBS) {
-    read_liberty $lib
+# From the clock tree on, hold is repaired at the fast corner, so those
+# stages read both corners.
+if {[info exists ::env(KIT_LIBS_FAST)]} {
+    define_corners slow fast
+    foreach lib $::env(KIT_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(KIT_LIBS_FAST) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(KIT_LIBS) {
+        read_liberty $lib
+    }
 }
 read_db $::env(STAGE_IN)
+
+# Port delays count from the mean arrival of the built tree
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(TILE_SDC)
 source $::env(KIT_RC_TCL)
 

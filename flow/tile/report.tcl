@@ -2,10 +2,13 @@
 # report.tcl : setup timing, cells and area of a stage
 # =============================================================================
 
-# Clocks are ideal until the tree is built, so the slack below leaves out
-# skew and clock latency. Scan flops, clock gates, 5% derates and the setup
-# uncertainty are all in.
-estimate_parasitics -placement
+# Clocks are ideal until the tree is built, so the slack of the placement
+# stages leaves out skew and clock latency. Scan flops, clock gates, 5%
+# derates and the uncertainties are all in. Routed stages set their own
+# parasitics before this report.
+if {![info exists report_parasitics_set]} {
+    estimate_parasitics -placement
+}
 
 set report $::env(STAGE_OUT).rpt
 set block  [ord::get_db_block]

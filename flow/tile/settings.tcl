@@ -51,6 +51,42 @@ set clock_layers     M4-M6
 set place_density    0.68
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Signoff holds the clock-pin slew at TT to 60 ps and the port registers to
+# 30 ps of the mean arrival. The slew aim is read at SS, about a third slower.
+set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     25
+set clock_max_slew     70
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+set setup_margin        10
+# Routing and extraction shift hold by a few ps at FF
+set hold_margin         10
+# The neighbor inputs need about 100 ps at FF each. The kit's hold buffers
+# give about 29 ps (HB4) where BUFx2 gives 11, for 1.4 times the area, so
+# hold repair may use them although the x*p* sizes are barred elsewhere.
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Share of each layer's tracks kept from the global router, for the detailed
+# router's pin access and vias
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+# Each flavor fills beside its own cells, so the implant layers stay whole
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 set scan_lockup_cell   DLLx1_ASAP7_75t_L

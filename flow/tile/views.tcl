@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+read_sdc $::env(TILE_SDC)
 write_timing_model -library_name [file tail $::env(STAGE_OUT)] \
     -cell_name $::env(TILE_TOP) $::env(STAGE_OUT).lib
 
