@@ -82,6 +82,9 @@
       "model": [
         "model/fakeregfile_128x64.sv"
       ]
+    },
+    {
+      "name": "tfe_tile"
     }
   ],
   "platform": "asap7",
