@@ -86,12 +86,12 @@ reason = "outside pins, each taken only by the two-flop synchronizer of its own 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.update_toggle"]
+from   = ["u_ring.update_toggle*"]
 reason = "the ring's update toggle, taken into the core by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.aniso_limit", "u_ring.deriv_mode", "u_ring.lod_bias", "u_ring.lod_min", "u_ring.lod_max"]
+from   = ["u_ring.aniso_limit*", "u_ring.deriv_mode*", "u_ring.lod_bias*", "u_ring.lod_min*", "u_ring.lod_max*"]
 reason = "the settings vector is held for at least one ring cycle after every toggle edge and copied through a clock gate that opens 2 clk cycles after the synchronized edge"
 
 # -----------------------------------------------------------------------------
