@@ -124,4 +124,4 @@ early-block: $(BLOCK)/3_place.def
 bench-block:
 	$(SIGNOFF) run $(BLOCK_CONFIG) --only lock,design,bench
 
-TEST_TARGETS += early-block undriven-block
+TEST_TARGETS += early-block undriven-block trial-route-block

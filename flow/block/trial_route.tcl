@@ -5,7 +5,8 @@
 # Only the tiles and the nets that join two tiles of rows 0 and 1 are kept:
 # edge B pairs across the row channel, and the mate, pass-through and scan
 # nets across the vertical channels of those rows. The south channel is its
-# mirror image.
+# mirror image. The check fails on a DRC violation, overflow, an unrouted net
+# or a tile-to-tile net over 20 um.
 
 read_db $::env(STAGE_IN)
 
@@ -98,3 +99,7 @@ puts [format "trial route: longest tile-to-tile net %.2f um (%s)" $longest $long
 puts [format "trial route: %d nets over 20 um" $over_limit]
 
 write_def $out.def
+
+if {$violations || !$routable || $unrouted || $over_limit} {
+  error "trial route: the row channel does not route clean within 20 um"
+}
