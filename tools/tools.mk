@@ -33,6 +33,12 @@ pnr_run = $(PNR) -no_init -no_splash -threads $(or $(3),$(PNR_THREADS)) -exit -l
 # Simulation
 # -----------------------------------------------------------------------------
 SIM := poppy
+SIM_THREADS := 4
+
+# Cell models run without their timing blocks, from unknown state.
+# $(call sim_run,top,sources,cell models,log[,plusargs[,dump file]])
+sim_run = $(SIM) sim --top $(1) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+    $(if $(3),-nospecify $(addprefix -v ,$(3))) $(if $(6),-vcd $(6)) $(2) $(5) > $(4) 2>&1
 
 # -----------------------------------------------------------------------------
 # Equivalence
