@@ -264,8 +264,8 @@ Edge   Ports
 West   ``pt_in``, group input, ring input, ``ring_id``, clocks, resets,
        ``scan_en``, ``scan_in``
 East   ``pt_out``, coefficient writes, ring output, ``scan_out``
-North  results and credits of pipes ``n0`` and ``n1``
-South  results and credits of pipes ``s0`` and ``s1``, ``cred_open``
+North  results and credits of pipes ``n0`` and ``n1``, ``cred_open``
+South  results and credits of pipes ``s0`` and ``s1``
 =====  ===================================================================
 
 Tiles route signals on M1 to M6 and the block on M1 to M7. M8 and M9 carry power.
@@ -331,7 +331,27 @@ SLVT share        at most 35% of all cells, counted flat; LVT is the base
 Static IR drop    3% per rail, 1.5% in the tile and 1.5% in the block grid
 ================  ==========================================================
 
-The tile area follows from about 7,000 scan flip-flops at 0.36 um2 and 21,000
-other cells at about 0.105 um2, 4,760 um2 of cells, which at 58% gives 8,200 um2.
-The IR-drop limit is shared between the levels because their drops add. Each
-SRAM is counted at 3 mW.
+The planned tile area followed from about 7,000 scan flip-flops at 0.36 um2 and
+21,000 other cells at about 0.105 um2, 4,760 um2 of cells, which at 58% gives
+8,200 um2. The IR-drop limit is shared between the levels because their drops
+add. Each SRAM is counted at 3 mW.
+
+The first synthesis of each level moved the sizes as the following table shows
+(runs tile-01 and block-01).
+
+==========================  ===================  ===============================
+Item                        Planned              First synthesis and floorplan
+==========================  ===================  ===============================
+Tile cells                  28,000               29,671 (6,986 registers)
+Tile cell area with scan    4,760 um2            4,925 um2
+Tile core                   about 99 x 83 um     105.4 x 88.0 um
+Strip cells                 19,000               18,898 (6,664 registers)
+Block die                   about 423 x 397 um   458.35 x 425.79 um
+==========================  ===================  ===============================
+
+The tile core holds the cells at 58% with an allowance of 9% for the hold
+buffers that the minimum input delays of section 7 call for, which a trial hold
+repair at FF measured at 8.6% of area. The B edge holds 701 pin pairs in 67.3 um,
+so the cell area, not the pin wall, sets the tile's width. The block die follows
+from four tiles and three channels across, and from four tile rows, the strip
+band and the edge bands down.
