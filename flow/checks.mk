@@ -1,0 +1,97 @@
+# =============================================================================
+# checks.mk : four-state reset and scan shift simulations
+# =============================================================================
+
+CHECKS    := $(BUILD)/checks
+CHECKS_TB := tb/checks
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+# The kit's cell models are read where they lie. They name only the RVT cells,
+# so the clock gate of the RTL needs the sequential file and the primitives
+# that it uses, and the tile netlist takes them all.
+CELL_MODEL_DIR  := $(KIT_DIR)/verilog/stdcell
+CELL_MODELS_RTL := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+CELL_MODELS     := $(CELL_MODELS_RTL) \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_OA_RVT_TT_201020.v \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                   $(CELL_MODEL_DIR)/empty.v
+
+# The block's RTL with the SRAM model, as sign-off reads them
+FOURSTATE_RTL ?= $(shell python3 -c 'import json; d = json.load(open("designs/sculptor_tfe.json")); \
+                   print(" ".join(d["files"] + [f for m in d["macros"] for f in m.get("model", [])]))')
+
+# The placed tile, written with its DEF from one read of the database
+CHECKS_TILE_PLACE   := $(CHECKS)/tfe_tile_place
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_PLACE).sim.v
+
+# $(call check_result,log,pass line,name,simulator status)
+check_result = grep -E "^(fourstate|scan):" $(1) || true; \
+    if [ $(4) -eq 0 ] && grep -q "^$(2)$$" $(1); then echo "CHECK PASS: $(3)"; \
+    else grep -E "ERROR|error:" $(1) | head -20; echo "CHECK FAIL: $(3), see $(1)"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Placed tile netlist
+# -----------------------------------------------------------------------------
+# The LVT and SLVT cells share the RVT cells' function, so the copy for
+# simulation takes the RVT names that the models give.
+$(CHECKS_TILE_PLACE).v $(CHECKS_TILE_PLACE).def &: $(TILE)/3_5_place.odb scripts/sim_netlist.tcl
+	@mkdir -p $(CHECKS)
+	@$(TILE_LOCK) STAGE_IN='$(TILE)/3_5_place.odb' STAGE_OUT='$(CHECKS_TILE_PLACE)' \
+	    $(call pnr_run,scripts/sim_netlist.tcl,$(CHECKS_TILE_PLACE).log)
+
+$(CHECKS_TILE_PLACE).sim.v: $(CHECKS_TILE_PLACE).v
+	@sed -E 's/^(\s*[A-Za-z0-9_]+_ASAP7_75t_)(L|SL) /\1R /' $< > $@
+
+# -----------------------------------------------------------------------------
+# Four-state reset
+# -----------------------------------------------------------------------------
+# The block runs twice: with both resets at their shortest, so that the core
+# leaves reset while the ring is still in it, and with the core held until
+# the ring reset has ended.
+.PHONY: fourstate fourstate-block fourstate-tile
+fourstate: fourstate-block fourstate-tile
+
+fourstate-block:
+	@mkdir -p $(CHECKS)
+	@status=0; $(call sim_run,tfe_fourstate_tb,$(FOURSTATE_RTL) $(CHECKS_TB)/tfe_fourstate_tb.sv,$(CELL_MODELS_RTL),$(CHECKS)/fourstate_block.log) || status=1; \
+	 $(call check_result,$(CHECKS)/fourstate_block.log,FOURSTATE PASS,fourstate block with the shortest resets,$$status)
+	@status=0; $(call sim_run,tfe_fourstate_tb,$(FOURSTATE_RTL) $(CHECKS_TB)/tfe_fourstate_tb.sv,$(CELL_MODELS_RTL),$(CHECKS)/fourstate_block_late.log,+core_reset_cycles=100) || status=1; \
+	 $(call check_result,$(CHECKS)/fourstate_block_late.log,FOURSTATE PASS,fourstate block with the core reset past the ring reset,$$status)
+
+fourstate-tile: $(CHECKS_TILE_NETLIST)
+	@status=0; $(call sim_run,tfe_tile_fourstate_tb,$(CHECKS_TILE_NETLIST) $(CHECKS_TB)/tfe_tile_fourstate_tb.sv,$(CELL_MODELS),$(CHECKS)/fourstate_tile.log) || status=1; \
+	 $(call check_result,$(CHECKS)/fourstate_tile.log,FOURSTATE PASS,fourstate placed tile,$$status)
+
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+# The tile RTL is dumped after two edges with rst_n low and with rst_n high.
+# The chain map takes a flop as reset where the low rst_n alone makes its
+# register known.
+$(CHECKS)/tile_reset_%.vcd: $(TILE_RTL) $(CHECKS_TB)/tfe_tile_reset_tb.sv
+	@mkdir -p $(CHECKS)
+	@status=0; $(call sim_run,tfe_tile_reset_tb,$(TILE_RTL) $(CHECKS_TB)/tfe_tile_reset_tb.sv,$(CELL_MODELS_RTL),$(CHECKS)/tile_reset_$*.log,$(if $(filter free,$*),+free),$@) || status=1; \
+	 if [ $$status -ne 0 ] || ! grep -q "^RESET DUMP DONE$$" $(CHECKS)/tile_reset_$*.log; then \
+	     cat $(CHECKS)/tile_reset_$*.log; rm -f $@; echo "CHECK FAIL: tile reset dump"; exit 1; fi
+
+CHECKS_SCAN_MAP := $(CHECKS)/tfe_tile_scan_chains_pkg.sv $(CHECKS)/tfe_tile_scan_map.sv
+
+$(CHECKS_SCAN_MAP) &: $(CHECKS_TILE_PLACE).def $(CHECKS)/tile_reset_low.vcd $(CHECKS)/tile_reset_free.vcd scripts/scan_map.py
+	@python3 scripts/scan_map.py --def $(CHECKS_TILE_PLACE).def \
+	    --vcd-reset $(CHECKS)/tile_reset_low.vcd --vcd-free $(CHECKS)/tile_reset_free.vcd \
+	    --vcd-dut tfe_tile_reset_tb.dut --chains 4 --dut tfe_tile_scan_tb.dut \
+	    --package tfe_tile_scan_chains_pkg --module tfe_tile_scan_map \
+	    --package-out $(CHECKS)/tfe_tile_scan_chains_pkg.sv --module-out $(CHECKS)/tfe_tile_scan_map.sv \
+	    --report $(CHECKS)/scan_map.rpt | grep -v "^  reset"
+
+.PHONY: scan-shift-tile
+scan-shift-tile: $(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_MAP)
+	@status=0; $(call sim_run,tfe_tile_scan_tb,$(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_MAP) $(CHECKS_TB)/tfe_tile_scan_tb.sv,$(CELL_MODELS),$(CHECKS)/scan_shift_tile.log) || status=1; \
+	 $(call check_result,$(CHECKS)/scan_shift_tile.log,SCAN PASS,scan shift placed tile,$$status)
+
+TEST_TARGETS += fourstate scan-shift-tile
