@@ -95,3 +95,29 @@ scan-shift-tile: $(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_MAP)
 	 $(call check_result,$(CHECKS)/scan_shift_tile.log,SCAN PASS,scan shift placed tile,$$status)
 
 TEST_TARGETS += fourstate scan-shift-tile
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+# Each check runs again on faulty copies of its input and must fail on each.
+# The runs overwrite the checks' own logs.
+CHECKS_BAD    := $(CHECKS)/bad
+BAD_BLOCK_RTL  = $(subst rtl/strip/tfe_credits.sv,$(CHECKS_BAD)/tfe_credits.sv,$(FOURSTATE_RTL))
+
+# $(call expect_fail,name,make arguments)
+expect_fail = if $(MAKE) --no-print-directory $(2) > $(CHECKS_BAD)/$(1).log 2>&1; then \
+        echo "CHECK FAIL: the checks passed $(1)"; missed=1; \
+    else echo "$(1) fails:"; \
+        grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [a-z ]+: chain)" $(CHECKS_BAD)/$(1).log | head -3 | sed 's/^/    /'; fi
+
+.PHONY: checks-bad-inputs
+checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_copies.py
+	@python3 scripts/bad_copies.py --credits-rtl rtl/strip/tfe_credits.sv --netlist $(CHECKS_TILE_PLACE).sim.v \
+	    --map $(CHECKS)/tfe_tile_scan_map.sv --out $(CHECKS_BAD)
+	@missed=0; \
+	 $(call expect_fail,block_credit_reset,fourstate-block FOURSTATE_RTL='$(BAD_BLOCK_RTL)'); \
+	 $(call expect_fail,tile_no_reset,fourstate-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_no_reset.v); \
+	 $(call expect_fail,tile_swapped,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_swapped.v); \
+	 $(call expect_fail,tile_crossed,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_crossed.v); \
+	 $(call expect_fail,tile_short,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_short.v); \
+	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: every bad input fails its check"

@@ -146,7 +146,6 @@ def read_vcd(path, times, dut):
     values = {}
     snapshots = []
     scope = []
-    now = 0
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -171,7 +170,6 @@ def read_vcd(path, times, dut):
                 time = int(words[0][1:])
                 while len(snapshots) < len(times) and time > times[len(snapshots)]:
                     snapshots.append(dict(values))
-                now = time
             elif words[0][0] in "bBrR":
                 values[words[1]] = words[0][1:]
             elif words[0][0] in "01xXzZ":
@@ -347,11 +345,14 @@ def main():
 
     with open(args.report, "w") as report:
         for chain, (order, latch) in enumerate(chains):
-            report.write(f"chain {chain}: {len(order)} flops, lockup {latch}, first {order[0][0]}, last {order[-1][0]}\n")
+            first = order[0][0].replace("\\", "")
+            last = order[-1][0].replace("\\", "")
+            report.write(f"chain {chain}: {len(order)} flops, lockup {latch}, first {first}, last {last}\n")
         report.write(f"scan flops: {len(on_chain)}\n")
         report.write(f"reset flops: {len(resets)}, {sum(r[3] for r in resets)} set at the first edge\n")
         for chain, position, value, direct in resets:
-            report.write(f"  reset {chains[chain][0][position][0]} chain {chain} position {position} value {value}\n")
+            name = chains[chain][0][position][0].replace("\\", "")
+            report.write(f"  reset {name} chain {chain} position {position} value {value}\n")
     print(open(args.report).read(), end="")
 
 

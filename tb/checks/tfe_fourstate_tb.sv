@@ -175,8 +175,9 @@ module tfe_fourstate_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
-  // Both resets are held for the shortest time that the interface allows and
-  // then released on a falling edge, away from the synchronizers' sampling.
+  // By default both resets are held for the shortest time that the interface
+  // allows. Each is released on a falling edge, away from the synchronizers'
+  // sampling edge.
   initial begin
     rst_n = 1'b0;
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));

@@ -92,13 +92,20 @@ module tfe_tile_scan_tb;
   // Shift through every chain
   // ---------------------------------------------------------------------------
   // A chain of L flops returns bit t of the stream at read L + t, inverted when
-  // L is odd, since every flop inverts and the lockup latch does not.
+  // L is odd, since every flop inverts and the lockup latch does not. After
+  // each edge every flop must also hold the bit of its position in the
+  // layout's chain, which a swap of two flops in the netlist breaks.
   task automatic shift_check();
     int                    cycles;
     logic [CHAINS-1:0]     stream [];
     logic [CHAINS-1:0]     seen [];
     logic [LENGTH_MAX-1:0] held_zero [CHAINS];
     logic [LENGTH_MAX-1:0] held_one [CHAINS];
+    logic [LENGTH_MAX-1:0] expected [CHAINS];
+    logic [LENGTH_MAX-1:0] filled [CHAINS];
+    logic [LENGTH_MAX-1:0] in_chain [CHAINS];
+    int                    order_faults [CHAINS];
+    int                    first_wrong [CHAINS];
 
     cycles = 2 * LENGTH_MAX + MARGIN;
     stream = new[cycles];
@@ -106,26 +113,47 @@ module tfe_tile_scan_tb;
     foreach (stream[t])
       stream[t] = CHAINS'($urandom);
     foreach (held_zero[chain]) begin
-      held_zero[chain] = '0;
-      held_one[chain]  = '0;
+      held_zero[chain]    = '0;
+      held_one[chain]     = '0;
+      expected[chain]     = '0;
+      filled[chain]       = '0;
+      in_chain[chain]     = '0;
+      order_faults[chain] = 0;
+      first_wrong[chain]  = -1;
     end
+    foreach (in_chain[chain])
+      for (int position = 0; position < LENGTH_MAX; position++)
+        in_chain[chain][position] = position < CHAIN_LENGTH[chain];
 
     for (int t = 0; t < cycles; t++) begin
       shift_cycle(stream[t], seen[t]);
       foreach (held_zero[chain]) begin
+        logic [LENGTH_MAX-1:0] difference;
+
         held_zero[chain] |= ~map.qn[chain];
         held_one[chain]  |= map.qn[chain];
+        expected[chain]   = ~{expected[chain][LENGTH_MAX-2:0], stream[t][chain]};
+        filled[chain]     = {filled[chain][LENGTH_MAX-2:0], 1'b1} & in_chain[chain];
+        difference        = (map.qn[chain] ^ expected[chain]) & filled[chain];
+        if (difference !== '0) begin
+          order_faults[chain]++;
+          if (first_wrong[chain] < 0)
+            for (int position = 0; position < LENGTH_MAX && first_wrong[chain] < 0; position++)
+              if (difference[position] !== 1'b0)
+                first_wrong[chain] = position;
+        end
       end
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int  length;
-      bit  inverted;
-      int  wrong;
-      int  unknown;
-      int  measured;
-      bit  measured_inverted;
-      int  positions;
+      int    length;
+      bit    inverted;
+      int    wrong;
+      int    unknown;
+      int    measured;
+      bit    measured_inverted;
+      int    positions;
+      string returned;
 
       length   = CHAIN_LENGTH[chain];
       inverted = length % 2;
@@ -156,15 +184,22 @@ module tfe_tile_scan_tb;
       for (int position = 0; position < length; position++)
         positions += held_zero[chain][position] === 1'b1 && held_one[chain][position] === 1'b1;
 
-      $display("scan: chain %0d shift: %0d flops in the layout, stream returned after %0d cycles%s, %0d of %0d bits wrong, %0d unknown, %0d positions held both 0 and 1",
-               chain, length, measured, measured_inverted ? " inverted" : " unchanged", wrong, cycles - length, unknown, positions);
+      if (measured < 0)
+        returned = "stream not returned at any delay";
+      else
+        returned = $sformatf("stream returned after %0d cycles%s", measured, measured_inverted ? " inverted" : " unchanged");
+      $display("scan: chain %0d shift: %0d flops in the layout, %s, %0d of %0d bits wrong, %0d unknown, %0d positions held both 0 and 1, %0d cycles with a flop out of place",
+               chain, length, returned, wrong, cycles - length, unknown, positions, order_faults[chain]);
       if (measured != length || measured_inverted != inverted)
-        fail($sformatf("chain %0d returns its stream after %0d cycles%s, not %0d%s", chain, measured,
-                       measured_inverted ? " inverted" : "", length, inverted ? " inverted" : ""));
+        fail($sformatf("chain %0d: %s, where the layout gives %0d flops%s", chain, returned, length,
+                       inverted ? ", inverted" : ""));
       if (wrong > 0 || unknown > 0)
         fail($sformatf("chain %0d returns %0d wrong and %0d unknown bits", chain, wrong, unknown));
       if (positions != length)
         fail($sformatf("chain %0d: %0d of %0d positions held both 0 and 1", chain, positions, length));
+      if (order_faults[chain] > 0)
+        fail($sformatf("chain %0d: in %0d cycles a flop did not hold the bit of its position, first at position %0d (%s)",
+                       chain, order_faults[chain], first_wrong[chain], map.name[chain][first_wrong[chain]]));
     end
   endtask
 
