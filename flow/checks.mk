@@ -66,13 +66,12 @@ fourstate-tile: $(CHECKS_TILE_NETLIST)
 	@status=0; $(call sim_run,tfe_tile_fourstate_tb,$(CHECKS_TILE_NETLIST) $(CHECKS_TB)/tfe_tile_fourstate_tb.sv,$(CELL_MODELS),$(CHECKS)/fourstate_tile.log) || status=1; \
 	 $(call check_result,$(CHECKS)/fourstate_tile.log,FOURSTATE PASS,fourstate placed tile,$$status)
 
-
 # -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
-# The tile RTL is dumped after two edges with rst_n low and with rst_n high.
-# The chain map takes a flop as reset where the low rst_n alone makes its
-# register known.
+# The tile RTL is dumped after two edges with rst_n low and again with rst_n
+# high. The chain map takes a flop as reset where rst_n low makes its register
+# known and rst_n high leaves it unknown or of the other value.
 $(CHECKS)/tile_reset_%.vcd: $(TILE_RTL) $(CHECKS_TB)/tfe_tile_reset_tb.sv
 	@mkdir -p $(CHECKS)
 	@status=0; $(call sim_run,tfe_tile_reset_tb,$(TILE_RTL) $(CHECKS_TB)/tfe_tile_reset_tb.sv,$(CELL_MODELS_RTL),$(CHECKS)/tile_reset_$*.log,$(if $(filter free,$*),+free),$@) || status=1; \

@@ -44,8 +44,10 @@ def read_def(path):
             if section == "COMPONENTS":
                 masters[fields[1]] = fields[2]
             else:
+                # Connections stand before the first option, routes after it
                 net = fields[1]
-                members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(fields[2:]))
+                connections = " ".join(fields[2:]).split(" + ")[0]
+                members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
                 nets[net] = members
                 for inst, pin in members:
                     pins[(inst, pin)] = net
@@ -146,6 +148,7 @@ def read_vcd(path, times, dut):
     values = {}
     snapshots = []
     scope = []
+    last_time = -1
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -170,10 +173,13 @@ def read_vcd(path, times, dut):
                 time = int(words[0][1:])
                 while len(snapshots) < len(times) and time > times[len(snapshots)]:
                     snapshots.append(dict(values))
+                last_time = time
             elif words[0][0] in "bBrR":
                 values[words[1]] = words[0][1:]
             elif words[0][0] in "01xXzZ":
                 values[words[0][1:]] = words[0][0]
+    if last_time < times[-1]:
+        sys.exit(f"scan_map: {path} ends at {last_time} ps, before {times[-1]} ps")
     while len(snapshots) < len(times):
         snapshots.append(dict(values))
     prefix = dut + "."
