@@ -107,7 +107,7 @@ BAD_BLOCK_RTL  = $(subst rtl/strip/tfe_credits.sv,$(CHECKS_BAD)/tfe_credits.sv,$
 expect_fail = if $(MAKE) --no-print-directory $(2) > $(CHECKS_BAD)/$(1).log 2>&1; then \
         echo "CHECK FAIL: the checks passed $(1)"; missed=1; \
     else echo "$(1) fails:"; \
-        grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [a-z ]+: chain)" $(CHECKS_BAD)/$(1).log | head -3 | sed 's/^/    /'; fi
+        { grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [A-Za-z ,]+: chain)" $(CHECKS_BAD)/$(1).log || true; } | head -3 | sed 's/^/    /'; fi
 
 .PHONY: checks-bad-inputs
 checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_copies.py
@@ -119,4 +119,5 @@ checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_cop
 	 $(call expect_fail,tile_swapped,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_swapped.v); \
 	 $(call expect_fail,tile_crossed,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_crossed.v); \
 	 $(call expect_fail,tile_short,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_short.v); \
+	 $(call expect_fail,tile_extra_reset,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_extra_reset.v); \
 	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: every bad input fails its check"

@@ -87,6 +87,11 @@ def main():
     crossed = connect(crossed, second, "SI", pin_net(netlist, first, "SI"))
     write(os.path.join(args.out, "tfe_tile_crossed.v"), crossed)
 
+    # A flop without a reset in the RTL takes its data from rst_n_q
+    reset_taker = names[(0, 10)]
+    write(os.path.join(args.out, "tfe_tile_extra_reset.v"),
+          connect(netlist, reset_taker, "D", pin_net(netlist, "rst_n_q$_DFF_P_", "QN")))
+
     # Chain 2 skips one flop, so it is one flop short
     skipped, after = names[(2, 500)], names[(2, 501)]
     write(os.path.join(args.out, "tfe_tile_short.v"), connect(netlist, after, "SI", pin_net(netlist, skipped, "SI")))

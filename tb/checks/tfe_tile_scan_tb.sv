@@ -240,23 +240,23 @@ module tfe_tile_scan_tb;
   // ---------------------------------------------------------------------------
   // The load gives every flop a random QN, but the flops that rst_n sets
   // directly take their reset value, so that the capture cycle sees the
-  // internal reset asserted, as it is from the second edge of a reset.
-  task automatic capture_check();
+  // internal reset asserted, as it is from the second edge of a reset. Without
+  // the reset they take the other value and rst_n stays high.
+  task automatic load_capture(input bit reset_active, input logic [LENGTH_MAX-1:0] state [CHAINS],
+                              output logic [LENGTH_MAX-1:0] captured [CHAINS]);
     logic [LENGTH_MAX-1:0] loaded [CHAINS];
     logic [LENGTH_MAX-1:0] data_before [CHAINS];
     logic [LENGTH_MAX-1:0] clocked [CHAINS];
-    logic [LENGTH_MAX-1:0] captured [CHAINS];
     logic [CHAINS-1:0]     bits;
-    logic [CHAINS-1:0]     unloaded [];
+    string                 step;
     int                    reset_taken;
     int                    changed;
 
-    foreach (loaded[chain])
-      for (int position = 0; position < LENGTH_MAX; position++)
-        loaded[chain][position] = position < CHAIN_LENGTH[chain] ? 1'($urandom) : 1'b0;
+    step   = reset_active ? "capture with reset" : "capture without reset";
+    loaded = state;
     for (int flop = 0; flop < RESET_FLOPS; flop++)
       if (RESET_DIRECT[flop])
-        loaded[RESET_CHAIN[flop]][RESET_POSITION[flop]] = reset_state[flop];
+        loaded[RESET_CHAIN[flop]][RESET_POSITION[flop]] = reset_active ? reset_state[flop] : !reset_state[flop];
 
     // Load: position p of a chain holds bit LENGTH_MAX - 1 - p of the stream
     for (int t = 0; t < LENGTH_MAX; t++) begin
@@ -268,50 +268,54 @@ module tfe_tile_scan_tb;
       end
       shift_cycle(bits, load_out);
     end
-    compare_state("load", loaded);
+    compare_state({step, ", load"}, loaded);
 
     // Capture, with the loaded state checked again just before the edge
     scan_en = 1'b0;
-    rst_n   = 1'b0;
+    rst_n   = !reset_active;
     #6;
-    compare_state("load before capture", loaded);
+    compare_state({step, ", load before the edge"}, loaded);
     data_before = map.d;
     @(posedge clk);
     #1;
     clocked = map.clk;
     #1;
     captured = map.qn;
+    scan_en  = 1'b1;
+    rst_n    = 1'b1;
 
-    reset_taken = 0;
-    changed     = 0;
+    changed = 0;
     for (int chain = 0; chain < CHAINS; chain++)
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
         logic expected;
 
         expected = clocked[chain][position] === 1'b1 ? !data_before[chain][position] : loaded[chain][position];
         if ($isunknown(clocked[chain][position]) || captured[chain][position] !== expected)
-          report_flop("capture", chain, position, expected, captured[chain][position]);
+          report_flop(step, chain, position, expected, captured[chain][position]);
         changed += captured[chain][position] !== loaded[chain][position];
       end
+    reset_taken = 0;
     for (int flop = 0; flop < RESET_FLOPS; flop++) begin
       int chain;
       int position;
 
       chain    = RESET_CHAIN[flop];
       position = RESET_POSITION[flop];
-      if (captured[chain][position] !== reset_state[flop])
-        report_flop("reset", chain, position, reset_state[flop], captured[chain][position]);
-      else
+      if (captured[chain][position] === reset_state[flop])
         reset_taken++;
+      else if (reset_active)
+        report_flop(step, chain, position, reset_state[flop], captured[chain][position]);
     end
-    $display("scan: capture: %0d of %0d reset flops took their reset value, %0d flops changed",
-             reset_taken, RESET_FLOPS, changed);
-    if (changed <= reset_taken)
-      fail("the capture changed no flop beyond the reset flops");
+    $display("scan: %s: %0d of %0d reset flops hold their reset value, %0d flops changed",
+             step, reset_taken, RESET_FLOPS, changed);
+    if (changed <= RESET_FLOPS)
+      fail($sformatf("%s changed no more flops than the reset flops", step));
+  endtask
 
-    // Unload: read j returns position L - 1 - j, inverted j times
-    scan_en = 1'b1;
-    rst_n   = 1'b1;
+  // Unload: read j returns position L - 1 - j, inverted j times
+  task automatic unload_check(input logic [LENGTH_MAX-1:0] captured [CHAINS]);
+    logic [CHAINS-1:0] unloaded [];
+
     unloaded = new[LENGTH_MAX];
     foreach (unloaded[t])
       shift_cycle(CHAINS'($urandom), unloaded[t]);
@@ -334,6 +338,38 @@ module tfe_tile_scan_tb;
       end
       $display("scan: chain %0d unload: %0d of %0d bits as captured", chain, length - wrong, length);
     end
+  endtask
+
+  // The same state captured with and without the reset differs only at the
+  // flops that the RTL's reset sets.
+  task automatic reset_only_where_rtl();
+    logic [LENGTH_MAX-1:0] state [CHAINS];
+    logic [LENGTH_MAX-1:0] with_reset [CHAINS];
+    logic [LENGTH_MAX-1:0] without_reset [CHAINS];
+    logic [LENGTH_MAX-1:0] reset_flop [CHAINS];
+    int                    differ;
+
+    foreach (state[chain]) begin
+      reset_flop[chain] = '0;
+      for (int position = 0; position < LENGTH_MAX; position++)
+        state[chain][position] = position < CHAIN_LENGTH[chain] ? 1'($urandom) : 1'b0;
+    end
+    for (int flop = 0; flop < RESET_FLOPS; flop++)
+      reset_flop[RESET_CHAIN[flop]][RESET_POSITION[flop]] = 1'b1;
+
+    load_capture(1'b1, state, with_reset);
+    unload_check(with_reset);
+    load_capture(1'b0, state, without_reset);
+
+    differ = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
+        if (!reset_flop[chain][position] && with_reset[chain][position] !== without_reset[chain][position]) begin
+          differ++;
+          report_flop("reset where the RTL has none", chain, position, without_reset[chain][position],
+                      with_reset[chain][position]);
+        end
+    $display("scan: %0d flops without a reset in the RTL captured otherwise under the reset", differ);
   endtask
 
   function automatic void report_flop(string step, int chain, int position, logic expected, logic actual);
@@ -387,7 +423,7 @@ module tfe_tile_scan_tb;
 
     functional_reset();
     shift_check();
-    capture_check();
+    reset_only_where_rtl();
 
     if (reports > REPORTS)
       $display("scan: %0d more faults not listed", reports - REPORTS);
