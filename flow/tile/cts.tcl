@@ -31,7 +31,7 @@ report_clock_skew -hold -digits 1
 # -----------------------------------------------------------------------------
 # Setup, then hold at the fast corner
 # -----------------------------------------------------------------------------
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

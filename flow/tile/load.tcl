@@ -31,6 +31,29 @@ source $::env(KIT_RC_TCL)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(KIT_DONT_USE)
 
+# An output delay counts from the reference register's early clock arrival
+# in the router's timer, and from its late one in sign-off's, so the router
+# reads the paths to the outputs about 40 ps worse. Those paths then stop
+# setup repair as a whole (RSZ-9930). Setup is therefore repaired first with
+# them set aside and their cells held, and then once more with them in, which
+# the timer keeps only where it gains. Neither removes buffers, because each
+# switching port keeps a buffer of its own.
+proc repair_setup {} {
+    set output_cells {}
+    foreach cell [get_fanin -to [all_outputs] -only_cells] {
+        if {[get_full_name $cell] ne ""} {
+            lappend output_cells $cell
+        }
+    }
+    set_dont_touch $output_cells
+    set_false_path -setup -to [all_outputs]
+    repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
+    unset_path_exceptions -setup -to [all_outputs]
+    unset_dont_touch $output_cells
+
+    repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
+}
+
 proc write_stage {} {
     write_db  $::env(STAGE_OUT).odb
     write_def $::env(STAGE_OUT).def
