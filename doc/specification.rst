@@ -337,7 +337,7 @@ The planned tile area followed from about 7,000 scan flip-flops at 0.36 um2 and
 add. Each SRAM is counted at 3 mW.
 
 The first synthesis of each level moved the sizes as the following table shows
-(runs tile-01 and block-01).
+(runs tile-00 and block-01).
 
 ==========================  ===================  ===============================
 Item                        Planned              First synthesis and floorplan

@@ -4,7 +4,7 @@ Run block-01: first block placement
 
 The block RTL was synthesized with the tile as a macro, from the tile's own LEF
 abstract and SS timing view of its placed database (17:04 views of run
-tile-01), and placed at 1.0 ns at the SS corner with ``make place-block``. The
+tile-00), and placed at 1.0 ns at the SS corner with ``make place-block``. The
 die came out at 458.35 x 425.79 um, derived from the tile's outline of 107.6 x
 90.2 um, against the planned 423 x 397 um. Setup slack at placement was +58.6
 ps with ideal clocks.

@@ -1,5 +1,5 @@
 ==================================
-Run tile-01: first tile placement
+Run tile-00: first tile placement
 ==================================
 
 The tile RTL of commit 017b633 was synthesized and placed at 1.0 ns at the SS
@@ -45,4 +45,4 @@ hold repair at FF added 8.6% of area (5,211 buffers), so the outline was sized
 with a 9% allowance for it: core 105.4 x 88.0 um, die 107.6 x 90.2 um, larger
 than the planned 99 x 83 um. Routing, parasitics and sign-off were not run.
 
-.. image:: tile-01.png
+.. image:: tile-00.png
