@@ -36,9 +36,12 @@ set_dont_use $::env(KIT_DONT_USE)
 # reads the paths to the outputs about 40 ps worse. Those paths then stop
 # setup repair as a whole (RSZ-9930). Setup is therefore repaired first with
 # them set aside and their cells held, and then once more with them in, which
-# the timer keeps only where it gains. Neither removes buffers, because each
-# switching port keeps a buffer of its own.
+# the timer keeps only where it gains. The port nets are held throughout,
+# because each switching port keeps a buffer of its own.
 proc repair_setup {} {
+    set port_nets [get_nets -of_objects [get_ports *]]
+    set_dont_touch $port_nets
+
     set output_cells {}
     foreach cell [get_fanin -to [all_outputs] -only_cells] {
         if {[get_full_name $cell] ne ""} {
@@ -47,11 +50,12 @@ proc repair_setup {} {
     }
     set_dont_touch $output_cells
     set_false_path -setup -to [all_outputs]
-    repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $::setup_margin
     unset_path_exceptions -setup -to [all_outputs]
     unset_dont_touch $output_cells
 
-    repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $::setup_margin
+    unset_dont_touch $port_nets
 }
 
 proc write_stage {} {
