@@ -121,3 +121,12 @@ checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_cop
 	 $(call expect_fail,tile_short,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_short.v); \
 	 $(call expect_fail,tile_extra_reset,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_extra_reset.v); \
 	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: every bad input fails its check"
+
+# -----------------------------------------------------------------------------
+# Pass-through pin order
+# -----------------------------------------------------------------------------
+# The shader cluster's owner takes the bus order from doc/passthrough_pins.csv,
+# which is written again from the block's floorplan.
+.PHONY: pin-order
+pin-order: $(BLOCK)/2_floorplan.def scripts/pin_order.py
+	python3 scripts/pin_order.py $< doc/passthrough_pins.csv
