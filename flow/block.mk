@@ -1,5 +1,5 @@
 # =============================================================================
-# block.mk : sculptor_tfe synthesis, floorplan, placement and checks
+# block.mk : sculptor_tfe synthesis, layout to GDS and checks
 # =============================================================================
 
 BLOCK_TOP     := sculptor_tfe
@@ -14,9 +14,13 @@ BLOCK_SDCS    := constraints/sculptor_tfe.func.sdc constraints/sculptor_tfe.scan
 SRAM_LEF      := $(KIT_LEF)/fakeregfile_128x64.lef
 SRAM_LIB      := $(KIT_LIB)/fakeregfile_128x64.lib
 
-# The tile enters the block as its abstract and slow timing view.
-BLOCK_TILE_LEF ?= $(BUILD)/tfe_tile/views/tfe_tile.lef
-BLOCK_TILE_LIB ?= $(BUILD)/tfe_tile/views/tfe_tile_ss.lib
+# The tile enters the block as its abstract, its timing views and its GDS,
+# taken from the tile's build into a folder of the block's own.
+BLOCK_TILE_VIEWS  := $(BLOCK)/tile_views
+BLOCK_TILE_LEF    ?= $(BLOCK_TILE_VIEWS)/tfe_tile.lef
+BLOCK_TILE_LIB    ?= $(BLOCK_TILE_VIEWS)/tfe_tile_ss.lib
+BLOCK_TILE_LIB_FF ?= $(BLOCK_TILE_VIEWS)/tfe_tile_ff.lib
+BLOCK_TILE_GDS    ?= $(BLOCK_TILE_VIEWS)/tfe_tile.gds
 
 # Synthesis reads the block's RTL without the tile's own files, so the tile
 # stays one cell of its timing view.
@@ -32,8 +36,44 @@ block_env = KIT_LIBS='$(KIT_LIBS_SS)' KIT_TECH_LEF='$(KIT_TECH_LEF)' \
     SRAM_LEF='$(SRAM_LEF)' SRAM_LIB='$(SRAM_LIB)' \
     TILE_LEF='$(BLOCK_TILE_LEF)' TILE_LIB='$(BLOCK_TILE_LIB)' BLOCK_SDC='$(BLOCK_SDC)'
 
-# $(call block_run,script,input,output base)
-block_run = $(block_env) STAGE_IN='$(2)' STAGE_OUT='$(3)' $(call pnr_run,$(BLOCK_SCRIPTS)/$(1),$(3).log)
+# $(call block_run,script,input,output base[,more environment[,threads]])
+block_run = $(block_env) $(4) STAGE_IN='$(2)' STAGE_OUT='$(3)' $(call pnr_run,$(BLOCK_SCRIPTS)/$(1),$(3).log,$(5))
+
+# Behind the clock tree the stages read the fast corner too, for hold, time
+# the port delays from the mean clock arrival, and repair shift hold in the
+# scan mode's constraints.
+block_tree_env = KIT_LIBS_FAST='$(KIT_LIBS_FF)' TILE_LIB_FAST='$(BLOCK_TILE_LIB_FF)' \
+    CLOCK_TREE_BUILT=1 SCAN_SDC='constraints/sculptor_tfe.scan_shift.sdc'
+
+# Routed stages extract their wires with the platform's rules
+block_route_env = $(block_tree_env) KIT_RCX_RULES='$(KIT_DIR)/rcx_patterns.rules'
+
+# -----------------------------------------------------------------------------
+# Tile views
+# -----------------------------------------------------------------------------
+# The tile's views and GDS are copied as they stand in the tile's build, and
+# no rule here builds the tile. The copy is made once and renewed only by
+# tile-views-block, so that a tile run in progress never moves the block.
+# manifest.txt records the hashes of the copy.
+BLOCK_TILE_FILES := $(BLOCK_TILE_LEF) $(BLOCK_TILE_LIB) $(BLOCK_TILE_VIEWS)/tfe_tile_tt.lib \
+                    $(BLOCK_TILE_LIB_FF) $(BLOCK_TILE_GDS)
+TILE_RELEASE     := $(TILE)/views/tfe_tile.lef $(TILE)/views/tfe_tile_ss.lib \
+                    $(TILE)/views/tfe_tile_tt.lib $(TILE)/views/tfe_tile_ff.lib $(TILE)/6_final.gds
+
+define take_tile_views
+@mkdir -p $(BLOCK_TILE_VIEWS)
+@for file in $(TILE_RELEASE); do test -f $$file || { echo "tile views: $$file missing"; exit 1; }; done
+@set -- $(BLOCK_TILE_FILES); for file in $(TILE_RELEASE); do cp -p $$file $$1; shift; done
+@cd $(BLOCK_TILE_VIEWS) && sha256sum $(notdir $(BLOCK_TILE_FILES)) > manifest.txt
+@echo "tile views: taken from $(TILE)"; cat $(BLOCK_TILE_VIEWS)/manifest.txt
+endef
+
+$(BLOCK_TILE_FILES) &:
+	$(take_tile_views)
+
+.PHONY: tile-views-block
+tile-views-block:
+	$(take_tile_views)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -60,16 +100,18 @@ $(BLOCK)/1_synth.v: $(BLOCK_STAMP)/1_synth
 # Layout stages
 # -----------------------------------------------------------------------------
 BLOCK_FLOORPLAN := $(addprefix $(BLOCK_SCRIPTS)/,read.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
-BLOCK_COMMON    := $(BLOCK_SCRIPTS)/load.tcl $(BLOCK_SDC) $(BLOCK_TILE_LEF)
+BLOCK_COMMON    := $(BLOCK_SCRIPTS)/load.tcl $(BLOCK_SCRIPTS)/settings.tcl $(BLOCK_SDC) $(BLOCK_TILE_LEF)
+BLOCK_TREE      := $(BLOCK_SCRIPTS)/regions.tcl $(BLOCK_SCRIPTS)/report.tcl $(BLOCK_TILE_LIB_FF) \
+                   constraints/sculptor_tfe.scan_shift.sdc
 
-# $(call block_step,stage,script,input file,more inputs)
+# $(call block_step,stage,script,input file,more inputs[,more environment[,threads]])
 define block_step
 $(BLOCK_STAMP)/$(1): $(BLOCK)/$(3) $(BLOCK_SCRIPTS)/$(2) $(BLOCK_COMMON) $(4) FORCE
-	$$(call stamp,$$(call block_run,$(2),$(BLOCK)/$(3),$(BLOCK)/$(1)))
+	$$(call stamp,$$(call block_run,$(2),$(BLOCK)/$(3),$(BLOCK)/$(1),$(5),$(6)))
 
 $(BLOCK)/$(1).odb: $(BLOCK_STAMP)/$(1)
 	@echo "layout: $(1)"
-	@start=$$$$(date +%s); $$(call block_run,$(2),$(BLOCK)/$(3),$(BLOCK)/$(1)); \
+	@start=$$$$(date +%s); $$(call block_run,$(2),$(BLOCK)/$(3),$(BLOCK)/$(1),$(5),$(6)); \
 	 echo "layout: $(1) $$$$(( $$$$(date +%s) - start )) s"
 
 $(BLOCK)/$(1).def: $(BLOCK)/$(1).odb
@@ -77,12 +119,43 @@ $(BLOCK)/$(1).def: $(BLOCK)/$(1).odb
 endef
 
 $(eval $(call block_step,2_floorplan,floorplan.tcl,1_synth.v,$(BLOCK_FLOORPLAN)))
-$(eval $(call block_step,3_place,place.tcl,2_floorplan.odb,$(BLOCK_SCRIPTS)/report.tcl))
+$(eval $(call block_step,3_1_gplace,gplace.tcl,2_floorplan.odb))
+$(eval $(call block_step,3_2_stitch,stitch.tcl,3_1_gplace.odb))
+$(eval $(call block_step,3_3_place,place.tcl,3_2_stitch.odb,$(BLOCK_SCRIPTS)/regions.tcl $(BLOCK_SCRIPTS)/report.tcl))
+$(eval $(call block_step,4_1_cts,cts.tcl,3_3_place.odb,$(BLOCK_TREE),$(block_tree_env)))
+$(eval $(call block_step,5_1_grt,groute.tcl,4_1_cts.odb,$(BLOCK_TREE),$(block_tree_env)))
+$(eval $(call block_step,5_2_route,route.tcl,5_1_grt.odb,$(BLOCK_TREE),$(block_route_env),$(PNR_ROUTE_THREADS)))
+$(eval $(call block_step,5_3_eco,eco.tcl,5_2_route.odb,$(BLOCK_TREE),$(block_route_env),$(PNR_ROUTE_THREADS)))
+$(eval $(call block_step,6_final,final.tcl,5_3_eco.odb,$(BLOCK_TREE),$(block_route_env)))
 
-.PHONY: synth-block floorplan-block place-block
+.PHONY: synth-block floorplan-block place-block cts-block grt-block route-block final-block
 synth-block: $(BLOCK)/1_synth.v
 floorplan-block: $(BLOCK)/2_floorplan.odb
-place-block: $(BLOCK)/3_place.odb
+place-block: $(BLOCK)/3_3_place.odb
+cts-block: $(BLOCK)/4_1_cts.odb
+grt-block: $(BLOCK)/5_1_grt.odb
+route-block: $(BLOCK)/5_3_eco.odb
+final-block: $(BLOCK)/6_final.odb
+
+# -----------------------------------------------------------------------------
+# GDS: the final DEF merged with the kit's cells and the tile
+# -----------------------------------------------------------------------------
+BLOCK_CELL_GDS := $(foreach flavor,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+BLOCK_LYT      := $(KIT_DIR)/KLayout/asap7.lyt
+
+$(BLOCK_STAMP)/gds: $(BLOCK)/6_final.def $(BLOCK_SCRIPTS)/gds.py $(BLOCK_TILE_GDS) FORCE
+	$(call stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(BLOCK_TILE_LEF) $(BLOCK_CELL_GDS) $(BLOCK_LYT))
+
+$(BLOCK)/6_final.gds: $(BLOCK_STAMP)/gds
+	@echo "gds: $(BLOCK_TOP)"
+	@klayout -zz -r $(BLOCK_SCRIPTS)/gds.py -rd top='$(BLOCK_TOP)' -rd design_def='$(BLOCK)/6_final.def' \
+	    -rd tech='$(BLOCK_LYT)' -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(BLOCK_TILE_LEF)' \
+	    -rd cells='$(BLOCK_CELL_GDS)' -rd macros='$(BLOCK_TILE_GDS)' -rd abstract='fakeregfile_128x64' \
+	    -rd out='$@' > $(BLOCK)/gds.log 2>&1 || { tail -20 $(BLOCK)/gds.log; exit 1; }
+	@tail -3 $(BLOCK)/gds.log
+
+.PHONY: gds-block
+gds-block: $(BLOCK)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Floorplan checks: row channel trial route and undriven tile inputs
@@ -92,7 +165,7 @@ $(BLOCK)/r3/trial_route.log: $(BLOCK)/2_floorplan.odb $(BLOCK_SCRIPTS)/trial_rou
 	$(block_env) STAGE_IN='$<' STAGE_OUT='$(BLOCK)/r3/trial_route' $(call pnr_run,$(BLOCK_SCRIPTS)/trial_route.tcl,$@)
 	@grep "^trial route" $@
 
-$(BLOCK)/undriven.rpt: $(BLOCK)/3_place.odb $(BLOCK_SCRIPTS)/undriven.tcl
+$(BLOCK)/undriven.rpt: $(BLOCK)/3_3_place.odb $(BLOCK_SCRIPTS)/undriven.tcl
 	$(block_env) STAGE_IN='$<' STAGE_OUT='$(BLOCK)/undriven' $(call pnr_run,$(BLOCK_SCRIPTS)/undriven.tcl,$(BLOCK)/undriven.log)
 	@cat $@
 
@@ -103,25 +176,40 @@ undriven-block: $(BLOCK)/undriven.rpt
 # -----------------------------------------------------------------------------
 # Layout picture
 # -----------------------------------------------------------------------------
-$(BLOCK)/sculptor_tfe.png: $(BLOCK)/3_place.def $(BLOCK_SCRIPTS)/picture.tcl
-	KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' SRAM_LEF='$(SRAM_LEF)' \
-	    TILE_LEF='$(BLOCK_TILE_LEF)' STAGE_IN='$<' STAGE_OUT='$@' \
+$(BLOCK_STAMP)/picture: $(BLOCK)/6_final.def $(BLOCK_SCRIPTS)/picture.tcl FORCE
+	$(call stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(BLOCK_TILE_LEF))
+
+$(BLOCK)/sculptor_tfe.png: $(BLOCK_STAMP)/picture
+	@KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEFS='$(KIT_CELL_LEFS)' SRAM_LEF='$(SRAM_LEF)' \
+	    TILE_LEF='$(BLOCK_TILE_LEF)' STAGE_IN='$(BLOCK)/6_final.def' STAGE_OUT='$@' \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(BLOCK)/picture.log \
 	    $(BLOCK_SCRIPTS)/picture.tcl > /dev/null
 
 .PHONY: picture-block
 picture-block: $(BLOCK)/sculptor_tfe.png
 
-ALL_TARGETS += place-block picture-block
+ALL_TARGETS += gds-block picture-block
 
 # -----------------------------------------------------------------------------
 # CI checks
 # -----------------------------------------------------------------------------
 .PHONY: early-block bench-block
-early-block: $(BLOCK)/3_place.def
+early-block: $(BLOCK)/3_3_place.def
 	$(SIGNOFF) run $(BLOCK_CONFIG) --early $<
 
 bench-block:
 	$(SIGNOFF) run $(BLOCK_CONFIG) --only lock,design,bench
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Between layouts only slack and electrical checks run, into a folder of
+# their own.
+.PHONY: signoff-block slack-block
+signoff-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def $(BLOCK)/6_final.gds
+	$(SIGNOFF) run $(BLOCK_CONFIG) -j 8 --record
+
+slack-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def
+	$(SIGNOFF) run $(BLOCK_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff/block_slack
 
 TEST_TARGETS += early-block undriven-block trial-route-block

@@ -69,11 +69,12 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["model/fakeregfile_128x64.sv"]
 
+# The block's own copy of the tile's views and GDS, which its layout was built on
 [[macro]]
 name = "tfe_tile"
-lef  = "build/tfe_tile/views/tfe_tile.lef"
-gds  = "build/tfe_tile/6_final.gds"
-lib  = { slow = "build/tfe_tile/views/tfe_tile_ss.lib", typical = "build/tfe_tile/views/tfe_tile_tt.lib", fast = "build/tfe_tile/views/tfe_tile_ff.lib" }
+lef  = "build/sculptor_tfe/tile_views/tfe_tile.lef"
+gds  = "build/sculptor_tfe/tile_views/tfe_tile.gds"
+lib  = { slow = "build/sculptor_tfe/tile_views/tfe_tile_ss.lib", typical = "build/sculptor_tfe/tile_views/tfe_tile_tt.lib", fast = "build/sculptor_tfe/tile_views/tfe_tile_ff.lib" }
 
 # -----------------------------------------------------------------------------
 # Crossings

@@ -19,10 +19,14 @@ set row_h   [expr {double([$site getHeight]) / $dbu}]
 
 # Sizes in rows, so that every band edge falls on a row boundary. The x pitch
 # of the tiles is a multiple of 0.576 um, the common pitch of M3, M5 and M7, so
-# that every tile sees the block's vertical tracks where its own abstract has them.
+# that every tile sees the block's vertical tracks where its own abstract has
+# them. At 167 rows (45 um) the strip overflowed in global routing beside the
+# SRAMs, where only M6 runs east to west over them and some 2,000 nets cross
+# the middle third. The 48 rows more give the driver rows above and below the
+# SRAMs about 800 more horizontal tracks.
 set band_rows    11
 set channel_rows 26
-set strip_rows   167
+set strip_rows   215
 set x_grid       0.576
 
 set tile        [[ord::get_db] findMaster tfe_tile]

@@ -1,47 +1,17 @@
 # ==============================================================================
-# place.tcl : strip placement, design repair and setup report
+# place.tcl : timing-driven placement, design repair and setup
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
 
-# ------------------------------------------------------------------------------
-# Port buffers
-# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] regions.tcl]
 
-buffer_ports
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
 
-# ------------------------------------------------------------------------------
-# Regions
-# ------------------------------------------------------------------------------
+set strip  [$block findRegion strip]
 
-# Regions act as fences for the cells outside them. The driver region under
-# each inner tile holds its launch registers, and the strip region holds all
-# other strip logic, so that a register whose port is on the north or south
-# edge stays with the rest of its logic. The edge bands stay open to the
-# buffers of the ports beside the tiles (the one cell on a port's net), the
-# ties and, later, clock buffers.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-
-set strip_y0 [$die yMin]
-set strip_y1 [$die yMax]
-foreach inst [$block getInsts] {
-  if {![regexp {^u_tile_r([12])c} [$inst getName]]} continue
-  set box [$inst getBBox]
-  if {[string match u_tile_r2c* [$inst getName]]} {
-    set strip_y0 [expr {max($strip_y0, [$box yMax])}]
-  } else {
-    set strip_y1 [expr {min($strip_y1, [$box yMin])}]
-  }
-}
-
-set strip [odb::dbRegion_create $block strip]
-$strip setRegionType INCLUSIVE
-odb::dbBox_create $strip [$die xMin] $strip_y0 [$die xMax] $strip_y1
-
-# The ports at the ends of the strip keep their buffers in the strip.
-array set band_cell {}
+# The port buffers of the edge bands, each the one cell on its port's net
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
@@ -49,64 +19,6 @@ foreach bterm [$block getBTerms] {
   if {$pin_y >= $strip_y0 && $pin_y <= $strip_y1} continue
   set band_cell([[[lindex [$net getITerms] 0] getInst] getName]) 1
 }
-
-set held 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getRegion] ne "NULL"} continue
-  if {[string match TIE* [[$inst getMaster] getName]] || [info exists band_cell([$inst getName])]} continue
-  $strip addInst $inst
-  incr held
-}
-puts "place: $held cells held in the strip"
-
-# Cells that a repair or the tie split adds belong to no region. After each
-# such step, a new cell that stands in a driver region joins it, and every
-# other new cell but a tie joins the strip, since a repair works on strip
-# nets. The timing-driven placer's own buffers may not be placed yet, and go
-# by where they were put. The port buffers of the edge bands stay free, and
-# so does a new cell on the net of a port beside the tiles.
-proc hold_new_cells {} {
-  global band_cell strip_y0 strip_y1
-  set block [ord::get_db_block]
-  set strip [$block findRegion strip]
-  set held  0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getRegion] ne "NULL"} continue
-    if {[info exists band_cell([$inst getName])]} continue
-    set on_band_port 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      foreach bterm [$net getBTerms] {
-        set pin_y [[$bterm getBBox] yMin]
-        if {$pin_y < $strip_y0 || $pin_y > $strip_y1} { set on_band_port 1 }
-      }
-    }
-    if {$on_band_port} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set home ""
-    foreach region [$block getRegions] {
-      if {![string match drivers_* [$region getName]]} continue
-      set area [lindex [$region getBoundaries] 0]
-      if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
-        set home $region
-      }
-    }
-    if {$home eq "" && ![string match TIE* [[$inst getMaster] getName]]} { set home $strip }
-    if {$home eq ""} continue
-    $home addInst $inst
-    incr held
-  }
-  return $held
-}
-
-# ------------------------------------------------------------------------------
-# Global placement
-# ------------------------------------------------------------------------------
-
-global_placement -density 0.55 -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------------------
 # Port buffers at their pins
@@ -181,7 +93,7 @@ puts "place: [hold_new_cells] new cells held in their regions"
 # Timing-driven placement
 # ------------------------------------------------------------------------------
 
-global_placement -incremental -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------------------
 # Outer tile feeds
@@ -231,25 +143,36 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 
 # Regions act as fences for the cells outside them, so a tie whose pin is on
-# the strip side of an inner tile joins the driver region under that tile.
+# the strip side of an inner tile joins the driver region under that tile,
+# and a tie of a strip cell or SRAM joins the strip. Left out, the SRAMs'
+# write-mask ties stood in the north edge band, and their 448 nets crossed
+# the tiles.
 set joined 0
+set strip_ties 0
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]] || [$inst getRegion] ne "NULL"} continue
+  set home ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     foreach load [$net getITerms] {
-      if {![regexp {^u_tile_(r[12]c[0-3])$} [[$load getInst] getName] - tile]} continue
-      set region [$block findRegion drivers_$tile]
-      set box    [lindex [$region getBoundaries] 0]
-      set pin_y  [[$load getBBox] yMin]
-      if {$pin_y < [$box yMin] - $dbu || $pin_y > [$box yMax] + $dbu} continue
-      $region addInst $inst
-      incr joined
+      if {[$load getInst] eq $inst} continue
+      set pin_y [[$load getBBox] yMin]
+      if {[regexp {^u_tile_(r[12]c[0-3])$} [[$load getInst] getName] - tile]} {
+        set region [$block findRegion drivers_$tile]
+        set box    [lindex [$region getBoundaries] 0]
+        if {$pin_y < [$box yMin] - $dbu || $pin_y > [$box yMax] + $dbu} continue
+        set home $region
+      } elseif {![[[$load getInst] getMaster] isBlock] || [[[$load getInst] getMaster] getName] ne "tfe_tile"} {
+        if {$home eq "" && $pin_y >= $strip_y0 && $pin_y <= $strip_y1} { set home $strip }
+      }
     }
   }
+  if {$home eq ""} continue
+  $home addInst $inst
+  if {$home eq $strip} { incr strip_ties } else { incr joined }
 }
-puts "place: $joined ties of inner tiles joined the driver regions"
+puts "place: $joined ties of inner tiles joined the driver regions, $strip_ties the strip"
 puts "place: [hold_new_cells] new cells held in their regions"
 
 # ------------------------------------------------------------------------------

@@ -1,13 +1,14 @@
 # ==============================================================================
-# report.tcl : timing, area and utilization of a placed block stage
+# report.tcl : timing, area and utilization of a block stage
 # ==============================================================================
 
 set report $::env(STAGE_OUT)
 
 # ------------------------------------------------------------------------------
-# Setup at the slow corner
+# Setup and hold
 # ------------------------------------------------------------------------------
 
+# Behind the tree both corners are loaded, and each figure is the worse of the two.
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
               -fields {slew cap fanout} -digits 1 > $report.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report.hold.rpt
@@ -45,6 +46,10 @@ puts $summary [format "scan flip-flops     %10d"      $flops]
 puts $summary [format "cell area           %10.1f um2" $cell_area]
 puts $summary [format "row area            %10.1f um2" $row_area]
 puts $summary [format "utilization         %10.1f %%"  [expr {100.0 * $cell_area / $row_area}]]
-puts $summary "clocks ideal (no tree yet), parasitics estimated from placement"
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  puts $summary "clocks propagated, [expr {[info exists report_parasitics] ? $report_parasitics : {parasitics estimated from placement}}]"
+} else {
+  puts $summary "clocks ideal (no tree yet), parasitics estimated from placement"
+}
 close $summary
 puts [exec cat $report.slack.rpt $report.summary]

@@ -1,0 +1,91 @@
+# ==============================================================================
+# eco.tcl : incremental repair of the routed block
+# ==============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+
+# Pins of each signal net: cell, master and place of every one
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+                         [$inst getOrient] [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+read_sdc $::env(BLOCK_SDC)
+set before [net_pins $block]
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Shift hold in the scan mode's constraints, then the functional ones again
+read_sdc $::env(SCAN_SDC)
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+read_sdc $::env(BLOCK_SDC)
+puts "eco: [hold_new_cells] new cells held in their regions"
+
+# Unchanged cells are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Routes of the touched nets
+# ------------------------------------------------------------------------------
+
+# A net is touched when a pin joined or left it, or a cell on it was moved,
+# resized or turned. Its wires go, and the router draws it again.
+set after   [net_pins $block]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: [llength $locked] cells kept in place, $touched nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1
+check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
+
+write_stage
+
+extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+read_sdc $::env(BLOCK_SDC)
+set report_parasitics "parasitics extracted"
+source [file join [file dirname [info script]] report.tcl]

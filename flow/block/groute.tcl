@@ -1,0 +1,49 @@
+# ==============================================================================
+# groute.tcl : global route, congestion and repair on the routes
+# ==============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# The M7 keep-outs over the tiles stand in the database since the floorplan,
+# so every block signal takes the channels.
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+# A few gcell edges may stay a track over (33 in the first run on the taller
+# strip). The route goes on, and the detailed router settles them.
+global_route -allow_congestion -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on the routes
+# ------------------------------------------------------------------------------
+
+# Port delays from the mean clock arrival on the routed estimate
+estimate_parasitics -global_routing
+read_sdc $::env(BLOCK_SDC)
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+puts "groute: [hold_new_cells] new cells held in their regions"
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+puts "groute: [hold_new_cells] new cells held in their regions"
+detailed_placement
+global_route -end_incremental
+
+# ASAP7 has no antenna rules, so the check is expected to find nothing
+check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
+
+write_stage
+
+estimate_parasitics -global_routing
+read_sdc $::env(BLOCK_SDC)
+estimate_parasitics -global_routing
+set report_parasitics "parasitics estimated from global routes"
+source [file join [file dirname [info script]] report.tcl]

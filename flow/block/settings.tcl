@@ -1,0 +1,62 @@
+# ==============================================================================
+# settings.tcl : block clock tree, repair, routing and fill settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+set scan_strip_chains  {16 17 18 19}
+set scan_ring_chain    20
+set scan_port_buffer   BUFx2_ASAP7_75t_L
+# Height of one stripe of a chain's snake, in um
+set scan_stripe_height 4.32
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# The strip's rows are a fifth full, but at 0.55 the logic gathered round the
+# SRAMs, and 2,087 nets had to cross the SRAM row, where only M6 runs east
+# to west. A lower target spreads the logic along the strip.
+set place_density     0.35
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Signoff holds the clock-pin slew at TT to 60 ps, and the port registers to
+# 30 ps of the mean arrival. The slew aim is read at SS, about a third slower.
+set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      30
+set clock_max_slew      70
+# Last strip buffer of each column half, band buffer of each outer tile, and
+# the buffer at each SRAM's clock pins
+set clock_half_buffer   BUFx16f_ASAP7_75t_L
+set clock_outer_buffer  BUFx12f_ASAP7_75t_L
+set clock_sram_buffer   BUFx12f_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+set setup_margin        10
+# The block's own hold at FF, plus the 4 to 6 ps that flat timing finds
+# inside a tile over the tile alone
+set hold_margin         15
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# M1 holds the cells' pins and rails, M8 and M9 the mesh
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+# Share of each layer's tracks kept from the global router, for the detailed
+# router's pin access and vias
+set route_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+# Each flavor fills beside its own cells, so the implant layers stay whole
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
