@@ -30,9 +30,13 @@ Port           Domain    Description
 
 ``rst_n`` is synchronized to ``clk`` by two flip-flops, for assertion as well as
 release, and the synchronized reset acts synchronously on every register that
-has a reset. The internal reset therefore asserts at the second rising edge of
-``clk`` after ``rst_n`` is sampled low and releases at the second edge after it
-is sampled high. ``clk`` must run while ``rst_n`` is low, for at least 4 cycles.
+has a reset. Counting the edge that first samples ``rst_n`` low as edge 0, the
+synchronizer output falls at edge 1 and the registers take their reset values
+at edge 2. The release follows the same count from the edge that first samples
+``rst_n`` high. Because the sampling edge of an asynchronous pin can fall either
+side of a transition, the outputs are defined from the third edge after ``rst_n``
+changes, at the latest. ``clk`` must run while ``rst_n`` is low, for at least 4
+cycles.
 
 While the internal core reset is asserted:
 
@@ -48,9 +52,9 @@ While the internal core reset is asserted:
 Groups and beats accepted between ``rst_n`` falling and the internal reset are
 accepted normally. Such groups are then discarded, and such beats are written.
 
-After release, ``cw_ready`` rises at the first edge and ``cred_open`` at the
-first edge. ``grp_ready`` stays low until the settings snapshot of section 5.3
-is complete and every pipe holds a credit.
+After release, ``cw_ready`` and ``cred_open`` rise together, at the first edge at
+which the registers are out of reset. ``grp_ready`` stays low until the settings
+guard of section 5.3 has ended and every pipe holds a credit.
 
 1.2 Ring reset
 --------------
@@ -60,8 +64,8 @@ While the internal ring reset is asserted, the ring settings hold their reset
 values and ring writes are not applied. The ring transport registers have no
 reset, so words already on the ring are still forwarded.
 
-The ring source must hold ``ring_in_valid`` low while ``ring_rst_n`` is asserted
-and must keep ``ring_rst_n`` asserted, with ``ring_clk`` running, for at least
+The ring source must hold ``ring_in_valid`` low from 6 ``ring_clk`` cycles before
+``ring_rst_n`` is asserted until it is released, and must keep ``ring_rst_n`` asserted, with ``ring_clk`` running, for at least
 as many ``ring_clk`` cycles as the whole ring has transport stages (4 per
 Sculptor-TFE, section 5.1) plus 2. Every word on the ring has then left it
 before any unit leaves reset, so no write from before the reset takes effect
@@ -94,10 +98,11 @@ Port              Width  Dir  Description
 ``grp_cov``       16     in   coverage, bit 4 * dy + dx for pixel (dx, dy)
 ================  =====  ===  =======================================================
 
-``grp_ready`` is high in a cycle only if every one of the four pipes holds at
-least one credit after the group accepted at the previous edge and the credits
-that arrived in that cycle are counted, whatever the coverage of the next
-group. The block accepts one group per cycle while credits last.
+Outside reset and the settings guard, ``grp_ready`` is high in a cycle if and
+only if every one of the four pipes holds at least one credit after the group
+accepted at the previous edge and the credits that arrived in that cycle are
+counted, whatever the coverage of the next group. The block therefore accepts
+one group per cycle while credits last.
 
 A group with all coverage bits low is accepted and produces no quad.
 
@@ -295,10 +300,16 @@ the core holds at the edge at which the group is accepted, so a change applies
 from one group to the next and never within a group. Writes on consecutive
 ``ring_clk`` cycles are all taken.
 
-When the core reset releases, the core takes a snapshot of the settings at once
-and keeps ``grp_ready`` low for 16 ``clk`` cycles. A toggle edge seen in that time
-is handled as above, so a write that races the snapshot is taken before the
-first group.
+When the core reset releases, the core takes a snapshot of the settings at the
+first edge out of reset and starts a guard of 16 ``clk`` cycles, during which
+``grp_ready`` stays low. A toggle edge seen in that time is handled as above, and
+the guard's count stops while that copy is pending, so a write that races the
+snapshot is taken before the first group.
+
+A write that reaches the fourth transport stage at the edge where the internal
+ring reset asserts may or may not be applied, and the reset values replace it
+either way. A write at the edge where the reset releases cannot occur while the
+ring keeps the rules of section 1.2, because the ring is empty by then.
 
 6. Pass-through
 ===============
@@ -314,7 +325,7 @@ Port          Width  Dir  Description
 ============  =====  ===  ===========================================================
 
 A value on ``pt_in`` at edge n appears on ``pt_out`` after edge n + 3, exactly
-four cycles and four registers later, in every mode of operation. The bus has no
+four cycles and four registers later, in functional mode. The bus has no
 valid bit and no reset; ``pt_out`` is defined four cycles after ``pt_in`` is.
 
 7. Scan
