@@ -60,7 +60,8 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
      - serious
      - Internal resets act synchronously, so shift ignores them. The
        synchronizers stay scanned.
-     - scan shift simulation (not built yet)
+     - ``make scan-shift-tile`` (tile chains with 0 and 1 in every position);
+       the block's chains and synchronizers are not simulated yet
    * - R7
      - A ring write in the first cycle after ``ring_rst_n`` rises meets a
        register still held in reset.
@@ -129,4 +130,5 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
      - serious
      - No register has an asynchronous clear, so capture keeps the loaded
        state and the synchronizer value acts as ordinary logic.
-     - load, capture and unload simulation (not built yet)
+     - ``make scan-shift-tile`` (load, capture with ``rst_n`` low, unload, on
+       the placed tile); the block's synchronizers are not simulated yet
