@@ -84,11 +84,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect $clock_net
 
+    # The synthesized output, a buffer of a tie cell, goes with its net.
+    # Left in place, that net keeps the port's name beside the chain's end,
+    # and the written netlist drives the port twice.
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_bterm getNet]
     if {$old_net ne "NULL"} {
         $out_bterm disconnect
-        if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
+        set drivers {}
+        set loads 0
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } else {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {!$loads && ![llength [$old_net getBTerms]]} {
+            foreach inst $drivers {
+                odb::dbInst_destroy $inst
+            }
             odb::dbNet_destroy $old_net
         }
     }
@@ -109,14 +124,22 @@ foreach inst [$block getInsts] {
         continue
     }
     set used 0
+    set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$iterm isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        if {$net eq "NULL" || [$iterm isSpecial]} {
+            continue
+        }
+        lappend nets $net
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             set used 1
         }
     }
     if {!$used} {
         odb::dbInst_destroy $inst
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
     }
 }
 
