@@ -109,3 +109,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch, so the next tile's chain captures half a cycle later"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["hmate_e_in[48]", "hmate_e_in[49]", "hmate_e_in[50]", "hmate_e_in[51]", "hmate_e_in[52]", "hmate_e_in[53]",
+          "hmate_e_in[54]", "hmate_e_in[55]", "hmate_e_in[56]", "hmate_e_in[57]", "hmate_e_in[58]", "hmate_e_in[59]",
+          "hmate_e_in[60]", "hmate_e_in[61]", "hmate_e_in[62]", "hmate_e_in[63]", "hmate_e_in[64]", "hmate_e_in[65]",
+          "hmate_e_in[66]", "hmate_e_in[67]", "hmate_e_in[68]", "hmate_e_in[69]", "hmate_e_in[70]", "hmate_e_in[71]",
+          "hmate_e_in[72]", "hmate_e_in[73]", "hmate_e_in[74]", "hmate_e_in[75]", "hmate_e_in[76]", "hmate_e_in[77]",
+          "hmate_e_in[78]", "hmate_e_in[79]", "hmate_e_in[80]", "hmate_e_in[81]", "hmate_e_in[82]", "hmate_e_in[83]",
+          "hmate_e_in[84]", "hmate_e_in[85]", "hmate_e_in[86]", "hmate_e_in[87]", "hmate_e_in[88]", "hmate_e_in[89]",
+          "hmate_e_in[90]", "hmate_e_in[91]", "hmate_e_in[92]", "hmate_e_in[93]", "hmate_e_in[94]", "hmate_e_in[95]"]
+reason = "coarse y derivatives come from column 0 of the quad, which a tile with qx = 1 takes from its west mate and a tile with qx = 0 computes itself, so no tile reads the derivative half of hmate_e_in"
