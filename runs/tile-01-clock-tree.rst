@@ -11,13 +11,9 @@ the hold cells and the order of the constraints.
 Hold
 ====
 
-Hold repair at FF stopped at its buffer cap with the neighbor inputs still
-about 100 ps short:
-
-.. code-block:: text
-
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 6663 buffers
-   final |       8 |    6663 |            0 |   +12.5% | -100.597 | -2346.130 | u_mate.dvdx_q15\[24\]$_DFF_P_/D
+Hold repair at FF stopped at its buffer cap after 6,663 buffers (12.5% of
+cell area), with ``u_mate.dvdx_q15[24]`` still 100.6 ps short and 2,346 ps of
+total negative hold slack left.
 
 A count of the failing endpoints right after the tree gave 759 that start at
 a neighbor input (``bcast_b_in`` 494, ``vmate_in`` 98, ``pt_in`` 64,
@@ -34,10 +30,10 @@ Tree and setup
 
 The worst setup paths ran from the result and mate registers to their output
 ports (``res_a_out[103]``, -31.4 ps). Setup repair changed nothing on them
-and was taken back (RSZ-9930). A tighter bound of 25 ps gave a tree of
-8.9 ps skew and a largest register slew of 42.8 ps. A useful-skew allowance
-of 25 ps (``-useful_skew`` or ``-may_skew``, with a bound of 50 or 70 ps)
-built the same tree as no allowance. A trial that hung the 463 output
+and was taken back whole. A tighter bound of 25 ps gave a tree of
+8.9 ps skew and a largest register slew of 42.8 ps. A useful-skew
+allowance of 25 ps in the tree builder, with a bound of 50 or 70 ps, built
+the same tree as no allowance. A trial that hung the 463 output
 registers on 41 leaf buffers of their own, one level higher, clocked them
 later rather than earlier (latest register 248 ps against 230 ps) and lost
 18 to 28 ps of slack, so it was dropped.

@@ -11,16 +11,11 @@ Routing
 =======
 
 Global routing on M2 to M6, with a quarter of each layer's tracks held back,
-cleared its overflow in two extra rounds. The fullest spot lies at the west
-pin edge, and the die as a whole uses about a third of its tracks, so the
-congestion needed no change:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow of the first routes: 828 tracks on 574 gcell edges, 26 edges short of tracks.
-   [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 0 edges short of tracks.
-   Total          1173401        413774           35.26%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (3.4, 37.6) (5.7, 39.9) um: 103% of what detailed routing can fill; 0.0% of the die is above 100%.
+cleared its overflow in two extra rounds, from 828 tracks on 574 gcell edges
+after the first routes to none. The routes use 35.3% of the tracks (M3 41%,
+M5 48%), and the fullest spot, at 103% of what detailed routing can fill, is
+a 2.3 um square at (3.4, 37.6) um by the west pin edge. No part of the die is
+over its capacity, so the congestion needed no change.
 
 Detailed routing with 8 threads went from 2,689 violations in its first pass
 to none in its sixth, and ``check_antennas`` found nothing, as expected
@@ -29,7 +24,7 @@ without antenna rules in the kit.
 The first reports of the routed stages timed the design without wires
 (setup +0.4 ps, hold -21.4 ps), because the extraction was not handed to the
 timer. The stages now extract with ``-for_timing``. The ECO round then added
-698 hold buffers, and its setup repair was taken back as a whole (RSZ-9930).
+698 hold buffers, and its setup repair was taken back as a whole.
 
 Sign-off
 ========

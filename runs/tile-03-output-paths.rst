@@ -4,7 +4,7 @@ Tile run 03: setup repair and output paths
 
 Run 02 ended with two mate-subtraction endpoints 7.6 ps short at sign-off,
 behind hold buffers that no setup repair had weighed. Every setup repair of
-the tile had been taken back (RSZ-9930), because the router's timer read the
+the tile had been taken back whole, because the router's timer read the
 register-to-output paths as missing by 15 to 25 ps, which no repair can mend,
 while sign-off read them as met.
 
@@ -80,7 +80,7 @@ Cell area (um2)               6,043.3    6,068.4         6,094.3
 
 The worst hold path at FF is now ``hmate_e_in[31]`` to
 ``u_mate.dvdx_q15[7]``, with 1.0 ps to spare. The router could not reach its
-10 ps hold margin on every endpoint (RSZ-0064), so little is left for a
+10 ps hold margin on every endpoint, so little is left for a
 change of extraction. Only slack and electrical were run on these layouts.
 The picture ``tile-03.png`` shows the final DEF with the port nets held.
 
