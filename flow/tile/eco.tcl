@@ -13,13 +13,13 @@ proc net_pins {block} {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set list {}
+        set entries {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-                              [$inst getOrient] [[$iterm getMTerm] getName]]
+            lappend entries [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+                                 [$inst getOrient] [[$iterm getMTerm] getName]]
         }
-        dict set pins [$net getName] [lsort $list]
+        dict set pins [$net getName] [lsort $entries]
     }
     return $pins
 }

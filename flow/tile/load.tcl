@@ -33,11 +33,11 @@ set_dont_use $::env(KIT_DONT_USE)
 
 # An output delay counts from the reference register's early clock arrival
 # in the router's timer, and from its late one in sign-off's, so the router
-# reads the paths to the outputs about 40 ps worse. Those paths then stop
-# setup repair as a whole (RSZ-9930). Setup is therefore repaired first with
-# them set aside and their cells held, and then once more with them in, which
-# the timer keeps only where it gains. The port nets are held throughout,
-# because each switching port keeps a buffer of its own.
+# reads the paths to the outputs about 40 ps worse. Those paths then make it
+# take back each setup repair as a whole. Setup is therefore repaired first
+# with them set aside and their cells held, and then once more with them in,
+# which the timer keeps only where it gains. The port nets are held
+# throughout, because each switching port keeps a buffer of its own.
 proc repair_setup {} {
     set port_nets [get_nets -of_objects [get_ports *]]
     set_dont_touch $port_nets
