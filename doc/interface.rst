@@ -34,8 +34,11 @@ has a reset. Counting the edge that first samples ``rst_n`` low as edge 0, the
 synchronizer output falls at edge 1 and the registers take their reset values
 at edge 2. The release follows the same count from the edge that first samples
 ``rst_n`` high. Because the sampling edge of an asynchronous pin can fall either
-side of a transition, the outputs are defined from the third edge after ``rst_n``
-changes, at the latest. ``clk`` must run while ``rst_n`` is low, for at least 4
+side of a transition, ``grp_ready``, ``cw_ready`` and ``cred_open`` are defined
+from the third edge after ``rst_n`` changes, at the latest. Each tile registers
+its reset once more, so the four ``res_*_valid`` are defined from the fourth edge
+after ``rst_n`` falls, and a quad of a group accepted before the reset can still
+leave in the cycles before that edge. ``clk`` must run while ``rst_n`` is low, for at least 4
 cycles.
 
 While the internal core reset is asserted:
