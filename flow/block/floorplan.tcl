@@ -22,11 +22,11 @@ set row_h   [expr {double([$site getHeight]) / $dbu}]
 # that every tile sees the block's vertical tracks where its own abstract has
 # them. At 167 rows (45 um) the strip overflowed in global routing beside the
 # SRAMs, where only M6 runs east to west over them and some 2,000 nets cross
-# the middle third. The 48 rows more give the driver rows above and below the
-# SRAMs about 800 more horizontal tracks.
+# the middle third, and at 215 rows detailed routing left 2,620 violations
+# there. The rows above and below the SRAMs carry that traffic.
 set band_rows    11
 set channel_rows 26
-set strip_rows   215
+set strip_rows   260
 set x_grid       0.576
 
 set tile        [[ord::get_db] findMaster tfe_tile]
@@ -148,34 +148,48 @@ foreach name $srams {
 # Each half of the tile array (tiles and channels) keeps rows only in the east
 # and west edge bands, so the channels stay plain routing channels. A site and
 # a row are left free around the array, or the rails of the rows beside a tile
-# would touch its obstruction.
-set halves {}
+# would touch its obstruction. The SRAMs get the same gap, and 1 um at their
+# sides: rails that ran through them left 2,655 violations with their pins
+# and obstructions in the first detailed route.
+set keep_outs {}
 foreach half [list $south_half $north_half] {
   lassign $half hx0 hy0 hx1 hy1
-  lappend halves [list [expr {$hx0 - $site_w}] [expr {$hy0 - $row_h}] \
-                       [expr {$hx1 + $site_w}] [expr {$hy1 + $row_h}]]
+  lappend keep_outs [list [expr {$hx0 - $site_w}] [expr {$hy0 - $row_h}] \
+                          [expr {$hx1 + $site_w}] [expr {$hy1 + $row_h}]]
+}
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  lappend keep_outs [list [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box yMin]) / $dbu - $row_h}] \
+                          [expr {double([$box xMax]) / $dbu + 1.0}] [expr {double([$box yMax]) / $dbu + $row_h}]]
 }
 
+set site_dbu [$site getWidth]
 foreach row [$block getRows] {
   set box  [$row getBBox]
   set y0   [expr {double([$box yMin]) / $dbu}]
   set y1   [expr {double([$box yMax]) / $dbu}]
-  foreach half $halves {
-    lassign $half hx0 hy0 hx1 hy1
-    if {$y1 <= $hy0 + 1e-6 || $y0 >= $hy1 - 1e-6} continue
-    set name   [$row getName]
-    set orient [$row getOrient]
-    set origin [$row getOrigin]
-    set site_dbu [$site getWidth]
-    set west_sites [expr {int(floor($hx0 * $dbu / $site_dbu))}]
-    set east_x     [expr {int(ceil($hx1 * $dbu / $site_dbu)) * $site_dbu}]
-    set east_sites [expr {([$box xMax] - $east_x) / $site_dbu}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block ${name}_west $site [lindex $origin 0] [lindex $origin 1] \
-      $orient HORIZONTAL $west_sites $site_dbu
-    odb::dbRow_create $block ${name}_east $site $east_x [lindex $origin 1] \
-      $orient HORIZONTAL $east_sites $site_dbu
-    break
+  set cuts {}
+  foreach keep_out $keep_outs {
+    lassign $keep_out kx0 ky0 kx1 ky1
+    if {$y1 <= $ky0 + 1e-6 || $y0 >= $ky1 - 1e-6} continue
+    lappend cuts [list [expr {int(floor($kx0 * $dbu / $site_dbu)) * $site_dbu}] \
+                       [expr {int(ceil($kx1 * $dbu / $site_dbu)) * $site_dbu}]]
+  }
+  if {![llength $cuts]} continue
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set origin [$row getOrigin]
+  set x      [lindex $origin 0]
+  set piece  0
+  odb::dbRow_destroy $row
+  foreach cut [concat [lsort -integer -index 0 $cuts] [list [list [$box xMax] [$box xMax]]]] {
+    lassign $cut cx0 cx1
+    set sites [expr {($cx0 - $x) / $site_dbu}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$piece $site $x [lindex $origin 1] $orient HORIZONTAL $sites $site_dbu
+      incr piece
+    }
+    set x [expr {max($x, $cx1)}]
   }
 }
 
@@ -192,9 +206,9 @@ source [file dirname [info script]]/scan_swap.tcl
 # ------------------------------------------------------------------------------
 
 # The launch registers of each inner tile are held in a region of the strip
-# right under that tile, along the strip's long edge, so that every broadcast
-# net from the strip to the tile stays well under 20 um.
-set driver_h [expr {($strip_h - $sram_h) / 2.0}]
+# right under that tile, along the strip's long edge and at most 12 um deep,
+# so that every broadcast net from the strip to the tile stays under 20 um.
+set driver_h [expr {min(($strip_h - $sram_h) / 2.0, 12.0)}]
 
 foreach row {1 2} {
   for {set column 0} {$column < 4} {incr column} {

@@ -2,6 +2,7 @@
 # gds.py : final block DEF merged with cell and tile layouts
 # =============================================================================
 
+import os
 import sys
 
 import pya
@@ -12,7 +13,7 @@ options = technology.load_layout_options
 
 # The technology file names its LEF relative to the DEF's folder, which loses
 # the vias of a DEF read from elsewhere. The LEFs are given by full path.
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()

@@ -27,8 +27,9 @@ estimate_parasitics -global_routing
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -global_routing
 
+# No repair_design here: on the first run it buffered 30,304 nets that met
+# their limits narrowly (35,045 buffers), and setup fell from -130 to -2,100 ps.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 puts "groute: [hold_new_cells] new cells held in their regions"
 unset_dont_use $hold_cells

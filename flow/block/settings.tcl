@@ -52,7 +52,7 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 # Share of each layer's tracks kept from the global router, for the detailed
 # router's pin access and vias
-set route_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+set route_adjustments {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 
 # ------------------------------------------------------------------------------
 # Final
