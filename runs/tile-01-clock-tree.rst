@@ -46,12 +46,12 @@ the tree.
 Results
 =======
 
-The table below compares the first stage with the stage as committed, both
-from ``build/tfe_tile/4_1_cts.rpt``. Setup is at SS and hold at FF, on
-placement estimates.
+The table below compares the first stage with the second, which had the
+changes above, both from ``build/tfe_tile/4_1_cts.rpt``. Setup is at SS and
+hold at FF, on placement estimates. Later runs changed the stage again.
 
 ==========================  ============  ============
-Figure                      First tree    Committed
+Figure                      First tree    Second tree
 ==========================  ============  ============
 Skew bound (ps)             40            25
 Latency (ps)                198 to 221    228 to 237
@@ -68,6 +68,6 @@ Utilization (%)             63.7          64.0
 
 The output-port misses were left to the next runs. The useful-skew and
 leaf-buffer trials ran in a scratch session and were not routed. The picture
-``tile-01.png`` shows the committed tree stage.
+``tile-01.png`` shows the second tree stage.
 
 row: stage=4_1_cts, wns_ps=-22.3, tns_ps=-7295.5, hold_ps=-22.5, overflow=n/a, drc=n/a, area_um2=5936.2
