@@ -80,7 +80,7 @@ proc clock_buffer {name master x y input} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $output
   lappend tile_cells $name
   return $output
@@ -132,9 +132,9 @@ foreach {side columns} {west {0 1} east {2 3}} {
 
 foreach name $tile_cells {
   set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets $name]
+  set_dont_touch [get_nets ${name}_net]
 }
-set_net_routing -layers M6-M7 [get_nets $tile_cells]
+set_net_routing -layers M6-M7 [get_nets [lmap name $tile_cells { string cat $name _net }]]
 puts "cts: [llength $tile_cells] tile tree buffers placed"
 puts "cts: [hold_new_cells] new cells held in their regions"
 detailed_placement
@@ -208,7 +208,7 @@ for {set round 0} {$round < 3} {incr round} {
   for {set index 0} {$index < $count} {incr index} {
     set buffer [insert_buffer -buffer_cell $step_master -load_pins [get_pins $first/A] \
                               -location [list [expr {double($x) / $dbu - 2}] [expr {double($y) / $dbu}]] \
-                              -buffer_name clk_step_$steps -net_name clk_step_$steps]
+                              -buffer_name clk_step_$steps -net_name clk_step_net_$steps]
     set_dont_touch [get_cells [get_full_name $buffer]]
     incr steps
   }
@@ -295,7 +295,7 @@ foreach {read write} $sram_clock_pins {
   $buffer setLocation [[$read getBBox] xMin] [[$read getBBox] yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $chosen 0]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $output
   $read connect $output
   $write connect $output
