@@ -50,7 +50,18 @@ not judged. LVS traced metal and vias to the cells' pins, since the kit has
 no LVS deck. Equivalence was compared with ``scan_en`` at 0 and without the
 scan outputs, and left 975 of 22,137 compare points on 20,000 random cycles.
 The bench runs through the block's testbench, and power is that of its
-workload without glitches. The layout is not signed off while gatesim stays
-open. The picture ``tile-05.png`` shows the layout of this run.
+workload without glitches. The picture ``tile-05.png`` shows the layout of
+this run.
+
+Gatesim again
+=============
+
+The testbench was then changed to judge pipe arrivals only once the power-up
+reset has reached the result valid bits (commit a261776), and the gatesim row
+was taken off the pending list. On the same layout, ``signoff run
+signoff/tfe_tile.toml --only gatesim --out build/signoff/tile_gatesim -j 8``
+passed 22 of 22 runs. No full run has been made with that testbench, so the
+tile has not yet had a SIGNOFF PASS in one run; bench, coverage, mutants and
+power were last judged with the earlier testbench.
 
 row: stage=6_final, wns_ps=4.9, tns_ps=0.0, hold_ps=9.5, overflow=0, drc=0, area_um2=5979.8
