@@ -453,7 +453,9 @@ since the difference is captured in one cycle and saturated in the next. Each
 mate port is driven by registers of its own, and the same data leaves on both
 horizontal ports. A tile reads only the ports that face
 its mates. Inputs that face no mate are tied low or driven by a tile of the
-next quad, and are ignored.
+next quad, and are ignored. Coarse derivatives in y come from column 0 of the
+quad, so only a tile with qx = 1 reads the derivative bits of a horizontal
+port, always on its west side, and ``hmate_e_in[95:48]`` is read by no tile.
 
 8.4 Pass-through and results
 ----------------------------
