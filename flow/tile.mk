@@ -203,7 +203,8 @@ equiv-tile: $(TILE)/ci/equiv.pass
 early-tile: $(TILE)/3_4_tplace.def
 	$(SIGNOFF) run $(TILE_CONFIG) --early $<
 
+# The mutants are drawn in the tile's modules and judged by the block bench
 bench-tile:
-	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench,mutants
 
 TEST_TARGETS += bench-tile ci-tile equiv-tile early-tile
