@@ -130,3 +130,11 @@ checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_cop
 .PHONY: pin-order
 pin-order: $(BLOCK)/2_floorplan.def scripts/pin_order.py
 	python3 scripts/pin_order.py $< doc/passthrough_pins.csv
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+# The specification allows SLVT on at most 35% of the cells, counted flat.
+.PHONY: vt-share
+vt-share: $(TILE)/6_final.def $(BLOCK)/6_final.def scripts/vt_share.py
+	python3 scripts/vt_share.py --tile $(TILE)/6_final.def --block $(BLOCK)/6_final.def
