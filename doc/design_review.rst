@@ -132,3 +132,15 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
        state and the synchronizer value acts as ordinary logic.
      - ``make scan-shift-tile`` (load, capture with ``rst_n`` low, unload, on
        the placed tile); the block's synchronizers are not simulated yet
+   * - R12
+     - Found in the block's clock tree run: ``pt_in`` reaches column 0 from the
+       port with 550 ps of its cycle spent, and the tile's input path carries
+       the hold padding of R10, about 245 ps at SS, so the inner tiles of
+       column 0 miss setup by 130 ps and the outer ones by about 62 ps.
+     - serious
+     - Planned, not applied: pad the pass-through in the sending tile, with a
+       minimum output delay on ``pt_out`` and none on ``pt_in``, so that column
+       0 takes the port's data without padding while the tile-to-tile hold
+       budget stays.
+     - block runs block-02 and block-03 (setup reports); flat timing script
+       (not built yet)
