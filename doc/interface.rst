@@ -16,14 +16,14 @@ specification (section 3) and, bit for bit, by the reference model.
 The block has two clock domains. Every port is sampled or launched on the rising
 edge of its domain's clock, as the following table gives.
 
-=============  ========  ==========================================================
-Port           Domain    Description
-=============  ========  ==========================================================
-``clk``        core      1.0 GHz in ``func``, 100 MHz in ``scan_shift``
-``ring_clk``   ring      100 MHz, asynchronous to ``clk``
-``rst_n``      core      core reset, active low, asynchronous at the pin
-``ring_rst_n`` ring      ring reset, active low, asynchronous at the pin
-=============  ========  ==========================================================
+==============  ========  ==========================================================
+Port            Domain    Description
+==============  ========  ==========================================================
+``clk``         core      1.0 GHz in ``func``, 100 MHz in ``scan_shift``
+``ring_clk``    ring      100 MHz, asynchronous to ``clk``
+``rst_n``       core      core reset, active low, asynchronous at the pin
+``ring_rst_n``  ring      ring reset, active low, asynchronous at the pin
+==============  ========  ==========================================================
 
 1.1 Core reset
 --------------

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Tile run 03: setup repair and output paths
-=========================================
+==========================================
 
 Run 02 ended with two mate-subtraction endpoints 7.6 ps short at sign-off,
 behind hold buffers that no setup repair had weighed. Every setup repair of
