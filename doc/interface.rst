@@ -433,7 +433,7 @@ Bits       Format   Field
 479..471   s4.4     lower LOD clamp
 488..480   s4.4     upper LOD clamp, the lesser of ``LOD_MAX`` and 16 times the
                     larger of the two log2 texture sizes
-492..489   unsigned anisotropy limit minus one, after the rule of section 5.2
+492..489   integer  anisotropy limit minus one, after the rule of section 5.2
 493        bit      derivative mode
 =========  =======  ============================================================
 
