@@ -1,6 +1,6 @@
-=========================
+==========================
 Sculptor-TFE design review
-=========================
+==========================
 
 The plan was reviewed before design work by reviewers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it
