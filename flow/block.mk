@@ -197,8 +197,9 @@ ALL_TARGETS += gds-block picture-block
 early-block: $(BLOCK)/3_3_place.def
 	$(SIGNOFF) run $(BLOCK_CONFIG) --early $<
 
+# Coverage and the mutants of every module are judged on the block's bench
 bench-block:
-	$(SIGNOFF) run $(BLOCK_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(BLOCK_CONFIG) --only lock,design,bench,coverage,mutants
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -212,4 +213,4 @@ signoff-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def $(BLOCK)/6_final.gds
 slack-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def
 	$(SIGNOFF) run $(BLOCK_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff/block_slack
 
-TEST_TARGETS += early-block undriven-block trial-route-block
+TEST_TARGETS += bench-block early-block undriven-block trial-route-block
