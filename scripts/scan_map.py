@@ -309,19 +309,24 @@ def main():
     enable_net = [net for net, members in nets.items() if ("PIN", "scan_en") in members]
     if len(enable_net) != 1:
         sys.exit("scan_map: scan_en has no single net")
+    # Repair may split the tree with inverter pairs, so the polarity is
+    # carried along and only the true polarity counts as reached.
     reached = set()
-    frontier = [enable_net[0]]
+    frontier = [(enable_net[0], False)]
     while frontier:
-        net = frontier.pop()
-        if net in reached:
+        net, inverted = frontier.pop()
+        if (net, inverted) in reached:
             continue
-        reached.add(net)
+        reached.add((net, inverted))
         for inst, pin in nets[net]:
-            if inst != "PIN" and cell_kind(masters[inst]) == "buffer" and pin == "A":
+            if inst == "PIN" or pin != "A":
+                continue
+            kind = cell_kind(masters[inst])
+            if kind in ("buffer", "inverter"):
                 output = pins.get((inst, "Y"))
                 if output is not None:
-                    frontier.append(output)
-    stray = [inst for inst in scan_flops if pins[(inst, "SE")] not in reached]
+                    frontier.append((output, inverted != (kind == "inverter")))
+    stray = [inst for inst in scan_flops if (pins[(inst, "SE")], False) not in reached]
     if stray:
         sys.exit(f"scan_map: {len(stray)} scan enables not driven from scan_en, such as {stray[0]}")
 
