@@ -52,8 +52,9 @@ block_route_env = $(block_tree_env) KIT_RCX_RULES='$(KIT_DIR)/rcx_patterns.rules
 # Tile views
 # -----------------------------------------------------------------------------
 # The tile's views and GDS are copied as they stand in the tile's build, and
-# no rule here builds the tile. The copy is made once and renewed only by
-# tile-views-block, so that a tile run in progress never moves the block.
+# the tile is built only where its views are missing, as on a clean
+# checkout. The copy is made once and renewed only by tile-views-block, so
+# that a tile run in progress never moves the block.
 # manifest.txt records the hashes of the copy.
 BLOCK_TILE_FILES := $(BLOCK_TILE_LEF) $(BLOCK_TILE_LIB) $(BLOCK_TILE_VIEWS)/tfe_tile_tt.lib \
                     $(BLOCK_TILE_LIB_FF) $(BLOCK_TILE_GDS)
@@ -62,6 +63,8 @@ TILE_RELEASE     := $(TILE)/views/tfe_tile.lef $(TILE)/views/tfe_tile_ss.lib \
 
 define take_tile_views
 @mkdir -p $(BLOCK_TILE_VIEWS)
+@for file in $(TILE_RELEASE); do test -f $$file || { echo "tile views: $$file missing, building the tile"; \
+     $(MAKE) --no-print-directory views-tile gds-tile; break; }; done
 @for file in $(TILE_RELEASE); do test -f $$file || { echo "tile views: $$file missing"; exit 1; }; done
 @set -- $(BLOCK_TILE_FILES); for file in $(TILE_RELEASE); do cp -p $$file $$1; shift; done
 @cd $(BLOCK_TILE_VIEWS) && sha256sum $(notdir $(BLOCK_TILE_FILES)) > manifest.txt
