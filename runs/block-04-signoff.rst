@@ -54,10 +54,9 @@ The ``routing`` check failed 33 of 37 rules on the router's own violation
 list (1,125 lines, such as ``Lef58EolKeepOut/M4`` at 118 places between VDD
 and signal wires at the SRAM pins). Hold was met in both modes, with +12.2 ps
 at the fast corner. The KLayout DRC of the merged GDS splits the die into 424
-windows; 140 had finished after 20 minutes, and the ``drc``, ``levels`` and
-``goals`` checks and the verdict had not come in when this record was
-written. The run's log and ``report.json`` stand in
-``build/signoff/sculptor_tfe``.
+windows; 140 had finished after 20 minutes. The run was then stopped with
+the session that had started it, so ``drc``, ``levels`` and ``goals`` were
+never judged and the run has no verdict and wrote no record.
 
 The main figures of the run are given below.
 

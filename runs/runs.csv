@@ -9,3 +9,4 @@ block-01,sculptor_tfe,fe458ef,placement,+58.6,0,-7.9,n/a,n/a,4599.0,block-01-pla
 block-01r3,sculptor_tfe,d8a0b83,trial route of the north row channel,n/a,n/a,n/a,0,0,n/a,block-01-placement.rst
 block-02,sculptor_tfe,a8b9186,clock tree,-130.1,-11922.6,+14.3,n/a,n/a,4738.3,block-02-clock-tree.rst
 block-03,sculptor_tfe,a8b9186,final (ECO and fill),-140.1,-12229.7,+14.0,29,1163,5248.7,block-03-routing.rst
+block-04,sculptor_tfe,8b52344,full sign-off (stopped in DRC),-142.7,-12740,+12.2,29,1163,5248.7,block-04-signoff.rst
