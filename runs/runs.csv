@@ -5,7 +5,7 @@ tile-02,tfe_tile,24296c5,final (sign-off slack),-7.6,-9.1,+8.1,0,0,6043.3,tile-0
 tile-03,tfe_tile,8c11b0d,final (sign-off slack),+8.6,0,+1.0,0,0,6094.3,tile-03-output-paths.rst
 tile-04,tfe_tile,ba77c6b,full sign-off (FAIL),+8.6,0,+1.0,0,0,6095.0,tile-04-signoff.rst
 tile-05,tfe_tile,5ba09b5,full sign-off (OPEN),+4.9,0,+9.5,0,0,5979.8,tile-05-signoff.rst
-tile-06,tfe_tile,e471847,full sign-off (PASS),+4.9,0,+9.5,0,0,5979.8,tile-06-signoff-pass.rst
+tile-06,tfe_tile,8b52344,full sign-off (PASS),+4.9,0,+9.5,0,0,5979.8,tile-06-signoff-pass.rst
 block-01,sculptor_tfe,fe458ef,placement,+58.6,0,-7.9,n/a,n/a,4599.0,block-01-placement.rst
 block-01r3,sculptor_tfe,d8a0b83,trial route of the north row channel,n/a,n/a,n/a,0,0,n/a,block-01-placement.rst
 block-02,sculptor_tfe,a8b9186,clock tree,-130.1,-11922.6,+14.3,n/a,n/a,4738.3,block-02-clock-tree.rst
