@@ -2,7 +2,7 @@
 Run block-04: first full sign-off
 =================================
 
-The routed block of block-03 (commit fabb09c, on the tile release of 19:21,
+The routed block of block-03 (commit f4b85ae, on the tile release of 19:21,
 whose own full run had ended OPEN) was judged once in full with ``signoff run
 signoff/sculptor_tfe.toml -j 8 --record``. A first start stopped at
 ``structure``, because each hand-placed clock buffer drove a net of its own

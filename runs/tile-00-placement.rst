@@ -2,7 +2,7 @@
 Run tile-00: first tile placement
 ==================================
 
-The tile RTL of commit 017b633 was synthesized and placed at 1.0 ns at the SS
+The tile RTL of commit 613ee99 was synthesized and placed at 1.0 ns at the SS
 corner with ``make place-tile``: scan flops swapped in after the floorplan, the
 four chains stitched after the first global placement, 5% OCV, 30 ps setup
 uncertainty and ideal clocks. It reached placement with +15.3 ps of setup slack.
@@ -29,7 +29,7 @@ The report lines of the worst path, from ``build/tfe_tile/3_5_place.rpt``::
 The figures before and after are given below.
 
 =====================  ================  ================
-Figure                 First RTL         RTL 017b633
+Figure                 First RTL         RTL 613ee99
 =====================  ================  ================
 Setup WNS (ps)         -102              +15.3
 Setup TNS (ps)         not recorded      0

@@ -57,7 +57,7 @@ Gatesim again
 =============
 
 The testbench was then changed to judge pipe arrivals only once the power-up
-reset has reached the result valid bits (commit a261776), and the gatesim row
+reset has reached the result valid bits (commit 4a81c43), and the gatesim row
 was taken off the pending list. On the same layout, ``signoff run
 signoff/tfe_tile.toml --only gatesim --out build/signoff/tile_gatesim -j 8``
 passed 22 of 22 runs. No full run has been made with that testbench, so the

@@ -5,7 +5,7 @@ Tile run 06: full sign-off, passed
 The layout of run 05 was signed off in full again with ``signoff run
 signoff/tfe_tile.toml -j 8 --record``, after the block testbench's pipe model
 was changed to judge result valid bits only once the power-up reset has
-reached them (commit a261776), as section 1.1 of the interface now states.
+reached them (commit 4a81c43), as section 1.1 of the interface now states.
 The layout, the netlists and the constraints are those of run 05. The run took
 35 minutes and ended with the verdict below.
 
