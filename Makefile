@@ -47,6 +47,7 @@ TEST_TARGETS :=
 include flow/tile.mk
 -include flow/block.mk
 -include flow/checks.mk
+-include flow/flat.mk
 -include flow/scan_block.mk
 
 .PHONY: all test

@@ -1,0 +1,89 @@
+# =============================================================================
+# flat.mk : block and tiles timed flat from the final layouts
+# =============================================================================
+
+FLAT         ?= $(BUILD)/flat
+FLAT_STAMP   := $(FLAT)/stamp
+FLAT_SCRIPTS := flow/flat
+FLAT_SDC     := constraints/sculptor_tfe.func.sdc
+
+# The final layouts are named by their full paths, which no rule makes, so
+# that this check reads them as they stand and never starts a layout flow.
+FLAT_TILE_FINAL  ?= $(abspath $(BUILD)/tfe_tile)/6_final
+FLAT_BLOCK_FINAL ?= $(abspath $(BUILD)/sculptor_tfe)/6_final
+
+# Review R10
+FLAT_SKEW_LIMIT        := 100
+# Loaded drivers without parasitics and nets annotated in part, together
+FLAT_UNANNOTATED_LIMIT := 10
+
+# -----------------------------------------------------------------------------
+# Extraction, one run a level
+# -----------------------------------------------------------------------------
+# The rules file holds one corner, so one SPEF serves both. The database and
+# netlist are copied once they have settled, and the tile's under its lock,
+# so that the SPEF and the netlist come from one run of the final stage.
+flat_extract_env = KIT_RCX_RULES='$(KIT_DIR)/rcx_patterns.rules' KIT_RC_TCL='$(KIT_RC_TCL)'
+
+# $(call flat_level,level,final base,lock)
+define flat_level
+$(FLAT_STAMP)/$(1): $(2).odb $(2).v $(FLAT_SCRIPTS)/extract.tcl scripts/flat_take.py FORCE
+	$$(call stamp,$$(flat_extract_env))
+
+$(FLAT)/$(1).spef $(FLAT)/$(1).v &: $(FLAT_STAMP)/$(1)
+	@echo "flat: extraction $(1)"
+	@start=$$$$(date +%s); \
+	 $(3) python3 scripts/flat_take.py --database $(2).odb --netlist $(2).v --out $(FLAT)/$(1); \
+	 $$(flat_extract_env) FLAT_DB='$(FLAT)/$(1).odb' FLAT_SPEF='$(FLAT)/$(1).spef' \
+	     $$(call pnr_run,$(FLAT_SCRIPTS)/extract.tcl,$(FLAT)/$(1).extract.log,4) || \
+	     { tail -5 $(FLAT)/$(1).extract.log; echo "CHECK FAIL: flat timing, extraction of $(1) stopped"; exit 1; }; \
+	 echo "flat: extraction $(1) $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call flat_level,tfe_tile,$(FLAT_TILE_FINAL),$(TILE_LOCK)))
+$(eval $(call flat_level,sculptor_tfe,$(FLAT_BLOCK_FINAL)))
+
+# -----------------------------------------------------------------------------
+# Flat timing, one session a corner
+# -----------------------------------------------------------------------------
+# Bad inputs are timed with their own files into folders of their own.
+FLAT_RUN           ?= $(FLAT)
+FLAT_TILE_SPEF     ?= $(FLAT)/tfe_tile.spef
+FLAT_TILE_NETLIST  ?= $(FLAT)/tfe_tile.v
+FLAT_BLOCK_SPEF    ?= $(FLAT)/sculptor_tfe.spef
+FLAT_BLOCK_NETLIST ?= $(FLAT)/sculptor_tfe.v
+FLAT_INPUTS         = $(FLAT_TILE_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_BLOCK_SPEF) $(FLAT_BLOCK_NETLIST)
+
+# The SRAM has a typical view only, which both corners read
+flat_timing_env = FLAT_CORNER='$(1)' FLAT_LIBS='$(KIT_LIBS_$(1)) $(SRAM_LIB)' FLAT_SDC='$(FLAT_SDC)' \
+    FLAT_TILE_NETLIST='$(FLAT_TILE_NETLIST)' FLAT_BLOCK_NETLIST='$(FLAT_BLOCK_NETLIST)' \
+    FLAT_TILE_SPEF='$(FLAT_TILE_SPEF)' FLAT_BLOCK_SPEF='$(FLAT_BLOCK_SPEF)' \
+    FLAT_REPORT='$(FLAT_RUN)/$(1).rpt' FLAT_PATHS='$(FLAT_RUN)/$(1).paths.rpt'
+
+$(FLAT_RUN)/stamp/timing_%: $(FLAT_INPUTS) $(FLAT_SCRIPTS)/timing.tcl $(FLAT_SDC) FORCE
+	$(call stamp,$(call flat_timing_env,$*))
+
+$(FLAT_RUN)/%.rpt: $(FLAT_RUN)/stamp/timing_%
+	@echo "flat: timing $*"
+	@rm -f $(FLAT_RUN)/$*.paths.rpt
+	@start=$$(date +%s); \
+	 $(call flat_timing_env,$*) $(call pnr_run,$(FLAT_SCRIPTS)/timing.tcl,$(FLAT_RUN)/$*.log,4) || \
+	     { grep -E "^(Error|\[ERROR)" $(FLAT_RUN)/$*.log | tail -5; \
+	       echo "CHECK FAIL: flat timing, the $* session stopped, see $(FLAT_RUN)/$*.log"; exit 1; }; \
+	 echo "flat: timing $* $$(( $$(date +%s) - start )) s"
+
+# One heavy session at a time
+$(FLAT_RUN)/FF.rpt: | $(FLAT_RUN)/SS.rpt
+
+flat_check = python3 scripts/flat_check.py --report SS=$(1)/SS.rpt --report FF=$(1)/FF.rpt \
+    --skew-limit $(FLAT_SKEW_LIMIT) --unannotated-limit $(FLAT_UNANNOTATED_LIMIT)
+
+# A block laid out on other tile views than the tile's present ones is noted,
+# since its tree and repairs were then made for another tile.
+.PHONY: flat-timing
+flat-timing: $(FLAT_RUN)/SS.rpt $(FLAT_RUN)/FF.rpt scripts/flat_check.py
+	@for level in tfe_tile sculptor_tfe; do sed "s/^/flat: input /" $(FLAT)/$$level.manifest; done
+	@view=$$(sha256sum < $(TILE)/views/tfe_tile_ss.lib | cut -c1-64) || view=none; \
+	 grep -qs "^$$view  tfe_tile_ss.lib" $(BUILD)/sculptor_tfe/tile_views/manifest.txt || \
+	     echo "flat: note, the block's tile views differ from $(TILE)/views, so the block was laid out for another tile"
+	@$(call flat_check,$(FLAT_RUN)) | tee $(FLAT_RUN)/check.txt
