@@ -54,6 +54,10 @@ FLAT_BLOCK_SPEF    ?= $(FLAT)/sculptor_tfe.spef
 FLAT_BLOCK_NETLIST ?= $(FLAT)/sculptor_tfe.v
 FLAT_INPUTS         = $(FLAT_TILE_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_BLOCK_SPEF) $(FLAT_BLOCK_NETLIST)
 
+# An input named from elsewhere that is missing stops the check by its name
+$(filter-out $(FLAT)/tfe_tile.spef $(FLAT)/tfe_tile.v $(FLAT)/sculptor_tfe.spef $(FLAT)/sculptor_tfe.v,$(FLAT_INPUTS)):
+	@echo "CHECK FAIL: flat timing, $@ missing"; exit 1
+
 # The SRAM has a typical view only, which both corners read
 flat_timing_env = FLAT_CORNER='$(1)' FLAT_LIBS='$(KIT_LIBS_$(1)) $(SRAM_LIB)' FLAT_SDC='$(FLAT_SDC)' \
     FLAT_TILE_NETLIST='$(FLAT_TILE_NETLIST)' FLAT_BLOCK_NETLIST='$(FLAT_BLOCK_NETLIST)' \
@@ -87,3 +91,41 @@ flat-timing: $(FLAT_RUN)/SS.rpt $(FLAT_RUN)/FF.rpt scripts/flat_check.py
 	 grep -qs "^$$view  tfe_tile_ss.lib" $(BUILD)/sculptor_tfe/tile_views/manifest.txt || \
 	     echo "flat: note, the block's tile views differ from $(TILE)/views, so the block was laid out for another tile"
 	@$(call flat_check,$(FLAT_RUN)) | tee $(FLAT_RUN)/check.txt
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+# Each bad input must fail the check for a reason that the good input does
+# not give: u_tile_r1c1's clock pin behind 5 kohm and 30 fF, one net in 20
+# of the block left out, a tile SPEF that is missing, a tile netlist whose
+# module has another name, and empty reports.
+FLAT_BAD := $(FLAT)/bad
+
+# $(call flat_expect_fail,name,make arguments)
+flat_expect_fail = \
+    if $(MAKE) --no-print-directory flat-timing FLAT_RUN=$(FLAT_BAD)/$(1) $(2) > $(FLAT_BAD)/$(1).log 2>&1; then \
+        echo "CHECK FAIL: flat timing passed bad input $(1)"; missed=1; \
+    else \
+        why=$$(grep -E "^miss: " $(FLAT_BAD)/$(1).log | grep -vxF -f $(FLAT_BAD)/good.txt | head -3 || true); \
+        [ -n "$$why" ] || why=$$(grep -E "^Error|CHECK FAIL|No rule to make target" $(FLAT_BAD)/$(1).log | grep -v "CHECK FAIL: flat timing, [0-9]* misses" | head -2 || true); \
+        if [ -n "$$why" ]; then echo "$(1) fails:"; echo "$$why" | sed 's/^/    /'; \
+        else echo "CHECK FAIL: bad input $(1) fails only as the good input does"; missed=1; fi; \
+    fi
+
+.PHONY: flat-timing-bad
+flat-timing-bad: $(FLAT)/SS.rpt $(FLAT)/FF.rpt $(FLAT)/sculptor_tfe.spef $(FLAT)/tfe_tile.v scripts/flat_bad.py scripts/flat_check.py
+	@mkdir -p $(FLAT_BAD)
+	@{ $(call flat_check,$(FLAT)) || true; } | grep "^miss: " > $(FLAT_BAD)/good.txt || true
+	@python3 scripts/flat_bad.py --spef $(FLAT)/sculptor_tfe.spef --out $(FLAT_BAD)/clock.spef --slow-clock u_tile_r1c1/clk
+	@python3 scripts/flat_bad.py --spef $(FLAT)/sculptor_tfe.spef --out $(FLAT_BAD)/dropped.spef --drop-every 20
+	@sed 's/^module tfe_tile\b/module tfe_tile_renamed/' $(FLAT)/tfe_tile.v > $(FLAT_BAD)/unlinked.v
+	@mkdir -p $(FLAT_BAD)/empty && : > $(FLAT_BAD)/empty/SS.rpt && : > $(FLAT_BAD)/empty/FF.rpt
+	@missed=0; \
+	 $(call flat_expect_fail,clock,FLAT_BLOCK_SPEF=$(FLAT_BAD)/clock.spef); \
+	 $(call flat_expect_fail,dropped,FLAT_BLOCK_SPEF=$(FLAT_BAD)/dropped.spef); \
+	 $(call flat_expect_fail,missing,FLAT_TILE_SPEF=$(FLAT_BAD)/missing.spef); \
+	 $(call flat_expect_fail,unlinked,FLAT_TILE_NETLIST=$(FLAT_BAD)/unlinked.v); \
+	 if $(call flat_check,$(FLAT_BAD)/empty) > $(FLAT_BAD)/empty.log 2>&1; then \
+	     echo "CHECK FAIL: flat timing passed empty reports"; missed=1; \
+	 else echo "empty fails:"; grep "^miss: " $(FLAT_BAD)/empty.log | head -2 | sed 's/^/    /'; fi; \
+	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: every bad input fails the flat timing check"
