@@ -105,21 +105,35 @@ scan-shift-block: $(SCAN_BLOCK_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_BLOCK_MAP)
 # DEF whose ring chain ends on the ring reset synchronizer's first stage.
 SCAN_BLOCK_BAD := $(SCAN_BLOCK_DIR)/bad
 
+# The faulty runs read a snapshot of the good inputs, so that a layout
+# rewritten meanwhile reaches none of them.
+# Each run names its fault after these.
+SCAN_BAD_INPUTS := SCAN_BLOCK_DEF=$(SCAN_BLOCK_BAD)/sculptor_tfe.def SCAN_TILE_DEF=$(SCAN_BLOCK_BAD)/tfe_tile.def \
+                   SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/sculptor_tfe.sim.v \
+                   SCAN_TILE_NETLIST=$(SCAN_BLOCK_BAD)/tfe_tile.sim.v SCAN_BLOCK_MAP_DIR=$(SCAN_BLOCK_BAD)/map
+
 # $(call scan_expect_fail,name,expected line,make arguments)
-scan_expect_fail = if $(MAKE) --no-print-directory scan-shift-block $(3) SCAN_BLOCK_LOG=$(SCAN_BLOCK_BAD)/$(1).sim.log \
-        > $(SCAN_BLOCK_BAD)/$(1).log 2>&1; then echo "CHECK FAIL: scan shift block passed $(1)"; missed=1; \
+scan_expect_fail = if $(MAKE) --no-print-directory scan-shift-block $(SCAN_BAD_INPUTS) $(3) \
+        SCAN_BLOCK_LOG=$(SCAN_BLOCK_BAD)/$(1).sim.log > $(SCAN_BLOCK_BAD)/$(1).log 2>&1; then \
+        echo "CHECK FAIL: scan shift block passed $(1)"; missed=1; \
     elif ! grep -Eq "$(2)" $(SCAN_BLOCK_BAD)/$(1).log; then \
         echo "CHECK FAIL: scan shift block failed $(1) without the fault, see $(SCAN_BLOCK_BAD)/$(1).log"; missed=1; \
     else echo "$(1) fails:"; grep -E "$(2)" $(SCAN_BLOCK_BAD)/$(1).log | head -3 | sed 's/^/    /'; fi
 
 .PHONY: scan-shift-block-bad
-scan-shift-block-bad: $(SCAN_BLOCK_NETLIST) $(SCAN_BLOCK_DEF) $(SCAN_BLOCK_MAP) scripts/block_bad_copies.py
-	@python3 scripts/block_bad_copies.py --netlist $(SCAN_BLOCK_NETLIST) --def $(SCAN_BLOCK_DEF) \
-	    --map $(SCAN_BLOCK_MAP_DIR)/tfe_block_scan_map.sv --out $(SCAN_BLOCK_BAD)
+scan-shift-block-bad: $(SCAN_BLOCK_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_BLOCK_DEF) $(SCAN_TILE_DEF) $(SCAN_BLOCK_MAP) \
+                      scripts/block_bad_copies.py
+	@rm -rf $(SCAN_BLOCK_BAD); mkdir -p $(SCAN_BLOCK_BAD)/map
+	@cp $(SCAN_BLOCK_DEF) $(SCAN_BLOCK_BAD)/sculptor_tfe.def; cp $(SCAN_TILE_DEF) $(SCAN_BLOCK_BAD)/tfe_tile.def
+	@cp $(SCAN_BLOCK_NETLIST) $(SCAN_BLOCK_BAD)/sculptor_tfe.sim.v; cp $(SCAN_TILE_NETLIST) $(SCAN_BLOCK_BAD)/tfe_tile.sim.v
+	@cp $(SCAN_BLOCK_MAP) $(SCAN_BLOCK_BAD)/map/
+	@python3 scripts/block_bad_copies.py --netlist $(SCAN_BLOCK_BAD)/sculptor_tfe.sim.v --def $(SCAN_BLOCK_BAD)/sculptor_tfe.def \
+	    --map $(SCAN_BLOCK_BAD)/map/tfe_block_scan_map.sv --out $(SCAN_BLOCK_BAD)
 	@missed=0; start=$$(date +%s); \
 	 $(call scan_expect_fail,strip_swapped,^scan: chain 17: in [0-9]+ cycles a flop did not hold,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/strip_swapped.v); \
 	 $(call scan_expect_fail,tile_hop_cut,^scan: chain 6: stream not returned,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/tile_hop_cut.v); \
 	 $(call scan_expect_fail,sync_bypassed,^scan: synchronizer u_core_reset_sync.stage1.* does not shift,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/sync_bypassed.v); \
-	 $(call scan_expect_fail,sync_at_end,^fault: chain 20 ends on the synchronizer first stage,SCAN_BLOCK_DEF=$(SCAN_BLOCK_BAD)/sync_at_end.def SCAN_BLOCK_MAP_DIR=$(SCAN_BLOCK_BAD)/sync_at_end); \
+	 $(call scan_expect_fail,sync_at_end,^fault: chain 20 ends on the synchronizer first stage,\
+	     SCAN_BLOCK_DEF=$(SCAN_BLOCK_BAD)/sync_at_end.def SCAN_BLOCK_MAP_DIR=$(SCAN_BLOCK_BAD)/sync_at_end); \
 	 echo "scan shift block bad inputs: $$(( $$(date +%s) - start )) s"; \
 	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: every bad input fails the block scan shift"
