@@ -82,14 +82,19 @@ $(FLAT_RUN)/FF.rpt: | $(FLAT_RUN)/SS.rpt
 flat_check = python3 scripts/flat_check.py --report SS=$(1)/SS.rpt --report FF=$(1)/FF.rpt \
     --skew-limit $(FLAT_SKEW_LIMIT) --unannotated-limit $(FLAT_UNANNOTATED_LIMIT)
 
-# A block laid out on other tile views than the tile's present ones is noted,
-# since its tree and repairs were then made for another tile.
+# A block laid out on other views than those beside the tile's final layout
+# is noted, since its tree and repairs were then made for another tile.
+FLAT_TILE_VIEW  = $(dir $(FLAT_TILE_FINAL))views/tfe_tile_ss.lib
+FLAT_BLOCK_VIEW = $(dir $(FLAT_BLOCK_FINAL))tile_views/manifest.txt
+
 .PHONY: flat-timing
 flat-timing: $(FLAT_RUN)/SS.rpt $(FLAT_RUN)/FF.rpt scripts/flat_check.py
 	@for level in tfe_tile sculptor_tfe; do sed "s/^/flat: input /" $(FLAT)/$$level.manifest; done
-	@view=$$(sha256sum < $(TILE)/views/tfe_tile_ss.lib | cut -c1-64) || view=none; \
-	 grep -qs "^$$view  tfe_tile_ss.lib" $(BUILD)/sculptor_tfe/tile_views/manifest.txt || \
-	     echo "flat: note, the block's tile views differ from $(TILE)/views, so the block was laid out for another tile"
+	@if [ -f $(FLAT_TILE_VIEW) ] && [ -f $(FLAT_BLOCK_VIEW) ]; then \
+	     view=$$(sha256sum < $(FLAT_TILE_VIEW) | cut -c1-64); \
+	     grep -q "^$$view  tfe_tile_ss.lib" $(FLAT_BLOCK_VIEW) || \
+	         echo "flat: note, the block was laid out on other tile views than $(FLAT_TILE_VIEW)"; \
+	 fi
 	@$(call flat_check,$(FLAT_RUN)) | tee $(FLAT_RUN)/check.txt
 
 # -----------------------------------------------------------------------------

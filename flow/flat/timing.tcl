@@ -61,9 +61,8 @@ if {![[sta::find_clock clk] is_propagated]} {
   error "clk is not propagated after the constraints"
 }
 
-# Port delays count from the register nearest the mean arrival, which in a
-# flat session is taken over the tiles' registers too, so the one chosen is
-# printed.
+# Port delays count from the register nearest the mean arrival, here taken
+# over the tiles' registers too, so the one chosen is printed.
 puts $report "flat: $corner reference clk [get_full_name [lindex [at_mean_arrival clk] end]]"
 
 # The constraints' set_load on the ports is timed wrongly until their
