@@ -130,6 +130,22 @@ def clock_port(inst, masters, pins, nets):
     return None
 
 
+# Back from a D pin through buffers to an input port, if it comes from one
+def data_port(inst, masters, pins, nets):
+    net = pins.get((inst, "D"))
+    for _ in range(64):
+        if net is None:
+            return None
+        next_net = None
+        for member, pin in nets.get(net, []):
+            if member == "PIN":
+                return pin
+            if pin == "Y" and cell_kind(masters[member]) == "buffer":
+                next_net = pins.get((member, "A"))
+        net = next_net
+    return None
+
+
 # =============================================================================
 # Bench package and map
 # =============================================================================
@@ -151,15 +167,17 @@ def write_map(package_path, module_path, package, module, dut, chains, syncs, le
     lines.append("    " + ",\n    ".join(masks))
     lines.append("  };")
     lines.append(f"  localparam int SYNC_FLOPS = {len(syncs)};")
-    for field, index in (("int SYNC_CHAIN", 0), ("int SYNC_POSITION", 1), ("bit SYNC_FIRST", 2)):
+    for field, index in (("int SYNC_CHAIN", 0), ("int SYNC_POSITION", 1), ("bit SYNC_FIRST", 2),
+                         ("bit SYNC_FROM_PIN", 3)):
         lines.append(f"  localparam {field} [SYNC_FLOPS] = '{{{', '.join(str(int(s[index])) for s in syncs)}}};")
     lines.append("endpackage")
     with open(package_path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
     lines = [banner, f"module {module};", f"  import {package}::*;"]
-    lines.append("  wire [LENGTH_MAX-1:0] qn   [CHAINS];")
-    lines.append("  string                name [CHAINS][LENGTH_MAX];")
+    lines.append("  wire [LENGTH_MAX-1:0] qn     [CHAINS];")
+    lines.append("  wire [SYNC_FLOPS-1:0] sync_d;")
+    lines.append("  string                name   [CHAINS][LENGTH_MAX];")
     for chain, entry in enumerate(chains):
         for position in range(length_max):
             if position < len(entry["positions"]):
@@ -168,6 +186,9 @@ def write_map(package_path, module_path, package, module, dut, chains, syncs, le
                 lines.append(f"  assign qn[{chain}][{position}] = {scope}.{verilog_name(flop['name'])}.QN;")
             else:
                 lines.append(f"  assign qn[{chain}][{position}] = 1'b0;")
+    for index, (chain, position, _, _) in enumerate(syncs):
+        flop = chains[chain]["positions"][position]
+        lines.append(f"  assign sync_d[{index}] = {dut}.{verilog_name(flop['name'])}.D;")
     lines.append("  initial begin")
     for chain, entry in enumerate(chains):
         for position, flop in enumerate(entry["positions"]):
@@ -257,7 +278,8 @@ def main():
         for position, p in enumerate(entry["positions"]):
             for first, pattern in ((True, SYNC_FIRST), (False, SYNC_SECOND)):
                 if pattern.match(p["name"]):
-                    syncs.append((chain, position, first, p))
+                    pin = data_port(p["name"], masters, pins, nets)
+                    syncs.append((chain, position, first, p, pin))
         last = entry["positions"][-1]["name"] if entry["positions"] else None
         if last is not None and SYNC_FIRST.match(last):
             faults.append(f"chain {chain} ends on the synchronizer first stage {plain(last)}")
@@ -279,9 +301,10 @@ def main():
             report.write(f"tile lane {lane}: {len(order)} flops, lockup {plain(latch)}\n")
         report.write(f"scan flops: {sum(len(e['positions']) for e in chains)}, "
                      f"{len(on_chain)} in the strip and {len(tile_on_chain)} in each of {len(tiles)} tiles\n")
-        for chain, position, first, p in syncs:
+        for chain, position, first, p, pin in syncs:
+            source = f", from port {pin}" if pin else ""
             report.write(f"synchronizer {'first' if first else 'second'} stage {plain(p['name'])}: "
-                         f"chain {chain} position {position} of {len(chains[chain]['positions'])}\n")
+                         f"chain {chain} position {position} of {len(chains[chain]['positions'])}{source}\n")
         for fault in faults:
             report.write(f"fault: {fault}\n")
     print(open(args.report).read(), end="")
@@ -289,7 +312,7 @@ def main():
         fail(f"{len(faults)} faults in the chains")
 
     write_map(args.package_out, args.module_out, args.package, args.module, args.dut,
-              chains, [(c, p, f) for c, p, f, _ in syncs], length_max)
+              chains, [(c, p, f, pin is not None) for c, p, f, _, pin in syncs], length_max)
 
 
 if __name__ == "__main__":

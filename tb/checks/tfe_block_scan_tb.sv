@@ -19,8 +19,9 @@ module tfe_block_scan_tb;
   localparam int MARGIN  = 64;
   localparam int REPORTS = 8;
 
-  int failures;
-  int reports;
+  int                    failures;
+  int                    reports;
+  logic [LENGTH_MAX-1:0] shifted [CHAINS];
 
   // ---------------------------------------------------------------------------
   // Clocks and ports
@@ -294,9 +295,101 @@ module tfe_block_scan_tb;
       if (SYNC_FIRST[sync] && position == CHAIN_LENGTH[chain] - 1)
         fail($sformatf("chain %0d ends on the synchronizer first stage %s", chain, map.name[chain][position]));
     end
+    shifted = expected;
     $display("scan: internal core reset asserted in %0d of %0d shift cycles", reset_cycles, cycles);
     if (reset_cycles == 0 || reset_cycles == cycles)
       fail("the internal core reset did not toggle during the shift");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Capture with both resets low, and unload
+  // ---------------------------------------------------------------------------
+  // The shift leaves every flop in a known state. Lowering scan_en and both
+  // reset pins must leave that state alone until the capture edge, since no
+  // register has an asynchronous clear. At the edge each synchronizer takes
+  // its D like any flop, the first stages of the two reset synchronizers the
+  // low pin. The unload then runs for the longest chain that holds a
+  // synchronizer, and every bit that reaches scan_out must be the captured
+  // one.
+  task automatic capture_check();
+    logic [LENGTH_MAX-1:0] captured [CHAINS];
+    logic [SYNC_FLOPS-1:0] data_before;
+    logic [CHAINS-1:0]     unloaded [];
+    int                    moved;
+    int                    changed;
+    int                    unload;
+    int                    wrong;
+    int                    compared;
+
+    scan_en    = 1'b0;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    #6;
+    moved = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
+        if (map.qn[chain][position] !== shifted[chain][position]) begin
+          moved++;
+          report_flop("capture, before the edge", chain, position, shifted[chain][position], map.qn[chain][position]);
+        end
+    $display("scan: capture with both resets low: %0d of %0d flops changed before the edge", moved, FLOPS);
+    data_before = map.sync_d;
+    @(posedge clk);
+    #2;
+    captured = map.qn;
+    scan_en  = 1'b1;
+
+    changed = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
+        changed += captured[chain][position] !== shifted[chain][position];
+    $display("scan: capture with both resets low: %0d flops changed at the edge", changed);
+    if (changed == 0)
+      fail("the capture edge changed no flop");
+
+    unload = 0;
+    for (int sync = 0; sync < SYNC_FLOPS; sync++) begin
+      int   chain;
+      int   position;
+      logic expected;
+
+      chain    = SYNC_CHAIN[sync];
+      position = SYNC_POSITION[sync];
+      expected = SYNC_FROM_PIN[sync] ? 1'b1 : !data_before[sync];
+      $display("scan: synchronizer %s: D %b before the edge, QN %b after it%s", map.name[chain][position],
+               data_before[sync], captured[chain][position], SYNC_FROM_PIN[sync] ? ", from its reset pin" : "");
+      if ($isunknown(data_before[sync]) || captured[chain][position] !== expected)
+        report_flop("capture, synchronizer", chain, position, expected, captured[chain][position]);
+      unload = CHAIN_LENGTH[chain] > unload ? CHAIN_LENGTH[chain] : unload;
+    end
+
+    // Read j returns position L - 1 - j, through every inverter after it
+    unloaded = new[unload];
+    foreach (unloaded[t])
+      shift_cycle(CHAINS'($urandom), unloaded[t]);
+    wrong    = 0;
+    compared = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int length;
+      bit inverted;
+
+      length   = CHAIN_LENGTH[chain];
+      inverted = OUT_INVERT[chain];
+      for (int t = 0; t < unload && t < length; t++) begin
+        int   position;
+        logic expected;
+
+        position = length - 1 - t;
+        expected = captured[chain][position] ^ inverted;
+        compared++;
+        if (unloaded[t][chain] !== expected) begin
+          wrong++;
+          report_flop("unload", chain, position, expected, unloaded[t][chain]);
+        end
+        inverted ^= 1'b1 ^ LINK_INVERT[chain][position];
+      end
+    end
+    $display("scan: unload: %0d of %0d captured bits at scan_out as captured", compared - wrong, compared);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -310,6 +403,7 @@ module tfe_block_scan_tb;
     #2;
 
     shift_check();
+    capture_check();
 
     if (reports > REPORTS)
       $display("scan: %0d more faults not listed", reports - REPORTS);
