@@ -89,6 +89,9 @@ def main():
     bypassed = connect(bypassed, args.sync, "SI", "1'b0")
     write(os.path.join(args.out, "sync_bypassed.v"), bypassed)
 
+    # Synchronizer first stage cut from its reset pin, its D tied high
+    write(os.path.join(args.out, "sync_pin_lost.v"), connect(netlist, args.sync, "D", "1'b1"))
+
     # Layout DEF: the last flop of a chain and a synchronizer's first stage
     # trade names, so that the chain ends on the first stage
     flops = chain_of(names, args.end_chain)
