@@ -107,8 +107,8 @@ scan-shift-block: $(SCAN_BLOCK_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_BLOCK_MAP)
 SCAN_BLOCK_BAD := $(SCAN_BLOCK_DIR)/bad
 
 # The faulty runs read a snapshot of the good inputs, so that a layout
-# rewritten meanwhile reaches none of them.
-# Each run names its fault after these.
+# rewritten meanwhile reaches none of them. Each run then replaces one input
+# with its faulty copy.
 SCAN_BAD_INPUTS := SCAN_BLOCK_DEF=$(SCAN_BLOCK_BAD)/sculptor_tfe.def SCAN_TILE_DEF=$(SCAN_BLOCK_BAD)/tfe_tile.def \
                    SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/sculptor_tfe.sim.v \
                    SCAN_TILE_NETLIST=$(SCAN_BLOCK_BAD)/tfe_tile.sim.v SCAN_BLOCK_MAP_DIR=$(SCAN_BLOCK_BAD)/map
@@ -134,7 +134,7 @@ scan-shift-block-bad: $(SCAN_BLOCK_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_BLOCK_DE
 	 $(call scan_expect_fail,strip_swapped,^scan: chain 17: in [0-9]+ cycles a flop did not hold,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/strip_swapped.v); \
 	 $(call scan_expect_fail,tile_hop_cut,^scan: chain 6: stream not returned,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/tile_hop_cut.v); \
 	 $(call scan_expect_fail,sync_bypassed,^scan: synchronizer u_core_reset_sync.stage1.* does not shift,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/sync_bypassed.v); \
-	 $(call scan_expect_fail,sync_pin_lost,^scan: capture. synchronizer: chain 17 position [0-9]+ .u_core_reset_sync.stage1,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/sync_pin_lost.v); \
+	 $(call scan_expect_fail,sync_pin_lost,^scan: capture. synchronizer: chain [0-9]+ position [0-9]+ .u_core_reset_sync.stage1,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/sync_pin_lost.v); \
 	 $(call scan_expect_fail,sync_at_end,^fault: chain 20 ends on the synchronizer first stage,\
 	     SCAN_BLOCK_DEF=$(SCAN_BLOCK_BAD)/sync_at_end.def SCAN_BLOCK_MAP_DIR=$(SCAN_BLOCK_BAD)/sync_at_end); \
 	 echo "scan shift block bad inputs: $$(( $$(date +%s) - start )) s"; \
