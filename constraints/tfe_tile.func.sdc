@@ -53,6 +53,12 @@ set mate_slack 150
 # Derated minimum delay that the receiving tile holds from a neighbor's pin,
 # less the 8 ps hold uncertainty that the check adds itself: 105 - 8 = 97
 set hold_inside 97
+# The pass-through is held in the sending tile instead, from its clock pin, so
+# that column 0 takes the block port without padding: the 130 ps of review
+# R10 less the 8 ps hold uncertainty
+set hold_sending 122
+# A register to its pt_out pin, with that padding at SS
+set launch_held 400
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -77,9 +83,9 @@ set mate_inputs [get_ports {vmate_in[*] hmate_w_in[*] hmate_e_in[*]}]
 set_input_delay {*}$outside -max [expr {$launch + $channel + $mate_slack}] $mate_inputs
 set_input_delay {*}$outside -min [expr {-$hold_inside}] $mate_inputs
 
-# Pass-through from the west neighbor: 150 + 20 = 170
-set_input_delay {*}$outside -max [expr {$launch + $channel}] [get_ports {pt_in[*]}]
-set_input_delay {*}$outside -min [expr {-$hold_inside}] [get_ports {pt_in[*]}]
+# Pass-through from the west neighbor, padded there: 400 + 20 = 420
+set_input_delay {*}$outside -max [expr {$launch_held + $channel}] [get_ports {pt_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {pt_in[*]}]
 
 # Scan chain from the west neighbor, whose lockup latch launches on the
 # falling edge: 150 + 20 = 170 after it. The half cycle covers hold.
@@ -87,9 +93,13 @@ set_input_delay {*}$outside -clock_fall -max [expr {$launch + $channel}] [get_po
 set_input_delay {*}$outside -clock_fall -min 0 [get_ports {scan_in[*]}]
 
 # Registered outputs: 1000 - 150 = 850
-set registered_outputs [get_ports {res_a_out[*] res_b_out[*] vmate_out[*] hmate_w_out[*] hmate_e_out[*] pt_out[*]}]
+set registered_outputs [get_ports {res_a_out[*] res_b_out[*] vmate_out[*] hmate_w_out[*] hmate_e_out[*]}]
 set_output_delay {*}$outside -max [expr {$period - $launch}] $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
+
+# Pass-through to the east neighbor: 1000 - 400 = 600, held for 122 ps
+set_output_delay {*}$outside -max [expr {$period - $launch_held}] [get_ports {pt_out[*]}]
+set_output_delay {*}$outside -min [expr {-$hold_sending}] [get_ports {pt_out[*]}]
 
 # Chain ends: the lockup latch opens on the falling edge, and the east
 # neighbor captures on the next rising one: 1000 / 2 - 150 = 350

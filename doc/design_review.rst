@@ -138,9 +138,9 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
        the hold padding of R10, about 245 ps at SS, so the inner tiles of
        column 0 miss setup by 130 ps and the outer ones by about 62 ps.
      - serious
-     - Planned, not applied: pad the pass-through in the sending tile, with a
-       minimum output delay on ``pt_out`` and none on ``pt_in``, so that column
-       0 takes the port's data without padding while the tile-to-tile hold
-       budget stays.
+     - The pass-through is padded in the sending tile, with a minimum output
+       delay on ``pt_out`` (130 ps of derated delay from the register's clock)
+       and none on ``pt_in``, so that column 0 takes the port's data without
+       padding while the tile-to-tile hold budget stays.
      - block runs block-02 and block-03 (setup reports); flat timing script
        (not built yet)
