@@ -27,7 +27,7 @@ proc net_pins {block} {
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+extract_corners
 read_sdc $::env(TILE_SDC)
 set before [net_pins $block]
 
@@ -82,7 +82,7 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 
 write_stage
 
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+extract_corners
 read_sdc $::env(TILE_SDC)
 set report_parasitics_set 1
 source [file join [file dirname [info script]] report.tcl]

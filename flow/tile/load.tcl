@@ -51,11 +51,31 @@ proc repair_setup {} {
     set_dont_touch $output_cells
     set_false_path -setup -to [all_outputs]
     repair_timing -setup -setup_margin $::setup_margin
+
+    # Input delays count from that same early arrival, so the router reads
+    # the paths from the inputs about 40 ps better than sign-off does
+    # (vmate_in[24] at +38 ps here and -4 ps there). They are repaired once
+    # more on their own, with that much more margin.
+    set clock_pins [all_registers -clock_pins]
+    set_false_path -setup -from $clock_pins
+    repair_timing -setup -setup_margin [expr {$::setup_margin + 40}]
+    unset_path_exceptions -setup -from $clock_pins
     unset_path_exceptions -setup -to [all_outputs]
     unset_dont_touch $output_cells
 
     repair_timing -setup -setup_margin $::setup_margin
     unset_dont_touch $port_nets
+}
+
+# extract_parasitics annotates the first corner only, so the wires reach the
+# fast corner through a SPEF, as they do in sign-off.
+proc extract_corners {} {
+    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+    if {[info exists ::env(KIT_LIBS_FAST)]} {
+        write_spef $::env(STAGE_OUT).spef
+        read_spef -corner slow $::env(STAGE_OUT).spef
+        read_spef -corner fast $::env(STAGE_OUT).spef
+    }
 }
 
 proc write_stage {} {
