@@ -53,12 +53,14 @@ set mate_slack 150
 # Derated minimum delay that the receiving tile holds from a neighbor's pin,
 # less the 8 ps hold uncertainty that the check adds itself: 105 - 8 = 97
 set hold_inside 97
-# The pass-through is held in the sending tile instead, from its clock pin, so
-# that column 0 takes the block port without padding: the 130 ps of review
-# R10 less the 8 ps hold uncertainty
-set hold_sending 122
+# The pass-through splits the 130 ps of review R10 between the two tiles, so
+# that neither end of the bus carries it all to a block port. The sending
+# tile holds 70 ps from its clock pin to pt_out (less the 8 ps uncertainty),
+# and the receiving one takes data as early as 50 ps before its clock.
+set hold_sending 62
+set hold_receiving 50
 # A register to its pt_out pin, with that padding at SS
-set launch_held 400
+set launch_held 250
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -83,9 +85,9 @@ set mate_inputs [get_ports {vmate_in[*] hmate_w_in[*] hmate_e_in[*]}]
 set_input_delay {*}$outside -max [expr {$launch + $channel + $mate_slack}] $mate_inputs
 set_input_delay {*}$outside -min [expr {-$hold_inside}] $mate_inputs
 
-# Pass-through from the west neighbor, padded there: 400 + 20 = 420
+# Pass-through from the west neighbor, padded there in part: 250 + 20 = 270
 set_input_delay {*}$outside -max [expr {$launch_held + $channel}] [get_ports {pt_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {pt_in[*]}]
+set_input_delay {*}$outside -min [expr {-$hold_receiving}] [get_ports {pt_in[*]}]
 
 # Scan chain from the west neighbor, whose lockup latch launches on the
 # falling edge: 150 + 20 = 170 after it. The half cycle covers hold.
@@ -97,7 +99,7 @@ set registered_outputs [get_ports {res_a_out[*] res_b_out[*] vmate_out[*] hmate_
 set_output_delay {*}$outside -max [expr {$period - $launch}] $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
-# Pass-through to the east neighbor: 10000 - 400 = 9600, held for 122 ps
+# Pass-through to the east neighbor: 10000 - 250 = 9750, held for 62 ps
 set_output_delay {*}$outside -max [expr {$period - $launch_held}] [get_ports {pt_out[*]}]
 set_output_delay {*}$outside -min [expr {-$hold_sending}] [get_ports {pt_out[*]}]
 

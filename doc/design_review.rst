@@ -60,8 +60,9 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
      - serious
      - Internal resets act synchronously, so shift ignores them. The
        synchronizers stay scanned.
-     - ``make scan-shift-tile`` (tile chains with 0 and 1 in every position);
-       the block's chains and synchronizers are not simulated yet
+     - ``make scan-shift-tile`` (tile chains with 0 and 1 in every position)
+       and ``make scan-shift-block`` (all 21 block chains, the six
+       synchronizer stages among them, placed and final layouts)
    * - R7
      - A ring write in the first cycle after ``ring_rst_n`` rises meets a
        register still held in reset.
@@ -86,7 +87,8 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
      - 105 ps of derated minimum delay inside the receiving tile, set by a
        minimum input delay on every neighbor input, and both tiles of a column
        half on one strip clock buffer.
-     - flat timing script at FF (not built yet)
+     - ``make flat-timing`` (hold of every tile-to-tile group at FF, and the
+       skew among the registers of the core domain)
    * - R11
      - A coarse-only exchange stage makes a mode change send two quads to one
        pipe in one cycle.
@@ -131,16 +133,19 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
      - No register has an asynchronous clear, so capture keeps the loaded
        state and the synchronizer value acts as ordinary logic.
      - ``make scan-shift-tile`` (load, capture with ``rst_n`` low, unload, on
-       the placed tile); the block's synchronizers are not simulated yet
+       the placed tile) and ``make scan-shift-block`` (capture with both
+       resets low and unload, through the block's synchronizers)
    * - R12
      - Found in the block's clock tree run: ``pt_in`` reaches column 0 from the
        port with 550 ps of its cycle spent, and the tile's input path carries
        the hold padding of R10, about 245 ps at SS, so the inner tiles of
        column 0 miss setup by 130 ps and the outer ones by about 62 ps.
      - serious
-     - The pass-through is padded in the sending tile, with a minimum output
-       delay on ``pt_out`` (130 ps of derated delay from the register's clock)
-       and none on ``pt_in``, so that column 0 takes the port's data without
-       padding while the tile-to-tile hold budget stays.
-     - block runs block-02 and block-03 (setup reports); flat timing script
-       (not built yet)
+     - The pass-through's hold budget is split: the sending tile holds 70 ps
+       of derated delay from its register's clock to ``pt_out``, and the
+       receiving tile takes ``pt_in`` as early as 50 ps before its clock. With
+       all of it in the sender (tile run 07), column 3 missed the ``pt_out``
+       port budget by 48 ps in flat timing, so the split keeps both ends of the
+       bus within their port budgets while the tile-to-tile budget stays.
+     - block runs block-02 to block-06 (setup reports); flat timing
+       (``make flat-timing``), pass-through and pass-through-port groups

@@ -289,10 +289,11 @@ result from an inner tile through the outer tile      570 ps
 to the port
 tile input from a neighbor, hold                      105 ps of derated minimum
                                                       delay inside the tile at FF
-pass-through, register to ``pt_out``                  400 ps, held for 130 ps
+pass-through, register to ``pt_out``                  250 ps, held for 70 ps
                                                       of derated minimum delay
                                                       from the register's clock
-pass-through, ``pt_in`` to its register               550 ps, no hold padding
+pass-through, ``pt_in`` to its register               700 ps, held for data
+                                                      50 ps ahead of the clock
 ====================================================  ==========================
 
 The result budget is the cycle less the 400 ps output delay and the 30 ps setup
@@ -300,9 +301,11 @@ uncertainty. The hold budget is the 100 ps skew target, plus 8 ps of hold
 uncertainty, 5% of the non-common clock latency on both sides and the hold time,
 less the least clock-to-output. It is set as a minimum input delay on every
 neighbor input of the tile, and the hold buffers that it needs count in the tile
-area. The pass-through is the exception: its hold padding stands in the sending
-tile, ahead of ``pt_out``, so that tile column 0 takes the block's ``pt_in`` port,
-which arrives 550 ps into the cycle, with no padding of its own. Both tiles of a column half branch from one strip clock buffer, so that
+area. The pass-through is the exception: its hold budget is split between the
+sending tile, ahead of ``pt_out``, and the receiving one, so that neither tile
+column 0, which takes the block's ``pt_in`` port 550 ps into the cycle, nor
+column 3, which drives ``pt_out`` with 550 ps of the cycle left outside, carries
+all of it. Both tiles of a column half branch from one strip clock buffer, so that
 little of their clock paths is not common.
 
 8. Test and low power
