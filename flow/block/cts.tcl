@@ -59,12 +59,12 @@ puts "cts: [hold_new_cells] new cells held in their regions"
 # eastern pair of columns. Each of these drives the last strip buffers of its
 # four column halves, all about as far away.
 #
-# Both tiles of a column half hang on one last strip buffer, so that little of
+# Both tiles of a column half hang on one strip buffer, so that little of
 # their clock paths is not common. It stands in the strip at the mouth of the
 # vertical channel beside the column (the edge band for the outer columns).
-# The inner tile's pin is reached along the strip's edge, and the outer
-# tile's through the channel and a buffer of its own in the die-edge band at
-# the channel's end. The channel wires are kept on M6 and M7.
+# It drives a leaf buffer at the inner tile's clock pin along the strip's
+# edge, and one at the outer tile's pin through the channel and the die-edge
+# band. The channel wires are kept on M6 and M7.
 set die    [$block getDieArea]
 set die_x0 [expr {double([$die xMin]) / $dbu}]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
@@ -93,6 +93,14 @@ proc tile_box_um {name} {
        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
 }
 
+# Each tile's own last buffer stands beside its clock pin, so that no net on
+# a tile pin runs over 20 um.
+proc clock_pin_x {name} {
+  global block dbu
+  set box [[[$block findInst $name] findITerm clk] getBBox]
+  expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}
+}
+
 set trunk  [clock_buffer clk_tile_root $clock_root_buffer \
               [expr {double([$clock_pin xMax]) / $dbu + 2}] [expr {double([$clock_pin yMin]) / $dbu}] $clock_net]
 set centre [clock_buffer clk_tile_centre $clock_root_buffer [expr {($die_x0 + $die_x1) / 2}] $strip_mid $trunk]
@@ -119,11 +127,14 @@ foreach {side columns} {west {0 1} east {2 3}} {
       lassign [tile_box_um u_tile_r${inner}c$column] - y0 - y1
       set y [expr {$half eq "n" ? $y0 - 2 * $row_h : $y1 + $row_h}]
       set last [clock_buffer clk_half_${half}c$column $clock_half_buffer [lindex $mouth $column] $y $pair]
-      [[$block findInst u_tile_r${inner}c$column] findITerm clk] connect $last
+      set pin_x [clock_pin_x u_tile_r${inner}c$column]
+      set leaf [clock_buffer clk_inner_r${inner}c$column $clock_outer_buffer $pin_x $y $last]
+      [[$block findInst u_tile_r${inner}c$column] findITerm clk] connect $leaf
 
       lassign [tile_box_um u_tile_r${outer}c$column] - y0 - y1
       set y [expr {$half eq "n" ? $y1 + $row_h : $y0 - 2 * $row_h}]
-      set feed [clock_buffer clk_outer_r${outer}c$column $clock_outer_buffer [lindex $mouth $column] $y $last]
+      set pin_x [clock_pin_x u_tile_r${outer}c$column]
+      set feed [clock_buffer clk_outer_r${outer}c$column $clock_outer_buffer $pin_x $y $last]
       [[$block findInst u_tile_r${outer}c$column] findITerm clk] connect $feed
       set band_cell(clk_outer_r${outer}c$column) 1
     }
@@ -188,6 +199,41 @@ proc clock_means {} {
 
 set step_master BUFx4_ASAP7_75t_L
 set steps 0
+
+# The outer tile's clock crosses the channel, and its pin arrived about 59 ps
+# after the inner tile's at SS, which took the flat spread of the registers
+# to 108 ps. Each inner leaf gets buffers ahead of it, one at a time, until
+# its pin is within half a buffer's delay of the outer tile's.
+for {set column 0} {$column < 4} {incr column} {
+  foreach {inner outer} {1 0 2 3} {
+    set leaf  clk_inner_r${inner}c$column
+    set added {}
+    set feed  [[[[$block findInst $leaf] findITerm A] getNet] getName]
+    unset_dont_touch [get_cells $leaf]
+    unset_dont_touch [get_nets $feed]
+    lassign [[$block findInst $leaf] getLocation] x y
+    while {[llength $added] < 6} {
+      set gap [expr {[pin_arrival u_tile_r${outer}c$column/clk] - [pin_arrival u_tile_r${inner}c$column/clk]}]
+      if {$gap < 13} break
+      set buffer [insert_buffer -buffer_cell $step_master -load_pins [get_pins $leaf/A] \
+                                -location [list [expr {double($x) / $dbu - 2}] [expr {double($y) / $dbu}]] \
+                                -buffer_name clk_even_$steps -net_name clk_even_net_$steps]
+      lappend added [get_full_name $buffer]
+      incr steps
+      estimate_parasitics -placement
+    }
+    foreach name [concat $added $leaf] {
+      set_dont_touch [get_cells $name]
+      set_dont_touch [get_nets [[[[$block findInst $name] findITerm A] getNet] getName]]
+    }
+    puts [format "cts: %d buffers ahead of %s, %.1f ps from the outer tile" [llength $added] $leaf $gap]
+  }
+}
+puts "cts: [hold_new_cells] new cells held in their regions"
+detailed_placement
+estimate_parasitics -placement
+read_sdc $::env(BLOCK_SDC)
+estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
   lassign [clock_means] strip_mean tile_mean
   puts [format "cts: mean clk arrival %.1f ps at the strip's registers, %.1f ps at the tiles' registers" \

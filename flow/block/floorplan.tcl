@@ -127,6 +127,18 @@ set slot        [expr {$die_w / 3.0 / [llength $srams]}]
 set sram_y      [expr {$strip_y0 + ($strip_h - $sram_h) / 2.0}]
 set west_count  [expr {([llength $srams] + 1) / 2}]
 
+# The pins are 24 nm squares on M4 at the macro edge, 24 nm from the ends of
+# its M4 supply straps. Where a track of M3 or M5 crossed a pin, the router
+# dropped a via into it whose M4 enclosure reached the strap ends, and up to
+# 577 violations stood round one macro. Each pin edge is therefore put where
+# neither grid crosses it: 0.144 um repeats both, and from a multiple of it
+# M3 runs at 0.009, 0.045, 0.081 and 0.117 um and M5 at 0.012, 0.060 and
+# 0.108 um, which leaves 0.123 to 0.147 um free.
+set pin_grid    [expr {int(round(0.144 * $dbu))}]
+set pin_start   [expr {int(round(0.123 * $dbu))}]
+set pin_depth   [expr {int(round(0.024 * $dbu))}]
+set sram_w_dbu  [$sram_master getWidth]
+
 set index 0
 foreach name $srams {
   if {$index < $west_count} {
@@ -136,6 +148,17 @@ foreach name $srams {
     set x [expr {$third_x0 + $index * $slot}]
     set orient MY
   }
+
+  # The pin edge is the west side for R0 and the east side for MY. A macro
+  # moves west of its slot for R0 and east of it for MY, so that none overlap.
+  set x_dbu [expr {int(floor($x * $dbu))}]
+  if {$orient eq "R0"} {
+    set x_dbu [expr {($x_dbu / $pin_grid - 1) * $pin_grid + $pin_start}]
+  } else {
+    set edge  [expr {$x_dbu + $sram_w_dbu - $pin_depth}]
+    set x_dbu [expr {(($edge / $pin_grid + 1) * $pin_grid + $pin_start) - $sram_w_dbu + $pin_depth}]
+  }
+  set x [expr {double($x_dbu) / $dbu}]
   place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient
   [$block findInst $name] setPlacementStatus FIRM
   incr index
@@ -157,6 +180,7 @@ foreach half [list $south_half $north_half] {
   lappend keep_outs [list [expr {$hx0 - $site_w}] [expr {$hy0 - $row_h}] \
                           [expr {$hx1 + $site_w}] [expr {$hy1 + $row_h}]]
 }
+
 foreach name $srams {
   set box [[$block findInst $name] getBBox]
   lappend keep_outs [list [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box yMin]) / $dbu - $row_h}] \
@@ -206,9 +230,11 @@ source [file dirname [info script]]/scan_swap.tcl
 # ------------------------------------------------------------------------------
 
 # The launch registers of each inner tile are held in a region of the strip
-# right under that tile, along the strip's long edge and at most 12 um deep,
+# right under that tile, along the strip's long edge and at most 6 um deep,
 # so that every broadcast net from the strip to the tile stays under 20 um.
-set driver_h [expr {min(($strip_h - $sram_h) / 2.0, 12.0)}]
+# At 12 um deep, 65 of them were routed at 20 to 28 um, and at 8 um four
+# at 20 to 23 um.
+set driver_h [expr {min(($strip_h - $sram_h) / 2.0, 6.0)}]
 
 foreach row {1 2} {
   for {set column 0} {$column < 4} {incr column} {
@@ -246,8 +272,11 @@ foreach row {1 2} {
   }
 }
 
-source [file dirname [info script]]/pins.tcl
+# The pins follow the grid, so that the pin placer leaves out the slots on
+# its straps: placed first, 182 pins stood on straps at the die edge and
+# were shorted to them in detailed routing.
 source [file dirname [info script]]/pdn.tcl
+source [file dirname [info script]]/pins.tcl
 
 # ------------------------------------------------------------------------------
 # Routing keep-outs

@@ -51,6 +51,15 @@ for {set row 0} {$row < 4} {incr row} {
     lassign [tile_box $mate $column] - mate_y0 - mate_y1
     set south [expr {$mate < $row ? 0 : ($y0 - $mate_y1) / 2.0}]
     set north [expr {$mate < $row ? ($mate_y0 - $y1) / 2.0 : 0}]
+
+    # A mirrored tile's grid clears its halo on the side opposite to the one
+    # that the row check reads (PDN-0008), so its channel halo emptied the
+    # north edge band and the strip's first rows of every strap. Mirrored
+    # tiles take no halo in y.
+    if {[[$block findInst u_tile_r${row}c${column}] getOrient] eq "MX"} {
+      set south 0
+      set north 0
+    }
     define_pdn_grid -name tile_r${row}c${column} -voltage_domains CORE -macro \
                     -instances u_tile_r${row}c${column} \
                     -halo [list $west $south $east $north]

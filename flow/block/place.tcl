@@ -21,6 +21,27 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
+# Tile-to-tile nets
+# ------------------------------------------------------------------------------
+
+# A net from tile to tile crosses a channel, where no cell stands, and the
+# receiving tile holds its own hold padding. Repairs had put 1,670 buffers on
+# nets at tile pins, legalized outside the channels, while flat timing found
+# 100 ps of hold to spare on every tile-to-tile group. These nets are held.
+set tile_to_tile {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set tiles 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "tfe_tile"} { incr tiles } else { incr others }
+  }
+  if {$tiles >= 2 && $others == 0 && [llength [$net getBTerms]] == 0} { lappend tile_to_tile [$net getName] }
+}
+set_dont_touch [get_nets $tile_to_tile]
+puts "place: [llength $tile_to_tile] tile-to-tile nets held"
+
+# ------------------------------------------------------------------------------
 # Port buffers at their pins
 # ------------------------------------------------------------------------------
 
@@ -103,13 +124,15 @@ global_placement -incremental -timing_driven -density $place_density -pad_left 1
 # no buffer can stand, and enter at its edge A beside the die edge. Each gets
 # a buffer of its own in the edge band right at the pin, after the timing-driven
 # pass so that it stays there, and the channel wire ends in one buffer input.
+# An inner tile's pins get one in the strip alike, since its shared nets ran
+# up to 104 um along the strip's edge.
 foreach inst [$block getInsts] {
-  if {![regexp {^u_tile_r([03])c([0-3])$} [$inst getName] - row column]} continue
+  if {![regexp {^u_tile_r([0-3])c([0-3])$} [$inst getName] - row column]} continue
   set box [$inst getBBox]
   foreach pin {rst_n scan_en} {
     set pin_box [[$inst findITerm $pin] getBBox]
     set x [expr {floor(double([$pin_box xMin]) / $dbu / $site_w) * $site_w}]
-    if {$row == 0} {
+    if {$row % 2 == 0} {
       set y [expr {ceil(double([$box yMax]) / $dbu / $row_h + 1) * $row_h}]
     } else {
       set y [expr {floor(double([$box yMin]) / $dbu / $row_h - 2) * $row_h}]
@@ -121,7 +144,12 @@ foreach inst [$block getInsts] {
                               -net_name feed_r${row}c${column}_$pin]
     set buffer [$block findInst [get_full_name $buffer]]
     set_dont_touch [get_cells [$buffer getName]]
-    set band_cell([$buffer getName]) 1
+    set_dont_touch [get_nets feed_r${row}c${column}_$pin]
+    if {$row == 1 || $row == 2} {
+      $strip addInst $buffer
+    } else {
+      set band_cell([$buffer getName]) 1
+    }
   }
 }
 
@@ -190,7 +218,21 @@ detailed_placement
 # credit inputs). All buffers but the ones held by hand are taken out and the
 # nets are repaired once more on the legal placement, then sized and buffered
 # for setup, logic and pins kept.
+#
+# remove_buffers takes every buffer not under dont_touch, the port buffers of
+# the strip's own ports among them (eight ports were left without one), so
+# each port's buffer is held for it.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} { lappend port_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $port_buffers]
 remove_buffers
+unset_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept through remove_buffers"
 estimate_parasitics -placement
 repair_design -case_ports
 puts "place: [hold_new_cells] new cells held in their regions"
