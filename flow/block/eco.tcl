@@ -25,7 +25,7 @@ proc net_pins {block} {
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+extract_corners
 read_sdc $::env(BLOCK_SDC)
 set before [net_pins $block]
 
@@ -39,12 +39,34 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Shift hold in the scan mode's constraints, then the functional ones again
 read_sdc $::env(SCAN_SDC)
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 read_sdc $::env(BLOCK_SDC)
+
+# Hold buffers that the earlier stages sized on estimated wires may now be
+# larger than hold needs, so setup is repaired once more with them free to
+# shrink.
+repair_timing -setup -setup_margin $setup_margin
+
+# A hold buffer can be left driving a long wire (27 fF and 519 ps of slew in
+# the first sign-off), so slew and load are repaired once more. The nets on
+# tile pins are held: no cell stands in the channels, and buffers on the
+# row-channel nets were legalized so far off that setup fell to -530 ps.
+set tile_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tfe_tile"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} { lappend tile_nets [$net getName] }
+  }
+}
+set tile_nets [lsort -unique $tile_nets]
+set_dont_touch [get_nets $tile_nets]
+repair_design
+unset_dont_touch [get_nets $tile_nets]
 puts "eco: [hold_new_cells] new cells held in their regions"
 
 # Unchanged cells are locked, so that only new and resized cells move
@@ -86,7 +108,7 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 
 write_stage
 
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+extract_corners
 read_sdc $::env(BLOCK_SDC)
 set report_parasitics "parasitics extracted"
 source [file join [file dirname [info script]] report.tcl]

@@ -12,7 +12,7 @@ check_placement -verbose
 write_stage
 write_verilog -remove_cells [concat $::env(KIT_TAP_CELL) $fill_cells] $::env(STAGE_OUT).v
 
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+extract_corners
 read_sdc $::env(BLOCK_SDC)
 set report_parasitics "parasitics extracted"
 source [file join [file dirname [info script]] report.tcl]

@@ -10,7 +10,7 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 # Written before extraction, which drops the router's patches
 write_stage
 
-extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+extract_corners
 read_sdc $::env(BLOCK_SDC)
 set report_parasitics "parasitics extracted"
 source [file join [file dirname [info script]] report.tcl]

@@ -41,6 +41,11 @@ set setup_margin        10
 # The block's own hold at FF, plus the 4 to 6 ps that flat timing finds
 # inside a tile over the tile alone
 set hold_margin         15
+# The ECO times extracted wires, so it keeps nothing in hand. With any margin
+# at or above 0 the repair also pads endpoints that meet hold narrowly, for
+# coupling and variation: 979 endpoints and 1,066 buffers at 5 ps in block-05,
+# which took the pass-through into column 0 from -4 to -50 ps of setup.
+set eco_hold_margin     -0.001
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
