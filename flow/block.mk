@@ -177,6 +177,24 @@ trial-route-block: $(BLOCK)/r3/trial_route.log
 undriven-block: $(BLOCK)/undriven.rpt
 
 # -----------------------------------------------------------------------------
+# Nets on tile pins, at most 20 um
+# -----------------------------------------------------------------------------
+# The check runs on the final layout, and once more on it with a reset feed
+# buffer moved 60 um away, where it must fail.
+.PHONY: net-length-block net-length-block-bad
+net-length-block: $(BLOCK)/6_final.odb $(BLOCK_SCRIPTS)/net_length.tcl
+	@STAGE_IN='$<' STAGE_OUT='$(BLOCK)/net_length' \
+	    $(call pnr_run,$(BLOCK_SCRIPTS)/net_length.tcl,$(BLOCK)/net_length.log) || status=$$?; \
+	 grep -E "^(net length|CHECK)" $(BLOCK)/net_length.log; exit $${status:-0}
+
+net-length-block-bad: $(BLOCK)/6_final.odb $(BLOCK_SCRIPTS)/net_length.tcl
+	@if STAGE_IN='$<' STAGE_OUT='$(BLOCK)/net_length_bad' NET_LENGTH_MOVE=feed_r1c0_rst_n \
+	    $(call pnr_run,$(BLOCK_SCRIPTS)/net_length.tcl,$(BLOCK)/net_length_bad.log); then \
+	   echo "CHECK FAIL: the net length check passed a feed buffer moved by 60 um"; exit 1; fi; \
+	 grep -E "^(net length|CHECK)" $(BLOCK)/net_length_bad.log | head -4; \
+	 echo "CHECK PASS: the net length check fails on a moved feed buffer"
+
+# -----------------------------------------------------------------------------
 # Layout picture
 # -----------------------------------------------------------------------------
 $(BLOCK_STAMP)/picture: $(BLOCK)/6_final.def $(BLOCK_SCRIPTS)/picture.tcl FORCE
