@@ -188,10 +188,12 @@ net-length-block: $(BLOCK)/6_final.odb $(BLOCK_SCRIPTS)/net_length.tcl
 	 grep -E "^(net length|CHECK)" $(BLOCK)/net_length.log; exit $${status:-0}
 
 net-length-block-bad: $(BLOCK)/6_final.odb $(BLOCK_SCRIPTS)/net_length.tcl
-	@if STAGE_IN='$<' STAGE_OUT='$(BLOCK)/net_length_bad' NET_LENGTH_MOVE=feed_r1c0_rst_n \
+	@if STAGE_IN='$<' STAGE_OUT='$(BLOCK)/net_length_bad' NET_LENGTH_MOVE='feed_r1c0_rst_n*' \
 	    $(call pnr_run,$(BLOCK_SCRIPTS)/net_length.tcl,$(BLOCK)/net_length_bad.log); then \
 	   echo "CHECK FAIL: the net length check passed a feed buffer moved by 60 um"; exit 1; fi; \
-	 grep -E "^(net length|CHECK)" $(BLOCK)/net_length_bad.log | head -4; \
+	 grep -E "^net length: (feed_r1c0_rst_n.* moved|feed_r1c0_rst_n)" $(BLOCK)/net_length_bad.log | head -3; \
+	 if ! grep -q "^CHECK FAIL: [0-9]* nets on tile pins over" $(BLOCK)/net_length_bad.log; then \
+	   echo "CHECK FAIL: the net length check stopped on the moved feed buffer for another reason"; exit 1; fi; \
 	 echo "CHECK PASS: the net length check fails on a moved feed buffer"
 
 # -----------------------------------------------------------------------------

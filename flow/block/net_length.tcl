@@ -15,7 +15,10 @@ set limit 20.0
 
 # A faulty copy for the check's own test: one cell moved by 60 um
 if {[info exists ::env(NET_LENGTH_MOVE)]} {
-  set moved [$block findInst $::env(NET_LENGTH_MOVE)]
+  set moved "NULL"
+  foreach inst [$block getInsts] {
+    if {[string match $::env(NET_LENGTH_MOVE) [$inst getName]]} { set moved $inst; break }
+  }
   if {$moved eq "NULL"} { error "net length: no cell $::env(NET_LENGTH_MOVE) to move" }
   lassign [$moved getLocation] x y
   $moved setLocation [expr {$x + 60 * $dbu}] $y
