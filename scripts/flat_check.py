@@ -13,13 +13,13 @@ CHECKS = {"SS": "setup", "FF": "hold"}
 SLACK = re.compile(r"^flat: (SS|FF) (setup|hold) (\S+) (-?\d+\.\d) ps (\d+) endpoints\b")
 SKEW = re.compile(r"^flat: (SS|FF) skew clk (-?\d+\.\d) ps over (\d+) pins\b")
 ANNOTATION = re.compile(r"^flat: (SS|FF) parasitics (\d+) unannotated drivers (\d+) with loads (\d+) partial$")
-PART = re.compile(r"^flat: (SS|FF) part (tiles|strip|srams) -?\d+\.\d ps over \d+ pins\b")
+PART = re.compile(r"^flat: (SS|FF) part ((tiles|strip|srams) -?\d+\.\d ps over \d+ pins|(setup|hold) ports-(in|out) (-?\d+\.\d ps \d+ endpoints|none))\b")
 REFERENCE = re.compile(r"^flat: (SS|FF) reference \S+ \S+$")
 
 
 def expected(corner):
     names = [f"{CHECKS[corner]} {group}" for group in GROUPS]
-    names += ["setup whole", "hold whole", "skew clk", "parasitics"]
+    names += ["setup registers", "hold registers", "skew clk", "parasitics"]
     return names
 
 

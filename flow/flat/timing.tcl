@@ -174,21 +174,33 @@ group_figure $check pass-through-port  [list [get_ports {pt_in[*]}] $pt_west]
 # Whole design
 # ------------------------------------------------------------------------------
 
+# Register to register across the hierarchy. A path from or to a block port
+# counts from the register nearest the mean clock arrival, which flat is a
+# tile register and at the block's sign-off a strip register, so the port
+# paths are shown here and judged by that sign-off.
+set registers [all_registers]
 foreach {check side} {setup max hold min} {
-  set worst ""
-  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-    if {$worst eq "" || [$end slack] < [$worst slack]} {
-      set worst $end
+  foreach {scope scope_args} [list registers [list -from $registers -to $registers] \
+                                   ports-in  [list -from [all_inputs]] \
+                                   ports-out [list -to [all_outputs]]] {
+    set ends [find_timing_paths -path_delay $side {*}$scope_args -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+    set worst [lindex [find_timing_paths -path_delay $side {*}$scope_args -group_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} {
+      figure "$check $scope none"
+      continue
+    }
+    set from [get_full_name [$worst startpoint]]
+    set to   [get_full_name [$worst pin]]
+    set line "$check $scope [ps [$worst slack]] ps [llength $ends] endpoints, worst from $from to $to"
+    if {$scope eq "registers"} {
+      figure $line
+      report_checks -path_delay $side {*}$scope_args -group_path_count 1 -digits 1 \
+        -fields {slew cap fanout} >> $::env(FLAT_PATHS)
+    } else {
+      puts $report "flat: $corner part $line"
     }
   }
-  if {$worst eq ""} {
-    figure "$check whole none"
-    continue
-  }
-  set from [get_full_name [$worst startpoint]]
-  set to   [get_full_name [$worst pin]]
-  figure "$check whole [ps [$worst slack]] ps [sta::endpoint_violation_count $side] endpoints, worst from $from to $to"
-  report_checks -path_delay $side -group_path_count 1 -digits 1 -fields {slew cap fanout} >> $::env(FLAT_PATHS)
 }
 
 # ------------------------------------------------------------------------------
@@ -241,7 +253,11 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   dict set parts $part $name [rising_arrival $pin]
 }
 
-figure "skew clk [spread [dict merge {*}[dict values $parts]]]"
+# Review R10 bounds the skew among registers, whose hold budgets it sets. The
+# SRAMs' clock pins are put early on purpose, for their read paths, which the
+# slack figures above time. They are shown as a part of their own and left out
+# of the skew.
+figure "skew clk [spread [dict merge [dict get $parts tiles] [dict get $parts strip]]]"
 dict for {part arrivals} $parts {
   puts $report "flat: $corner part $part [spread $arrivals]"
 }
