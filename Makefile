@@ -49,6 +49,7 @@ include flow/tile.mk
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/scan_block.mk
+-include flow/handoff.mk
 
 .PHONY: all test
 all: $(ALL_TARGETS)
@@ -60,3 +61,25 @@ test: $(TEST_TARGETS)
 .PHONY: list-tests
 list-tests:
 	@echo $(TEST_TARGETS)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Both levels from their RTL to GDS, the sign-off command on each, and the
+# project's own checks on the final layouts. Every part runs, one at a time,
+# and the target fails when any part failed.
+SIGNOFF_PARTS := signoff-tile signoff-block flat-timing net-length-block \
+                 scan-shift-block@SCAN_BLOCK_LAYOUT=final scan-shift-tile fourstate vt-share
+
+# Each of the project's checks is also run on faulty inputs, where it must fail
+CHECKS_BAD_PARTS := checks-bad-inputs flat-timing-bad scan-shift-block-bad net-length-block-bad
+
+.PHONY: signoff checks-bad
+signoff checks-bad:
+	@failed=""; \
+	 for part in $(if $(filter signoff,$@),$(SIGNOFF_PARTS),$(CHECKS_BAD_PARTS)); do \
+	   echo "$@: $${part/@/ }"; \
+	   $(MAKE) --no-print-directory $${part/@/ } || failed="$$failed $${part%%@*}"; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
+	 echo "$@: every part passed"
