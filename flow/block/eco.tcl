@@ -48,13 +48,18 @@ read_sdc $::env(BLOCK_SDC)
 
 # Hold buffers that the earlier stages sized on estimated wires may now be
 # larger than hold needs, so setup is repaired once more with them free to
-# shrink.
-repair_timing -setup -setup_margin $setup_margin
+# shrink. No buffer is taken out: the scan_en tree stands under case
+# analysis, and in block-06 this repair left 219 pins of it over the slew
+# limit.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 # A hold buffer can be left driving a long wire (27 fF and 519 ps of slew in
 # the first sign-off), so slew and load are repaired once more. The nets on
 # tile pins are held: no cell stands in the channels, and buffers on the
-# row-channel nets were legalized so far off that setup fell to -530 ps.
+# row-channel nets were legalized so far off that setup fell to -530 ps. Both
+# modes hold scan_en by case analysis, which leaves its tree without slew in
+# the timer (in block-06 one buffer drove 32 SE pins over 266 um at 546 ps),
+# so the case analysis is lifted for this repair.
 set tile_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "tfe_tile"} continue
@@ -65,7 +70,9 @@ foreach inst [$block getInsts] {
 }
 set tile_nets [lsort -unique $tile_nets]
 set_dont_touch [get_nets $tile_nets]
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $::env(BLOCK_SDC)
 unset_dont_touch [get_nets $tile_nets]
 puts "eco: [hold_new_cells] new cells held in their regions"
 
