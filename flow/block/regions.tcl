@@ -9,7 +9,8 @@
 # joins the strip, as does one not placed yet and one placed in an edge band
 # that shares a net with a pin in the strip. A new cell on the net of a port
 # beside the tiles, a tie, a cell listed in band_cell and any other cell in an
-# edge band stay free.
+# edge band stay free. A cell that joins the strip from an edge band is moved
+# to its pins in the strip.
 
 set block [ord::get_db_block]
 set strip_box [lindex [[$block findRegion strip] getBoundaries] 0]
@@ -62,6 +63,31 @@ proc hold_new_cells {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[$inst isPlaced] && ($y < $strip_y0 || $y > $strip_y1) && ![reaches_strip $inst]} continue
+
+    # A cell made at a driver in an edge band would be legalized to the
+    # strip's nearest corner: the scan_en tree of block-07 hopped between
+    # the four corners and left 98 pins over the slew limit. It goes to the
+    # centre of its pins in the strip first.
+    if {$y < $strip_y0 || $y > $strip_y1} {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          set pin [$other getBBox]
+          if {[$pin yMin] < $strip_y0 || [$pin yMin] > $strip_y1} continue
+          lappend xs [$pin xMin]
+          lappend ys [$pin yMin]
+        }
+      }
+      if {[llength $xs]} {
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $inst setLocation $x $y
+      }
+    }
     set home $strip
     foreach region [$block getRegions] {
       if {![string match drivers_* [$region getName]]} continue
