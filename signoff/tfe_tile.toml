@@ -52,9 +52,10 @@ input_ns = [-0.097, 0.32]
 name     = "hmate_e_in*"
 input_ns = [-0.097, 0.32]
 
+# The pass-through splits its hold budget between the two tiles (review R12)
 [[timing.port]]
 name     = "pt_in*"
-input_ns = [-0.097, 0.17]
+input_ns = [-0.05, 0.27]
 
 [[timing.port]]
 name     = "scan_in*"
@@ -82,7 +83,7 @@ output_ns = [0.0, 0.85]
 
 [[timing.port]]
 name      = "pt_out*"
-output_ns = [0.0, 0.85]
+output_ns = [-0.062, 0.75]
 
 [[timing.port]]
 name      = "bcast_b_out*"
