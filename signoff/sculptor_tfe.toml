@@ -5,10 +5,15 @@
 include = "signoff/sculptor_tfe.limits.toml"
 design  = "designs/sculptor_tfe.json"
 
+# The layout's folder under build/, so that a second layout can be judged
+# beside the first (-D layout=NAME)
+[vars]
+layout = "sculptor_tfe"
+
 [files]
-synth = "build/sculptor_tfe/1_synth.v"
-def   = "build/sculptor_tfe/6_final.def"
-gds   = "build/sculptor_tfe/6_final.gds"
+synth = "build/$layout/1_synth.v"
+def   = "build/$layout/6_final.def"
+gds   = "build/$layout/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -69,6 +69,11 @@ foreach inst [$block getInsts] {
   }
 }
 set tile_nets [lsort -unique $tile_nets]
+
+# The delay cells serve hold repair only. Left free, this repair sized a
+# buffer of a 221 um channel net down to HB1xp67 (388 ps of slew at sign-off
+# in block-10).
+set_dont_use $hold_cells
 set_dont_touch [get_nets $tile_nets]
 unset_case_analysis [get_ports scan_en]
 repair_design
