@@ -141,6 +141,20 @@ foreach {side columns} {west {0 1} east {2 3}} {
   }
 }
 
+# The outer tiles' reset and scan enable feed buffers stand at their pins in
+# the same edge band as the outer clock leaves. Left movable, one was pushed
+# 55 um along the band by the legalization below, and its net to the tile pin
+# ran to 57 um; locked, the new clock buffers are legalized around them.
+set feeds 0
+foreach inst [$block getInsts] {
+  if {[string match feed_r* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    incr feeds
+  }
+}
+if {$feeds != 32} { error "cts: $feeds feed buffers found, 32 expected" }
+puts "cts: $feeds tile feed buffers locked"
+
 foreach name $tile_cells {
   set_dont_touch [get_cells $name]
   set_dont_touch [get_nets ${name}_net]

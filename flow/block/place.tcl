@@ -144,7 +144,9 @@ foreach inst [$block getInsts] {
                               -net_name feed_r${row}c${column}_$pin]
     set buffer [$block findInst [get_full_name $buffer]]
     set_dont_touch [get_cells [$buffer getName]]
-    set_dont_touch [get_nets feed_r${row}c${column}_$pin]
+    # insert_buffer appends a number to the net name that it is given, so the
+    # feed net is found at the buffer's output.
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
     if {$row == 1 || $row == 2} {
       $strip addInst $buffer
     } else {
