@@ -153,7 +153,7 @@ $(BLOCK)/6_final.gds: $(BLOCK_STAMP)/gds
 	@echo "gds: $(BLOCK_TOP)"
 	@klayout -zz -r $(BLOCK_SCRIPTS)/gds.py -rd top='$(BLOCK_TOP)' -rd design_def='$(BLOCK)/6_final.def' \
 	    -rd tech='$(BLOCK_LYT)' -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(BLOCK_TILE_LEF)' \
-	    -rd cells='$(BLOCK_CELL_GDS)' -rd macros='$(BLOCK_TILE_GDS)' -rd abstract='fakeregfile_128x64' \
+	    -rd cells='$(BLOCK_CELL_GDS)' -rd macros='$(BLOCK_TILE_GDS)' -rd black_box='fakeregfile_128x64' \
 	    -rd out='$@' > $(BLOCK)/gds.log 2>&1 || { tail -20 $(BLOCK)/gds.log; exit 1; }
 	@tail -3 $(BLOCK)/gds.log
 

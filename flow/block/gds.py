@@ -22,15 +22,19 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"gds: no cell {top} in {design_def}")
 
-# Cells that have no layout of their own keep their LEF view
-kept = set(abstract.split())
+# The kit gives its SRAM a LEF and no layout. Its cell is written empty, a
+# black box for the macro's own GDS to fill, as the stock flow does: drawn
+# from the LEF, its own pins stood 24 nm from the ends of its own M4 supply
+# straps, and the deck counted 570 markers of M4.S.2 inside it.
+black_boxes = set(black_box.split())
 
 placed = set()
 for cell in layout.each_cell():
-    if cell.cell_index() == top_cell.cell_index() or cell.name.startswith("VIA") or cell.name in kept:
+    if cell.cell_index() == top_cell.cell_index() or cell.name.startswith("VIA"):
         continue
-    placed.add(cell.name)
     cell.clear()
+    if cell.name not in black_boxes:
+        placed.add(cell.name)
 
 # The macros' GDS fill the macros and the cells that they use. The kit's layouts
 # are then copied only into cells that are still empty, so that no cell is
@@ -57,4 +61,5 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)
 result.write(out)
-print(f"gds: {out}, {len(placed)} cell masters drawn, {len(kept)} kept as LEF views: {' '.join(sorted(kept))}")
+empty = sorted(name for name in black_boxes if result.cell(name) is not None)
+print(f"gds: {out}, {len(placed)} cell masters drawn, {len(empty)} left empty as black boxes: {' '.join(empty)}")

@@ -34,8 +34,14 @@ add_pdn_connect -grid block -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
-# Tiles : stacked vias from M9 to the M6 supply pins
+# Tiles : M7 and M8 straps between the M6 supply pins and the M9 mesh
 # ------------------------------------------------------------------------------
+
+# A stack of vias straight from an M6 pin to an M9 strap leaves M7 and M8
+# pads as wide as the M9 strap (1.46 um), and the deck allows M7 no wider than
+# 0.64 um (M7.W.2) and wants 45 nm between V6 cuts (V6.S.1-2-3). Over each tile
+# its own grid draws M7 straps as narrow as the strip's and M8 straps under the
+# mesh, and each pair of layers is joined with the cut pitches of the strip.
 
 # Each tile grid carries a halo over half of every channel it faces, so the
 # strip straps stay out of the channels and leave them to signals. The edge A
@@ -63,7 +69,11 @@ for {set row 0} {$row < 4} {incr row} {
     define_pdn_grid -name tile_r${row}c${column} -voltage_domains CORE -macro \
                     -instances u_tile_r${row}c${column} \
                     -halo [list $west $south $east $north]
-    add_pdn_connect -grid tile_r${row}c${column} -layers {M6 M9} -cut_pitch 0.114
+    add_pdn_stripe  -grid tile_r${row}c${column} -layer M7 -width 0.544 -spacing 0.608 -pitch 10.800 -offset 7.400
+    add_pdn_stripe  -grid tile_r${row}c${column} -layer M8 -width 1.600 -spacing 1.600 -pitch 10.800 -offset 2.000
+    add_pdn_connect -grid tile_r${row}c${column} -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid tile_r${row}c${column} -layers {M7 M8} -cut_pitch 0.114
+    add_pdn_connect -grid tile_r${row}c${column} -layers {M8 M9} -cut_pitch 0.114
   }
 }
 
@@ -76,7 +86,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x6
 add_pdn_stripe  -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.800 -offset 0.500
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
 
 pdngen
 
