@@ -43,7 +43,7 @@ run that is not kept in the project:
   same stage. The mutant changes ``res_s0_data`` only in cycles where
   ``res_s0_valid`` is low (52 changes during a core reset in a probe run),
   and the interface leaves data outside a valid cycle undefined
-  (Interface, section 4).
+  (Sculptor-TFE interface, section 4).
 * 20 and 102: the toggle synchronizer's edge is the exclusive OR of two
   stages, so inverting one stage changes the edge only in the first two
   cycles after power-up, while the core reset holds the settings copy and
