@@ -28,7 +28,8 @@ The points left are lines 74 and 75 of ``rtl/tile/tfe_tile_bary.sv`` and the
 branch of line 74. The tile's RTL is covered through the block's bench. CI runs
 coverage and the mutants of both levels on every landing (``make test``). Three
 block mutants survive (20 and 102, the toggle synchronizer inverted, and 95,
-the inner tile's valid reset) and one more in the ratio product (26); each was
-argued to be unreachable by legal stimulus, and no better test was written.
+the inner tile's valid reset) and one more in the ratio product (26). A
+better test was sought for each, and ``mutant-survivors.rst`` gives the new
+boundary pass and why no legal stimulus shows these four.
 
 row: stage=RTL freeze (bench and coverage), wns_ps=n/a, tns_ps=n/a, hold_ps=n/a, overflow=n/a, drc=n/a, area_um2=n/a

@@ -6,8 +6,25 @@ tile-03,tfe_tile,ec14252,final (sign-off slack),+8.6,0,+1.0,0,0,6094.3,tile-03-o
 tile-04,tfe_tile,42b17ba,full sign-off (FAIL),+8.6,0,+1.0,0,0,6095.0,tile-04-signoff.rst
 tile-05,tfe_tile,07f7e95,full sign-off (OPEN),+4.9,0,+9.5,0,0,5979.8,tile-05-signoff.rst
 tile-06,tfe_tile,e3685cf,full sign-off (PASS),+4.9,0,+9.5,0,0,5979.8,tile-06-signoff-pass.rst
+tile-07,tfe_tile,715c8f4,final (sign-off slack -4.4 ps),-17.4,-4539.6,+0.6,0,0,5945.4,tile-07-pass-through.rst
+tile-08,tfe_tile,c809b5c,final (sign-off slack passed),-19.1,-4580.3,+0.7,0,0,5971.7,tile-08-input-margin.rst
+tile-11,tfe_tile,9d10b84,final (sign-off slack +9.4 ps),-20.6,-2956.6,+0.6,0,0,6028.9,tile-11-split-budget.rst
+tile-13,tfe_tile,fd97360,full sign-off (PASS),+9.4,0,+9.5,0,0,6029.4,tile-13-signoff-pass.rst
+tile-14,tfe_tile,b2d20b5,full sign-off (PASS),+9.4,0,+9.5,0,0,6029.4,tile-14-signoff-rebuild.rst
 block-01,sculptor_tfe,3d0972a,placement,+58.6,0,-7.9,n/a,n/a,4599.0,block-01-placement.rst
 block-01r3,sculptor_tfe,37b721f,trial route of the north row channel,n/a,n/a,n/a,0,0,n/a,block-01-placement.rst
 block-02,sculptor_tfe,b2e9266,clock tree,-130.1,-11922.6,+14.3,n/a,n/a,4738.3,block-02-clock-tree.rst
 block-03,sculptor_tfe,b2e9266,final (ECO and fill),-140.1,-12229.7,+14.0,29,1163,5248.7,block-03-routing.rst
 block-04,sculptor_tfe,e3685cf,full sign-off (stopped in DRC),-142.7,-12740,+12.2,29,1163,5248.7,block-04-signoff.rst
+block-05,sculptor_tfe,5fcaad0,final (sign-off slack -50.0 ps),-49.8,-4725.9,+4.0,0,0,5543.5,block-05-pins-and-rails.rst
+block-06,sculptor_tfe,94cb249,final (sign-off slack and electrical),+4.9,0,+5.5,0,0,5412.6,block-06-split-pass-through.rst
+block-07,sculptor_tfe,01145de,final (sign-off slack and electrical),+0.4,0,+6.3,0,0,n/a,block-07-scan-enable-tree.rst
+block-09,sculptor_tfe,9987217,final,-2.2,n/a,+0.8,0,0,5524.1,block-09-strip-cells.rst
+block-10,sculptor_tfe,9987217,full sign-off (stopped in drc),-2.2,n/a,+0.8,0,0,5524.1,block-10-signoff.rst
+block-11,sculptor_tfe,b2d20b5,final,+13.0,n/a,+5.8,0,0,5530.0,block-11-eco-slew.rst
+block-12,sculptor_tfe,0f1af9a,full sign-off (FAIL: drc; levels),+2.8,0,+6.3,9,0,5821.2,block-12-signoff.rst
+block-13,sculptor_tfe,647915e,full sign-off (FAIL: levels),-0.8,-2.0,+5.9,2,0,5443.9,block-13-grid-vias.rst
+block-14,sculptor_tfe,99dd1ae,full sign-off (FAIL: stale pending rows),-0.8,-2.0,+5.9,2,0,5443.9,block-14-signoff.rst
+block-15,sculptor_tfe,5aa5a23,full sign-off (PASS),+6.0,0,+5.3,2,0,5443.9,block-15-signoff-pass.rst
+bench-01,sculptor_tfe,06e5697,bench (ratio boundaries and mutants),n/a,n/a,n/a,n/a,n/a,n/a,mutant-survivors.rst
+rtl-freeze,both,613ee99,RTL freeze (bench and coverage),n/a,n/a,n/a,n/a,n/a,n/a,rtl-freeze.rst
