@@ -6,7 +6,7 @@ The RTL is frozen as it stands at commit 613ee99, the last commit to change a
 file under ``rtl/``. From here on an RTL change needs a reason from a report,
 a review item or a failing test, and its commit names that reason.
 
-The sign-off runs of both levels (tile runs 05 to 08, block runs 01 to 05)
+The sign-off runs of both levels (tile runs 05 to 14, block runs 01 to 15)
 called for no RTL change: every miss they found was in the layout or the
 constraints. The block's bench and coverage were run on the frozen RTL with
 ``signoff run signoff/sculptor_tfe.toml --only lock,design,bench,coverage``:
