@@ -48,8 +48,10 @@ include flow/tile.mk
 -include flow/block.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/census.mk
 -include flow/scan_block.mk
 -include flow/handoff.mk
+-include flow/repeat.mk
 
 .PHONY: all test
 all: $(ALL_TARGETS)
@@ -68,11 +70,11 @@ list-tests:
 # Both levels from their RTL to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. Every part runs, one at a time,
 # and the target fails when any part failed.
-SIGNOFF_PARTS := signoff-tile signoff-block flat-timing net-length-block \
+SIGNOFF_PARTS := signoff-tile signoff-block flat-timing net-length-block tile-cover-block \
                  scan-shift-block@SCAN_BLOCK_LAYOUT=final scan-shift-tile fourstate vt-share
 
 # Each of the project's checks is also run on faulty inputs, where it must fail
-CHECKS_BAD_PARTS := checks-bad-inputs flat-timing-bad scan-shift-block-bad net-length-block-bad
+CHECKS_BAD_PARTS := checks-bad-inputs flat-timing-bad scan-shift-block-bad net-length-block-bad tile-cover-block-bad
 
 .PHONY: signoff checks-bad
 signoff checks-bad:

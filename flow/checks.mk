@@ -138,3 +138,45 @@ pin-order: $(BLOCK)/2_floorplan.def scripts/pin_order.py
 .PHONY: vt-share
 vt-share: $(TILE)/6_final.def $(BLOCK)/6_final.def scripts/vt_share.py
 	python3 scripts/vt_share.py --tile $(TILE)/6_final.def --block $(BLOCK)/6_final.def
+
+# -----------------------------------------------------------------------------
+# Tile cover
+# -----------------------------------------------------------------------------
+# No top-level signal shape may lie over a tile, except on the tile's own pin
+# of its net. The faulty copies add an M5 wire across tile r1c1 and a via to
+# M7 at its centre, and each must fail on exactly those shapes.
+TILE_COVER      ?= $(BLOCK)/tile_cover
+TILE_COVER_TILE := u_tile_r1c1
+TILE_COVER_VIA  := M6 1, M7 1
+
+# $(call tile_cover,def,log stem)
+tile_cover = python3 scripts/tile_cover.py --def $(1) --lef $(KIT_TECH_LEF) --lef $(BLOCK_TILE_LEF) \
+    --tiles 16 --report $(2).rpt > $(2).log
+
+# $(call tile_cover_bad,name,layer misses,tile misses)
+tile_cover_bad = if $(call tile_cover,$(TILE_COVER)/bad/$(1).def,$(TILE_COVER)/bad/$(1)); then \
+        echo "CHECK FAIL: the tile cover check passed the $(1) copy"; missed=1; \
+    elif grep -q "^tile cover: misses by layer: $(2)$$" $(TILE_COVER)/bad/$(1).log && \
+         grep -q "^tile cover: misses by tile: $(TILE_COVER_TILE) $(3)$$" $(TILE_COVER)/bad/$(1).log; then \
+        echo "$(1) copy fails:"; grep -E "^(tile cover: miss |CHECK)" $(TILE_COVER)/bad/$(1).log | sed 's/^/    /'; \
+    else grep -E "^(tile cover: miss|CHECK)" $(TILE_COVER)/bad/$(1).log | head -5; \
+        echo "CHECK FAIL: the tile cover check stopped on the $(1) copy for another reason"; missed=1; fi
+
+.PHONY: tile-cover-block tile-cover-block-bad
+tile-cover-block: $(BLOCK)/6_final.def $(BLOCK_TILE_LEF) scripts/tile_cover.py
+	@mkdir -p $(TILE_COVER)
+	@$(call tile_cover,$<,$(TILE_COVER)/tile_cover) || status=$$?; \
+	 grep -E "^(tile cover|CHECK)" $(TILE_COVER)/tile_cover.log; exit $${status:-0}
+
+tile-cover-block-bad: $(BLOCK)/6_final.def $(BLOCK_TILE_LEF) scripts/tile_cover.py scripts/tile_cover_bad.py
+	@mkdir -p $(TILE_COVER)/bad
+	@python3 scripts/tile_cover_bad.py --def $< --lef $(BLOCK_TILE_LEF) --tile $(TILE_COVER_TILE) --out $(TILE_COVER)/bad
+	@if ! $(call tile_cover,$<,$(TILE_COVER)/bad/good); then \
+	   grep -E "^(tile cover|CHECK)" $(TILE_COVER)/bad/good.log | tail -3; \
+	   echo "CHECK FAIL: the tile cover check fails on the good DEF"; exit 1; fi; \
+	 grep "^CHECK" $(TILE_COVER)/bad/good.log | sed 's/^/good DEF: /'; \
+	 missed=0; \
+	 $(call tile_cover_bad,wire,M5 1,1); \
+	 $(call tile_cover_bad,via,$(TILE_COVER_VIA),2); \
+	 if [ $$missed -ne 0 ]; then exit 1; fi; \
+	 echo "CHECK PASS: the tile cover check fails on a wire across a tile and on a via inside one"
