@@ -51,27 +51,31 @@ block_route_env = $(block_tree_env) KIT_RCX_RULES='$(KIT_DIR)/rcx_patterns.rules
 # -----------------------------------------------------------------------------
 # Tile views
 # -----------------------------------------------------------------------------
-# The tile's views and GDS are copied as they stand in the tile's build, and
-# the tile is built only where its views are missing, as on a clean
-# checkout. The copy is made once and renewed only by tile-views-block, so
-# that a tile run in progress never moves the block.
-# manifest.txt records the hashes of the copy.
+# The tile's views and GDS are copied as they stand in the tile's build. The
+# copy is made once and renewed only by tile-views-block, so that a tile run
+# in progress never moves the block, and a file is copied only where its
+# content differs. manifest.txt records the hashes of the copy.
 BLOCK_TILE_FILES := $(BLOCK_TILE_LEF) $(BLOCK_TILE_LIB) $(BLOCK_TILE_VIEWS)/tfe_tile_tt.lib \
                     $(BLOCK_TILE_LIB_FF) $(BLOCK_TILE_GDS)
 TILE_RELEASE     := $(TILE)/views/tfe_tile.lef $(TILE)/views/tfe_tile_ss.lib \
                     $(TILE)/views/tfe_tile_tt.lib $(TILE)/views/tfe_tile_ff.lib $(TILE)/6_final.gds
 
+# The tile is built by a block target only where neither the block's copy nor
+# the tile's files exist, as on a clean checkout, and then by the tile's own
+# rules in the same make. A second make started from the block's rule had
+# written the tile's GDS twice in a parallel build (block-13).
+BLOCK_TILE_MISSING := $(filter-out $(wildcard $(BLOCK_TILE_FILES)),$(BLOCK_TILE_FILES))
+TILE_MISSING       := $(filter-out $(wildcard $(TILE_RELEASE)),$(TILE_RELEASE))
+
 define take_tile_views
 @mkdir -p $(BLOCK_TILE_VIEWS)
-@for file in $(TILE_RELEASE); do test -f $$file || { echo "tile views: $$file missing, building the tile"; \
-     $(MAKE) --no-print-directory views-tile gds-tile; break; }; done
-@for file in $(TILE_RELEASE); do test -f $$file || { echo "tile views: $$file missing"; exit 1; }; done
-@set -- $(BLOCK_TILE_FILES); for file in $(TILE_RELEASE); do cp -p $$file $$1; shift; done
+@for file in $(TILE_RELEASE); do test -s $$file || { echo "tile views: $$file missing, build the tile first"; exit 1; }; done
+@set -- $(BLOCK_TILE_FILES); for file in $(TILE_RELEASE); do cmp -s $$file $$1 || cp -p $$file $$1; shift; done
 @cd $(BLOCK_TILE_VIEWS) && sha256sum $(notdir $(BLOCK_TILE_FILES)) > manifest.txt
 @echo "tile views: taken from $(TILE)"; cat $(BLOCK_TILE_VIEWS)/manifest.txt
 endef
 
-$(BLOCK_TILE_FILES) &:
+$(BLOCK_TILE_FILES) &: | $(if $(BLOCK_TILE_MISSING),$(if $(TILE_MISSING),$(TILE_RELEASE)))
 	$(take_tile_views)
 
 .PHONY: tile-views-block
@@ -149,12 +153,15 @@ BLOCK_LYT      := $(KIT_DIR)/KLayout/asap7.lyt
 $(BLOCK_STAMP)/gds: $(BLOCK)/6_final.def $(BLOCK_SCRIPTS)/gds.py $(BLOCK_TILE_GDS) FORCE
 	$(call stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(BLOCK_TILE_LEF) $(BLOCK_CELL_GDS) $(BLOCK_LYT))
 
+# $(call block_gds,def,gds,log)
+block_gds = klayout -zz -r $(BLOCK_SCRIPTS)/gds.py -rd top='$(BLOCK_TOP)' -rd design_def='$(1)' \
+    -rd tech='$(BLOCK_LYT)' -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(BLOCK_TILE_LEF)' \
+    -rd cells='$(BLOCK_CELL_GDS)' -rd macros='$(BLOCK_TILE_GDS)' -rd black_box='fakeregfile_128x64' \
+    -rd out='$(2)' > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
 $(BLOCK)/6_final.gds: $(BLOCK_STAMP)/gds
 	@echo "gds: $(BLOCK_TOP)"
-	@klayout -zz -r $(BLOCK_SCRIPTS)/gds.py -rd top='$(BLOCK_TOP)' -rd design_def='$(BLOCK)/6_final.def' \
-	    -rd tech='$(BLOCK_LYT)' -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(BLOCK_TILE_LEF)' \
-	    -rd cells='$(BLOCK_CELL_GDS)' -rd macros='$(BLOCK_TILE_GDS)' -rd black_box='fakeregfile_128x64' \
-	    -rd out='$@' > $(BLOCK)/gds.log 2>&1 || { tail -20 $(BLOCK)/gds.log; exit 1; }
+	@$(call block_gds,$(BLOCK)/6_final.def,$@,$(BLOCK)/gds.log)
 	@tail -3 $(BLOCK)/gds.log
 
 .PHONY: gds-block

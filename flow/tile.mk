@@ -106,11 +106,14 @@ TILE_LYT      := $(KIT_DIR)/KLayout/asap7.lyt
 $(TILE_STAMP)/gds: $(TILE)/6_final.def $(TILE_SCRIPTS)/gds.py FORCE
 	$(call stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_CELL_GDS) $(TILE_LYT))
 
+# $(call tile_gds,def,gds,log)
+tile_gds = klayout -zz -r $(TILE_SCRIPTS)/gds.py -rd top='$(TILE_TOP)' -rd design_def='$(1)' \
+    -rd tech='$(TILE_LYT)' -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
+    -rd cells='$(TILE_CELL_GDS)' -rd out='$(2)' > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
 $(TILE)/6_final.gds: $(TILE_STAMP)/gds
 	@echo "gds: $(TILE_TOP)"
-	@klayout -zz -r $(TILE_SCRIPTS)/gds.py -rd top='$(TILE_TOP)' -rd design_def='$(TILE)/6_final.def' \
-	    -rd tech='$(TILE_LYT)' -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
-	    -rd cells='$(TILE_CELL_GDS)' -rd out='$@' > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
+	@$(call tile_gds,$(TILE)/6_final.def,$@,$(TILE)/gds.log)
 
 .PHONY: gds-tile
 gds-tile: $(TILE)/6_final.gds
@@ -128,15 +131,20 @@ tile_view_env = TILE_VIEWS=1 CLOCK_TREE_BUILT=1 KIT_RCX_RULES='$(KIT_DIR)/rcx_pa
 $(TILE_STAMP)/views: $(TILE)/6_final.odb $(TILE_SCRIPTS)/views.tcl $(TILE_COMMON) FORCE
 	$(call stamp,$(tile_env) $(tile_view_env) $(KIT_LIBS_TT) $(KIT_LIBS_FF))
 
+# Each corner is written in a session of its own, with only its libraries,
+# so that no view takes another corner's clock-to-output. The LEF comes from
+# the slow corner's session.
+# $(call tile_view,folder,corner)
+tile_view = $(call tile_run,views.tcl,$(TILE)/6_final.odb,$(1)/tfe_tile_$(2),$(tile_view_env) \
+    KIT_LIBS='$(KIT_LIBS_$(call upper,$(2)))' $(if $(filter ss,$(2)),VIEW_LEF='$(1)/tfe_tile.lef'))
+
 $(TILE_VIEWS)/tfe_tile.lef $(TILE_VIEWS)/tfe_tile_ss.lib &: $(TILE_STAMP)/views
 	@mkdir -p $(TILE_VIEWS)
-	@$(call tile_run,views.tcl,$(TILE)/6_final.odb,$(TILE_VIEWS)/tfe_tile_ss,$(tile_view_env) VIEW_LEF='$(TILE_VIEWS)/tfe_tile.lef')
+	@$(call tile_view,$(TILE_VIEWS),ss)
 
-# Each corner is written in a session of its own, with only its libraries,
-# so that no view takes another corner's clock-to-output.
 $(TILE_VIEWS)/tfe_tile_%.lib: $(TILE_STAMP)/views
 	@mkdir -p $(TILE_VIEWS)
-	@$(call tile_run,views.tcl,$(TILE)/6_final.odb,$(TILE_VIEWS)/tfe_tile_$*,$(tile_view_env) KIT_LIBS='$(KIT_LIBS_$(call upper,$*))')
+	@$(call tile_view,$(TILE_VIEWS),$*)
 
 .PHONY: views-tile
 views-tile: $(TILE_VIEWS)/tfe_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/tfe_tile_$(corner).lib)

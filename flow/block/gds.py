@@ -60,6 +60,14 @@ if missing:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)
-result.write(out)
+
+# The writer stamps the library and every cell with the time of writing.
+# Without the stamps the dates are zero, and the same layout always gives the
+# same bytes, which the block's copy of the tile and sign-off compare.
+writing = pya.SaveLayoutOptions()
+writing.format = "GDS2"
+writing.gds2_write_timestamps = False
+result.write(out, writing)
+
 empty = sorted(name for name in black_boxes if result.cell(name) is not None)
 print(f"gds: {out}, {len(placed)} cell masters drawn, {len(empty)} left empty as black boxes: {' '.join(empty)}")
