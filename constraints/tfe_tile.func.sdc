@@ -50,15 +50,16 @@ set channel 20
 set feed 150
 # Setup slack kept in hand on the quad-mate exchange
 set mate_slack 150
-# Derated minimum delay that the receiving tile holds from a neighbor's pin,
-# less the 8 ps hold uncertainty that the check adds itself: 105 - 8 = 97
-set hold_inside 97
-# The pass-through splits the 130 ps of review R10 between the two tiles, so
-# that neither end of the bus carries it all to a block port. The sending
-# tile holds 70 ps from its clock pin to pt_out (less the 8 ps uncertainty),
-# and the receiving one takes data as early as 50 ps before its clock.
-set hold_sending 62
-set hold_receiving 50
+# Hold budget of a neighbor input: how far ahead of this tile's mean clock
+# arrival the neighbor's data may reach the pin (specification, section 7).
+# The 8 ps of hold uncertainty, this tile's own capture clock and its derates
+# are added by the check itself.
+set hold_inside 26
+# The pass-through splits the same budget between the sending tile, which
+# holds pt_out that long after its mean arrival (the check adds 8 ps), and the
+# receiving one: 14 + 8 + 14 = 36 against the 35 ps at SS.
+set hold_sending 14
+set hold_receiving 14
 # A register to its pt_out pin, with that padding at SS
 set launch_held 250
 

@@ -15,6 +15,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # -----------------------------------------------------------------------------
 # Constraints behind the tree
 # -----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ set tile_utilization 0.58
 # Hold buffers for the 105 ps budget on neighbor inputs count in the area. A
 # hold repair at FF on the first placed tile (ideal clocks) added 8.6% of
 # cell area, 5211 buffers on 755 endpoints.
-set tile_hold_share  0.09
+set tile_hold_share  0.0
 # Width over height of the core, as planned (99 x 83 um)
 set tile_aspect      1.2
 # Die margin around the core. The supply straps end at the core, so the pin
