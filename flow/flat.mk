@@ -17,6 +17,22 @@ FLAT_SKEW_LIMIT        := 100
 # Loaded drivers without parasitics and nets annotated in part, together
 FLAT_UNANNOTATED_LIMIT := 10
 
+# Neighbor clock bounds in ps, from the hold budget between tiles
+# (specification, section 7.2): clock pins of two neighbor tiles at most 20 ps
+# apart, and interface registers within 10 ps of their tile's mean, so a
+# capture at most 40 ps after a launch across a tile boundary. The strip's
+# launch registers are aligned to the tiles' mean by the block's tree and
+# spread over about 25 ps of their own.
+FLAT_PIN_PAIR_LIMIT_VERTICAL      := 20
+FLAT_PIN_PAIR_LIMIT_HORIZONTAL    := 20
+FLAT_PIN_PAIR_LIMIT_CENTRE        := 20
+FLAT_STRIP_PAIR_LIMIT             := 50
+FLAT_BOUNDARY_LIMIT_VERTICAL      := 40
+FLAT_BOUNDARY_LIMIT_HORIZONTAL    := 40
+FLAT_BOUNDARY_LIMIT_CENTRE        := 40
+FLAT_BOUNDARY_LIMIT_STRIP_TO_TILE := 60
+FLAT_BOUNDARY_LIMIT_TILE_TO_STRIP := 60
+
 # -----------------------------------------------------------------------------
 # Extraction, one run a level
 # -----------------------------------------------------------------------------
@@ -54,6 +70,12 @@ FLAT_BLOCK_SPEF    ?= $(FLAT)/sculptor_tfe.spef
 FLAT_BLOCK_NETLIST ?= $(FLAT)/sculptor_tfe.v
 FLAT_INPUTS         = $(FLAT_TILE_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_BLOCK_SPEF) $(FLAT_BLOCK_NETLIST)
 
+# The block's port budgets, from its sign-off configuration and the
+# configuration's include
+FLAT_BUDGET_CONFIG  ?= signoff/sculptor_tfe.toml
+FLAT_BUDGET_INCLUDE ?= signoff/sculptor_tfe.limits.toml
+FLAT_BUDGETS         = $(FLAT_RUN)/budgets.txt
+
 # An input named from elsewhere that is missing stops the check by its name
 $(filter-out $(FLAT)/tfe_tile.spef $(FLAT)/tfe_tile.v $(FLAT)/sculptor_tfe.spef $(FLAT)/sculptor_tfe.v,$(FLAT_INPUTS)):
 	@echo "CHECK FAIL: flat timing, $@ missing"; exit 1
@@ -62,14 +84,16 @@ $(filter-out $(FLAT)/tfe_tile.spef $(FLAT)/tfe_tile.v $(FLAT)/sculptor_tfe.spef 
 flat_timing_env = FLAT_CORNER='$(1)' FLAT_LIBS='$(KIT_LIBS_$(1)) $(SRAM_LIB)' FLAT_SDC='$(FLAT_SDC)' \
     FLAT_TILE_NETLIST='$(FLAT_TILE_NETLIST)' FLAT_BLOCK_NETLIST='$(FLAT_BLOCK_NETLIST)' \
     FLAT_TILE_SPEF='$(FLAT_TILE_SPEF)' FLAT_BLOCK_SPEF='$(FLAT_BLOCK_SPEF)' \
-    FLAT_REPORT='$(FLAT_RUN)/$(1).rpt' FLAT_PATHS='$(FLAT_RUN)/$(1).paths.rpt'
+    FLAT_REPORT='$(FLAT_RUN)/$(1).rpt' FLAT_PATHS='$(FLAT_RUN)/$(1).paths.rpt' FLAT_BUDGETS='$(FLAT_BUDGETS)'
 
-$(FLAT_RUN)/stamp/timing_%: $(FLAT_INPUTS) $(FLAT_SCRIPTS)/timing.tcl $(FLAT_SDC) FORCE
+$(FLAT_RUN)/stamp/timing_%: $(FLAT_INPUTS) $(FLAT_SCRIPTS)/timing.tcl $(FLAT_SDC) \
+                            $(FLAT_BUDGET_CONFIG) $(FLAT_BUDGET_INCLUDE) scripts/flat_check.py FORCE
 	$(call stamp,$(call flat_timing_env,$*))
 
 $(FLAT_RUN)/%.rpt: $(FLAT_RUN)/stamp/timing_%
 	@echo "flat: timing $*"
 	@rm -f $(FLAT_RUN)/$*.paths.rpt
+	@python3 scripts/flat_check.py --budgets-from $(FLAT_BUDGET_CONFIG) --mode func --budgets-out $(FLAT_BUDGETS)
 	@start=$$(date +%s); \
 	 $(call flat_timing_env,$*) $(call pnr_run,$(FLAT_SCRIPTS)/timing.tcl,$(FLAT_RUN)/$*.log,4) || \
 	     { grep -E "^(Error|\[ERROR)" $(FLAT_RUN)/$*.log | tail -5; \
@@ -80,7 +104,16 @@ $(FLAT_RUN)/%.rpt: $(FLAT_RUN)/stamp/timing_%
 $(FLAT_RUN)/FF.rpt: | $(FLAT_RUN)/SS.rpt
 
 flat_check = python3 scripts/flat_check.py --report SS=$(1)/SS.rpt --report FF=$(1)/FF.rpt \
-    --skew-limit $(FLAT_SKEW_LIMIT) --unannotated-limit $(FLAT_UNANNOTATED_LIMIT)
+    --skew-limit $(FLAT_SKEW_LIMIT) --unannotated-limit $(FLAT_UNANNOTATED_LIMIT) \
+    --pin-pair-limit vertical=$(FLAT_PIN_PAIR_LIMIT_VERTICAL) \
+    --pin-pair-limit horizontal=$(FLAT_PIN_PAIR_LIMIT_HORIZONTAL) \
+    --pin-pair-limit centre=$(FLAT_PIN_PAIR_LIMIT_CENTRE) \
+    --strip-pair-limit $(FLAT_STRIP_PAIR_LIMIT) \
+    --boundary-limit vertical=$(FLAT_BOUNDARY_LIMIT_VERTICAL) \
+    --boundary-limit horizontal=$(FLAT_BOUNDARY_LIMIT_HORIZONTAL) \
+    --boundary-limit centre=$(FLAT_BOUNDARY_LIMIT_CENTRE) \
+    --boundary-limit strip-to-tile=$(FLAT_BOUNDARY_LIMIT_STRIP_TO_TILE) \
+    --boundary-limit tile-to-strip=$(FLAT_BOUNDARY_LIMIT_TILE_TO_STRIP)
 
 # A block laid out on other views than those beside the tile's final layout
 # is noted, since its tree and repairs were then made for another tile.
@@ -103,7 +136,7 @@ flat-timing: $(FLAT_RUN)/SS.rpt $(FLAT_RUN)/FF.rpt scripts/flat_check.py
 # Each bad input must fail the check for a reason that the good input does
 # not give: u_tile_r1c1's clock pin behind 5 kohm and 30 fF, one net in 20
 # of the block left out, a tile SPEF that is missing, a tile netlist whose
-# module has another name, and empty reports.
+# module has another name, a pt_in budget of 990 ps, and empty reports.
 FLAT_BAD := $(FLAT)/bad
 
 # $(call flat_expect_fail,name,make arguments)
@@ -125,11 +158,17 @@ flat-timing-bad: $(FLAT)/SS.rpt $(FLAT)/FF.rpt $(FLAT)/sculptor_tfe.spef $(FLAT)
 	@python3 scripts/flat_bad.py --spef $(FLAT)/sculptor_tfe.spef --out $(FLAT_BAD)/dropped.spef --drop-every 20
 	@sed 's/^module tfe_tile\b/module tfe_tile_renamed/' $(FLAT)/tfe_tile.v > $(FLAT_BAD)/unlinked.v
 	@mkdir -p $(FLAT_BAD)/empty && : > $(FLAT_BAD)/empty/SS.rpt && : > $(FLAT_BAD)/empty/FF.rpt
+	@sed 's|^include *=.*|include = "$(FLAT_BAD)/budget.limits.toml"|' $(FLAT_BUDGET_CONFIG) > $(FLAT_BAD)/budget.toml
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	     new = re.sub(r"(name = \"pt_\*\"\n(?:.*\n)*?input_ns = )\[0\.0, 0\.55\]", r"\1[0.0, 0.99]", text, count=1); \
+	     sys.exit("flat bad: no pt_* input budget of 0.55 ns") if new == text else open(sys.argv[2], "w").write(new)' \
+	     $(FLAT_BUDGET_INCLUDE) $(FLAT_BAD)/budget.limits.toml
 	@missed=0; \
 	 $(call flat_expect_fail,clock,FLAT_BLOCK_SPEF=$(FLAT_BAD)/clock.spef); \
 	 $(call flat_expect_fail,dropped,FLAT_BLOCK_SPEF=$(FLAT_BAD)/dropped.spef); \
 	 $(call flat_expect_fail,missing,FLAT_TILE_SPEF=$(FLAT_BAD)/missing.spef); \
 	 $(call flat_expect_fail,unlinked,FLAT_TILE_NETLIST=$(FLAT_BAD)/unlinked.v); \
+	 $(call flat_expect_fail,budget,FLAT_BUDGET_CONFIG=$(FLAT_BAD)/budget.toml FLAT_BUDGET_INCLUDE=$(FLAT_BAD)/budget.limits.toml); \
 	 if $(call flat_check,$(FLAT_BAD)/empty) > $(FLAT_BAD)/empty.log 2>&1; then \
 	     echo "CHECK FAIL: flat timing passed empty reports"; missed=1; \
 	 else echo "empty fails:"; grep "^miss: " $(FLAT_BAD)/empty.log | head -2 | sed 's/^/    /'; fi; \
