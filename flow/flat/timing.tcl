@@ -58,9 +58,9 @@ foreach tile $tiles {
 set ::clock_tree_built 1
 
 # The block's port delays are left out of the constraints and set again from
-# the sign-off budgets below, against the port registers' own mean. An input
-# delay that has a reference pin can't be replaced safely, so it is never set
-# twice.
+# the sign-off budgets below, against the mean that sign-off counts from. An
+# input delay that has a reference pin can't be replaced safely, so it is
+# never set twice.
 set sdc_text [read [set stream [open $::env(FLAT_SDC)]]][close $stream]
 set ports_free [file join [file dirname $::env(FLAT_REPORT)] $corner.func.sdc]
 set stream [open $ports_free w]
@@ -478,7 +478,6 @@ foreach entry [lsort -command {apply {{a b} {
   set direction [dict get {input_ns in output_ns out} $key]
   dict set port_groups [list $direction $pattern] {}
 }
-set port_registers {}
 set unbudgeted {}
 foreach {direction key} {in input_ns out output_ns} {
   set names [lmap port [expr {$direction eq "in" ? [all_inputs] : [all_outputs]}] { get_full_name $port }]
@@ -499,68 +498,40 @@ foreach {direction key} {in input_ns out output_ns} {
     }
     lassign $entry pattern least most
     dict lappend port_groups [list $direction $pattern] [list $name [lindex $clocks 0] $least $most]
-    dict set port_registers $name $direction
   }
 }
 puts $report "flat: $corner part unbudgeted ports [llength $unbudgeted]: [join [lsort -unique [lmap name $unbudgeted { regsub {\[\d+\]$} $name {} }]] { }]"
 
-# The registers that a budgeted port reaches, or that reach one
-proc port_walk {vertices direction} {
-  set found {}
-  set queue $vertices
-  array set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue vertex]
-    if {[info exists seen($vertex)]} continue
-    set seen($vertex) 1
-    foreach edge [edges $vertex in] {
-      lassign $edge role from - from_pin
-      if {($direction eq "in" && $role eq "setup") || ($direction eq "out" && $role in {"Reg Clk to Q" "Latch En to Q"})} {
-        set clock_pin [get_full_name $from_pin]
-        if {[dict exists $::arrival $clock_pin]} {
-          dict set found $clock_pin 1
-        }
-      } elseif {$direction eq "out" && $role in {wire combinational}} {
-        lappend queue $from
-      }
-    }
-    if {$direction eq "in"} {
-      foreach edge [edges $vertex out] {
-        lassign $edge role - to
-        if {$role in {wire combinational}} {
-          lappend queue $to
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-set registers_by_clock {}
-foreach direction {in out} {
-  set vertices {}
-  dict for {name port_direction} $port_registers {
-    if {$port_direction eq $direction} {
-      lappend vertices [lindex [[sta::find_pin $name] vertices] 0]
-    }
-  }
-  foreach clock_pin [port_walk $vertices $direction] {
-    lassign [dict get $arrival $clock_pin] clock time kind
-    if {$kind ne "flop"} continue
-    dict set registers_by_clock $clock $clock_pin $time
+# Budgets count from the mean clock arrival at the strip's rising-edge
+# registers, clock gates and dividers aside, as the block's sign-off counts
+# them. Sign-off reads the tiles as macros, whose registers its mean leaves
+# out, so the tiles' registers are left out here too and both judge the
+# budgets from one reference. As in the sign-off's constraints, the delays
+# name the register nearest that mean as their reference pin, whose own
+# early or late arrival the timer then takes.
+set port_clocks {}
+dict for {group members} $port_groups {
+  foreach member $members {
+    lappend port_clocks [lindex $member 1]
   }
 }
-
-# Budgets count from the mean arrival at the port registers. As in the
-# sign-off's constraints, the delays name the register nearest that mean as
-# their reference pin, whose own early or late arrival the timer then takes.
 set reference {}
-dict for {clock times} $registers_by_clock {
-  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
-  set nearest ""
+foreach clock [lsort -unique $port_clocks] {
+  set times {}
   dict for {clock_pin clock_time} $arrival {
     lassign $clock_time register_clock time kind
-    if {$register_clock ne $clock || $kind ne "flop"} continue
+    if {$register_clock ne $clock || $kind ne "flop" || [location $clock_pin] ne "strip"} continue
+    set outputs [get_pins -of_objects [[sta::find_pin $clock_pin] instance] -filter "direction == output"]
+    if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+    dict set times $clock_pin $time
+  }
+  if {![dict size $times]} {
+    error "$clock: no register outside the tiles to count its port budgets from"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set nearest ""
+  foreach clock_pin [lsort [dict keys $times]] {
+    set time [dict get $times $clock_pin]
     if {$nearest eq "" || abs($time - $mean) < abs([lindex $nearest 1] - $mean)} {
       set nearest [list $clock_pin $time]
     }
