@@ -25,7 +25,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # the estimate.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(TILE_SDC)
+read_constraints $::env(TILE_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

@@ -17,7 +17,7 @@ global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose
 # -----------------------------------------------------------------------------
 # Port delays from the mean clock arrival on the routed estimate
 estimate_parasitics -global_routing
-read_sdc $::env(TILE_SDC)
+read_constraints $::env(TILE_SDC)
 estimate_parasitics -global_routing
 
 global_route -start_incremental
@@ -34,7 +34,7 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 write_stage
 
 estimate_parasitics -global_routing
-read_sdc $::env(TILE_SDC)
+read_constraints $::env(TILE_SDC)
 estimate_parasitics -global_routing
 set report_parasitics_set 1
 source [file join [file dirname [info script]] report.tcl]

@@ -11,6 +11,6 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 write_stage
 
 extract_corners
-read_sdc $::env(TILE_SDC)
+read_constraints $::env(TILE_SDC)
 set report_parasitics_set 1
 source [file join [file dirname [info script]] report.tcl]
