@@ -50,15 +50,16 @@ set channel 20
 set feed 150
 # Setup slack kept in hand on the quad-mate exchange
 set mate_slack 150
-# Derated minimum delay that the receiving tile holds from a neighbor's pin,
-# less the 8 ps hold uncertainty that the check adds itself: 105 - 8 = 97
-set hold_inside 97
-# The pass-through splits the 130 ps of review R10 between the two tiles, so
-# that neither end of the bus carries it all to a block port. The sending
-# tile holds 70 ps from its clock pin to pt_out (less the 8 ps uncertainty),
-# and the receiving one takes data as early as 50 ps before its clock.
-set hold_sending 62
-set hold_receiving 50
+# Hold budget of a neighbor input: how far ahead of this tile's mean clock
+# arrival the neighbor's data may reach the pin (specification, section 7).
+# The 8 ps of hold uncertainty, this tile's own capture clock and its derates
+# are added by the check itself.
+set hold_inside 34
+# The pass-through splits the same budget between the sending tile, which
+# holds pt_out that long after its mean arrival (the check adds 8 ps), and the
+# receiving one: 22 + 8 + 22 = 52 against the 52 ps at SS.
+set hold_sending 22
+set hold_receiving 22
 # A register to its pt_out pin, with that padding at SS
 set launch_held 250
 
@@ -85,8 +86,10 @@ set mate_inputs [get_ports {vmate_in[*] hmate_w_in[*] hmate_e_in[*]}]
 set_input_delay {*}$outside -max [expr {$launch + $channel + $mate_slack}] $mate_inputs
 set_input_delay {*}$outside -min [expr {-$hold_inside}] $mate_inputs
 
-# Pass-through from the west neighbor, padded there in part: 250 + 20 = 270
-set_input_delay {*}$outside -max [expr {$launch_held + $channel}] [get_ports {pt_in[*]}]
+# Pass-through from the west neighbor, padded there in part: 250 + 20 = 270.
+# Column 0 takes the block's pt_in port, 550 ps into the cycle, which binds.
+set pt_port 550
+set_input_delay {*}$outside -max [expr {max($launch_held, $pt_port) + $channel}] [get_ports {pt_in[*]}]
 set_input_delay {*}$outside -min [expr {-$hold_receiving}] [get_ports {pt_in[*]}]
 
 # Scan chain from the west neighbor, whose lockup latch launches on the
@@ -99,7 +102,7 @@ set registered_outputs [get_ports {res_a_out[*] res_b_out[*] vmate_out[*] hmate_
 set_output_delay {*}$outside -max [expr {$period - $launch}] $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
-# Pass-through to the east neighbor: 10000 - 250 = 9750, held for 62 ps
+# Pass-through to the east neighbor: 10000 - 250 = 9750, held for 22 ps
 set_output_delay {*}$outside -max [expr {$period - $launch_held}] [get_ports {pt_out[*]}]
 set_output_delay {*}$outside -min [expr {-$hold_sending}] [get_ports {pt_out[*]}]
 

@@ -27,35 +27,35 @@ sdc  = ["constraints/tfe_tile.scan_shift.sdc"]
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.15]
-output_ns = [0.026, 0.35]
+output_ns = [0.034, 0.35]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 against   = "mean"
 
 [[timing.port]]
 name     = "bcast_b_in*"
-input_ns = [-0.026, 0.32]
+input_ns = [-0.034, 0.32]
 
 [[timing.port]]
 name     = "res_b_in*"
-input_ns = [-0.026, 0.17]
+input_ns = [-0.034, 0.17]
 
 [[timing.port]]
 name     = "vmate_in*"
-input_ns = [-0.026, 0.32]
+input_ns = [-0.034, 0.32]
 
 [[timing.port]]
 name     = "hmate_w_in*"
-input_ns = [-0.026, 0.32]
+input_ns = [-0.034, 0.32]
 
 [[timing.port]]
 name     = "hmate_e_in*"
-input_ns = [-0.026, 0.32]
+input_ns = [-0.034, 0.32]
 
 # The pass-through splits its hold budget between the two tiles (review R12)
 [[timing.port]]
 name     = "pt_in*"
-input_ns = [-0.014, 0.27]
+input_ns = [-0.022, 0.57]
 
 [[timing.port]]
 name     = "scan_in*"
@@ -83,7 +83,7 @@ output_ns = [0.0, 0.85]
 
 [[timing.port]]
 name      = "pt_out*"
-output_ns = [-0.014, 0.75]
+output_ns = [-0.022, 0.75]
 
 [[timing.port]]
 name      = "bcast_b_out*"
@@ -91,7 +91,7 @@ output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name      = "res_a_fwd*"
-output_ns = [0.026, 0.68]
+output_ns = [0.034, 0.68]
 
 [[timing.port]]
 name      = "scan_out*"
