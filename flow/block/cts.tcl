@@ -103,21 +103,27 @@ proc clock_pin_x {name} {
 
 set trunk  [clock_buffer clk_tile_root $clock_root_buffer \
               [expr {double([$clock_pin xMax]) / $dbu + 2}] [expr {double([$clock_pin yMin]) / $dbu}] $clock_net]
-set centre [clock_buffer clk_tile_centre $clock_root_buffer [expr {($die_x0 + $die_x1) / 2}] $strip_mid $trunk]
 
-# Channel mouths: west of columns 0 and 1, east of columns 2 and 3
+# Channel mouths: every column's half buffers stand at the mouth of the
+# channel west of it, column 0's in the west edge band, so that each channel
+# carries the nets of one column. With columns 2 and 3 at the mouths east of
+# them, column 3's nets found no M7 track in the east edge band and ran up the
+# channel west of it, 55 um longer, and its pins came 40 to 55 ps after column
+# 0's on the routed block (census 01).
 set mouth {}
 for {set column 0} {$column < 4} {incr column} {
-  lassign [tile_box_um u_tile_r1c$column] x0 - x1 -
-  if {$column < 2} {
-    set left [expr {$column == 0 ? $die_x0 : [lindex [tile_box_um u_tile_r1c[expr {$column - 1}]] 2]}]
-    lappend mouth [expr {($left + $x0) / 2}]
-  } else {
-    set right [expr {$column == 3 ? $die_x1 : [lindex [tile_box_um u_tile_r1c[expr {$column + 1}]] 0]}]
-    lappend mouth [expr {($x1 + $right) / 2}]
-  }
+  lassign [tile_box_um u_tile_r1c$column] x0 - - -
+  set left [expr {$column == 0 ? $die_x0 : [lindex [tile_box_um u_tile_r1c[expr {$column - 1}]] 2]}]
+  lappend mouth [expr {max(($left + $x0) / 2, $die_x0 + 2 * $site_w)}]
 }
-set mouth [lmap x $mouth { expr {min(max($x, $die_x0 + 2 * $site_w), $die_x1 - 12 * $site_w)} }]
+
+# The centre buffer stands midway between the two pair buffers, which stand
+# midway between the mouths of their columns.
+set pair_x {}
+foreach columns {{0 1} {2 3}} {
+  lappend pair_x [expr {([lindex $mouth [lindex $columns 0]] + [lindex $mouth [lindex $columns 1]]) / 2}]
+}
+set centre [clock_buffer clk_tile_centre $clock_root_buffer [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}] $strip_mid $trunk]
 
 foreach {side columns} {west {0 1} east {2 3}} {
   set x [expr {([lindex $mouth [lindex $columns 0]] + [lindex $mouth [lindex $columns 1]]) / 2}]

@@ -27,6 +27,17 @@ estimate_parasitics -global_routing
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -global_routing
 
+# Tile clock pins as the routed tree stands
+foreach row {0 1 2 3} {
+  foreach column {0 1 2 3} {
+    with_output_to_variable text { report_arrival -scene slow -digits 1 u_tile_r${row}c${column}/clk }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+      error "groute: no clk arrival read at u_tile_r${row}c${column}/clk"
+    }
+    puts [format "groute: u_tile_r%dc%d clock pin at %.1f ps" $row $column [expr {($early + $late) / 2}]]
+  }
+}
+
 # No repair_design here: on the first run it buffered 30,304 nets that met
 # their limits narrowly (35,045 buffers), and setup fell from -130 to -2,100 ps.
 global_route -start_incremental
