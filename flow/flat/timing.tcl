@@ -428,9 +428,11 @@ foreach class {vertical horizontal centre strip-to-tile tile-to-strip other} {
 # A strip group is every strip register that launches into one tile, or
 # captures from it. The tile's budgets count from the mean arrival at its own
 # registers, so the group is compared with the tile's pin moved by the tile's
-# own insertion delay, which is that mean.
+# own insertion delay, which is that mean. Only the hold side is bounded: how
+# far the earliest launching register leads that mean, or the latest
+# capturing register trails it. Setup is judged on the paths themselves.
 foreach side {launch capture} {
-  set worst -1
+  set worst -1e9
   set count 0
   dict for {key times} $strip_groups {
     lassign $key group_side tile
@@ -438,7 +440,7 @@ foreach side {launch capture} {
     incr count
     lassign $times early early_pin late late_pin
     set pin [dict get $tile_mean $tile]
-    set gap [expr {max(abs($early - $pin), abs($late - $pin))}]
+    set gap [expr {$side eq "launch" ? $pin - $early : $late - $pin}]
     if {$gap > $worst} {
       set worst $gap
       set worst_group "$tile [ps $pin] ps, its strip registers [ps $early] to [ps $late] ps"
