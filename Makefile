@@ -51,6 +51,7 @@ include flow/tile.mk
 -include flow/census.mk
 -include flow/scan_block.mk
 -include flow/handoff.mk
+-include flow/proofs.mk
 -include flow/repeat.mk
 
 .PHONY: all test
