@@ -2,91 +2,391 @@
 Sculptor-TFE integration
 ==========================
 
-Sculptor-TFE is placed 48 times in the GPU, once per texture unit, between the
-rasterizer, primitive setup, the four filter pipes of its unit and the shader
-cluster's texture-return bus. This document gives what the chip needs to know to
-place, connect, clock and test the block. Ports and protocols are defined in the
+Sculptor-TFE is the texture-coordinate interpolation and footprint front end of
+one texture unit, and the GPU places it 48 times as the hard macro
+``sculptor_tfe``. The macro holds 16 hardened tiles ``tfe_tile``, one per pixel
+of the 4x4 group, around a control strip with seven coefficient SRAMs. It is
+built in ASAP7, routes its signals on M1 to M7 and carries its supply mesh on
+M8 and M9. The core clock runs at 1.0 GHz and the register-ring clock at
+100 MHz. Ports, registers and protocols are defined in the Sculptor-TFE
 interface document and are not repeated here.
 
-1. Connections
-==============
+Figures come from the runs that signed both levels off, tile-14 and block-15,
+unless another run is named. Block-15 judged the block layout of block-13 with
+the tile of tile-14, so figures of block-13 and of census 01 describe the same
+layout.
 
-The block's neighbors connect as the following table gives.
+1. Characteristics
+==================
 
-==========================  ===========================================================
-Interface                   Connection at the chip
-==========================  ===========================================================
-Group input (west)          the rasterizer of the texture unit
-Coefficient writes (east)   primitive setup
-Results and credits         filter pipes ``n0`` and ``n1`` on the north edge, ``s0`` and
-                            ``s1`` on the south edge
-Pass-through                the shader cluster's texture-return bus, in on the west
-                            edge and out on the east edge, 64 bits per tile row
-Register ring               ``ring_out`` of one unit to ``ring_in`` of the next;
-                            ``ring_id`` tied to the unit's number, 0 to 47
-Scan                        21 chains, in on the west edge and out on the east edge
-==========================  ===========================================================
+The main figures of the block are given in the following table.
 
-Every filter pipe must hold at least 34 + k entries, where k is the number of
-cycles from taking a quad to returning its credit, for the block to run at one
-group per cycle (interface, section 4.2). A pipe must return no credit while
-``cred_open`` is low.
+==================================  =========================================  ==========
+Item                                Value                                      Run
+==================================  =========================================  ==========
+Block die                           458.352 x 450.900 um, 206,671 um2          block-15
+Tile die                            107.568 x 90.180 um, 9,700 um2             tile-14
+Corners                             SS 0.63 V 100 C, TT 0.70 V 25 C,
+                                    FF 0.77 V 0 C
+Routing layers                      signals M1 to M7 (tiles M1 to M6),
+                                    supply mesh M8 and M9
+Signal pins                         2,588                                      block-15
+Worst setup slack, SS               +6.0 ps (tile: +9.4 ps)                    block-15,
+                                                                               tile-14
+Worst hold slack, FF                +5.3 ps (tile: +9.5 ps)                    block-15,
+                                                                               tile-14
+Core-domain skew, flat              72.0 ps at SS, 77.5 ps at FF               block-13
+Power, bench workload               426.3 mW (tile: 21.5 mW)                   block-15,
+                                                                               tile-14
+Static IR drop                      block grid 1.43%, tile 0.35%               block-15,
+                                                                               tile-14
+Throughput                          1 group per cycle, 1 coefficient set       block-15
+                                    per 4 cycles
+==================================  =========================================  ==========
 
-2. Pass-through bus
-===================
+2. Placement and orientation
+============================
 
-The bus takes exactly four cycles from ``pt_in`` to ``pt_out``. Bits 64r + 63 ..
-64r cross tile row r, and row 0 is at the north edge. The pin of every bit, with
-its edge, layer and position, is listed in ``doc/passthrough_pins.csv``, which
-``make pin-order`` writes from the block's floorplan. The bus owner should route
-the bus to these positions, so that no bit crosses another tile row's height.
+The block was built and signed off in orientation R0, with the group input on
+the west edge and the filter pipes on the north and south edges. The LEF states
+no symmetry, and no mirrored or rotated placement has been checked. Its
+abstract obstructs every layer from M1 to M9 over the whole die, so the chip
+routes no signal across the block and connects to it only at its pins.
 
-3. Clocks and resets
-====================
+The tiles stand in four rows of four between thin edge bands (3.456 um on the
+west and east, 2.94 um on the north and 2.976 um on the south edge), as the
+following table gives for the block-15 layout. Columns start at x = 3.456,
+118.080, 232.704 and 347.328 um, with channels of 7.056 um between them.
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, with no phase relation. At
-the block's clock pins the chip must deliver both clocks with the input
-transition of the block's timing views. The core domain's skew target of 100 ps
-is met inside the block, from the ``clk`` pin.
+===========  ===========  ==================  =================  ==================
+Row          Orientation  y (um)              Tile edge A faces  Pass-through bits
+===========  ===========  ==================  =================  ==================
+0 (north)    MX           357.780 - 447.960   north die edge     63 .. 0
+1            R0           260.592 - 350.772   strip              127 .. 64
+strip band                190.392 - 260.592                      
+2            MX           100.212 - 190.392   strip              191 .. 128
+3 (south)    R0           2.976 - 93.156      south die edge     255 .. 192
+===========  ===========  ==================  =================  ==================
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles with ``clk`` running.
-``ring_rst_n`` must be held low, with ``ring_clk`` running and the ring source
-idle, for the transport depth of the whole ring plus 2 cycles: 4 stages per unit,
-so 194 cycles for 48 units. A shorter ring reset can let a write from before the
-reset reach a unit after its release.
+The strip band holds the strip logic, the broadcast drivers along both long
+edges and the seven SRAMs in its middle third.
 
-4. Scan
+3. Pins
 =======
 
-The chains and their order are given in the interface document, section 7. Each
-tile chain holds about 1,750 flip-flops, so a block row chain holds about 7,000.
-The chains shift on the rising edge at 100 MHz, and every stage inverts, which
-the pattern generator must take into account. The clock gates' test enable is
-``scan_en``, so every register shifts with its gate open.
+3.1 Signal pins
+---------------
 
-5. Power
+The signal pins sit on the edges and layers given in the following table, with
+their positions along the edge in the block-15 layout. The LEF gives every pin
+exactly.
+
+=====  ======  ====  ===================================================================
+Edge   Layers  Pins  Ports, position along the edge (um)
+=====  ======  ====  ===================================================================
+West   M4, M6  370   ``pt_in`` (4.2 to 446.7), group input from the rasterizer
+                     (217.6 to 238.5), ``clk`` (234.0), ``rst_n`` (237.5),
+                     ring input and ``ring_id`` (237.9 to 242.3), ``ring_clk``
+                     (239.5), ``ring_rst_n`` (239.4), ``scan_en`` (224.3),
+                     ``scan_in`` (15.0 to 435.9)
+East   M4, M6  449   ``pt_out`` (4.2 to 446.7), coefficient writes from primitive
+                     setup (217.8 to 229.4), ring output (236.9 to 242.0),
+                     ``scan_out`` (15.0 to 435.9)
+North  M5, M7  885   pipe ``n0`` results (4.6 to 135.6), pipe ``n1`` results (233.9
+                     to 364.8), ``cred_n0``, ``cred_n1`` and ``cred_open`` (205.7)
+South  M5, M7  884   pipe ``s0`` results (4.6 to 135.6), pipe ``s1`` results (233.8
+                     to 364.9), ``cred_s0`` and ``cred_s1`` (205.7)
+=====  ======  ====  ===================================================================
+
+``ring_out`` of one unit drives ``ring_in`` of the next, and ``ring_id`` is tied
+to the unit's number, 0 to 47. Every filter pipe must hold at least 34 + k
+entries, where k is the number of cycles from taking a quad to returning its
+credit, for the block to accept one group per cycle (interface, section 4.2).
+
+3.2 Pass-through pin order
+--------------------------
+
+The pass-through crosses the block from west to east in exactly four cycles,
+with bits 64r + 63 .. 64r in tile row r and row 0 at the north edge. The pin of
+every bit of ``pt_in`` and ``pt_out`` is listed with its tile row, edge, layer
+and position in ``sculptor_tfe/sculptor_tfe.pass_through.csv`` of the hand-off,
+which ``make handoff`` writes from the final block layout. The hand-off's pin
+check confirms that bit 64r + k enters and leaves at the same height within the
+height of tile row r, so the bus owner can route each bit straight through at
+that height.
+
+4. Power
 ========
 
-The block's supply pins are the M9 straps. The static IR-drop budget is 3% per
-rail in all, of which 1.5% is the tile's own grid and 1.5% the block's grid from
-the M9 pins down to the tile's M6 pins. The chip's grid above the block must
-therefore deliver the supply at the M9 pins without further drop beyond its own
-budget. Each SRAM is counted at 3 mW.
+The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
+straps, 1.6 um wide, which run the full height of the die on a 10.8 um pitch
+for each net: ``VSS`` at x = 1.2 + 10.8 k um and ``VDD`` at x = 4.4 + 10.8 k um
+(43 and 42 straps in the LEF of the block-15 layout). The M8 straps run from
+west to east at the same width and pitch, ``VSS`` at y = 1.2 + 10.8 k um and
+``VDD`` at 4.4 + 10.8 k um, and their ends at the west and east edges are pins
+as well. The chip's M9 straps must continue the block's at the same x, and its
+M8 straps may abut the block's at the same y. Below M8 the block grid has M7
+straps over the strip and the tiles, M5 and M6 straps in the strip, M5 straps
+over the SRAMs' M4 pins and M1 and M2 rails, and each tile has its own grid up
+to its M6 pins.
 
-6. Hand-off views
-=================
+The specification limits the static drop to 3% per rail and splits it between
+the levels, because their drops add: 1.5% for the block grid from the M9 pins
+to the tile pins, the strip cells and the SRAMs, and 1.5% for the tile's own
+grid. Sign-off measured 1.43% in the block grid (block-15, with each tile loaded
+at its own run's power) and 0.35% in the tile (tile-14). The chip's drop down
+to the M9 pins is outside both shares. The two levels together take at most
+1.78%, the sum of their worst points, so a chip that holds 3% from its supply
+to the cells has 1.22% left for its grid above the block.
 
-``make`` builds every view from the committed sources into ``build/``. The views
-of each level are listed below.
+The block takes 426.3 mW on the bench workload of block-15, with each tile at
+the 21.53 mW of tile-14.
 
-===================  ===============================================================
-View                 Files
-===================  ===============================================================
-Tile layout          ``build/tfe_tile/6_final.gds``, ``6_final.def``
-Tile abstract        ``build/tfe_tile/views/tfe_tile.lef``
-Tile timing          ``build/tfe_tile/views/tfe_tile_{ss,tt,ff}.lib``
-Block layout         ``build/sculptor_tfe/6_final.gds``, ``6_final.def``
-Netlists             the final netlists written by the sign-off run of each level
-Parasitics           the SPEF written by the sign-off run of each level, per corner
-Constraints          ``constraints/*.sdc``, by level and mode
-===================  ===============================================================
+5. Clocks
+=========
+
+The block has two clocks, given in the following table. They are asynchronous
+to each other. The only signals that cross are the settings vector and its
+update toggle, which the core takes through its own two-flop synchronizer, so
+the chip needs no phase relation between them and can declare them
+asynchronous.
+
+============  =============  =====  ========  ==============  ======================
+Clock         Pin            Layer  ``func``  ``scan_shift``  Uncertainty
+============  =============  =====  ========  ==============  ======================
+``clk``       west, 234.0    M6     1.0 ns    10 ns           30 ps setup, 8 ps hold
+``ring_clk``  west, 239.5    M4     10 ns     10 ns           30 ps setup, 8 ps hold
+============  =============  =====  ========  ==============  ======================
+
+Sign-off drove every input pin, the clock pins included, from a
+``BUFx4_ASAP7_75t_L`` and loaded every output with 5 fF, under derates of 0.95
+early and 1.05 late (0.90 and 1.10 on the SRAMs). The chip must deliver both
+clocks with transitions no slower than that cell gives into the pin, which by
+the kit's table is about 42 ps rising and 35 ps falling at SS, and 21 ps rising
+at FF, into the 12 fF that the Liberty views give for ``clk``. The views also
+state each pin's capacitance and ``max_transition``.
+
+The clock tree inside the block starts at the ``clk`` pin. On the block-15
+layout the strip's registers are reached 572.3 ps after the pin at SS and
+333.2 ps at FF on average, and the tiles' clock pins 345.5 to 402.1 ps after it
+at SS (census 01). The skew over all 118,271 register clock pins of the core
+domain, tiles included, is 72.0 ps at SS and 77.5 ps at FF against the
+specification's 100 ps (flat timing, block-13). The Liberty views include this
+insertion in their arcs, which start at the clock pins.
+
+6. Resets
+=========
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+by two flip-flops in its own domain, for assertion as well as release, and acts
+synchronously inside, so the chip need not time the reset pins against the
+clocks. The block's constraints bound only the wire from each pin to its
+synchronizer, by one period of its clock, and the setup check that the Liberty
+views give on each reset pin is that of the synchronizer's first stage.
+
+6.1 Core reset
+--------------
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles with ``clk`` running.
+``grp_ready``, ``cw_ready`` and ``cred_open`` are low from the fourth edge after
+``rst_n`` falls at the latest, and the result valids from the fifth. Groups in
+flight are discarded, and the coefficient store keeps every set. After the
+release, ``cw_ready`` and ``cred_open`` rise at the third or fourth edge, the
+pipes then return their free entries as credits, and ``grp_ready`` rises once
+the 16-cycle settings guard has ended and every pipe holds a credit
+(interface, sections 1.1 and 5.3).
+
+6.2 Ring reset
+--------------
+
+All units of the ring take one ``ring_rst_n``. It must be held low with
+``ring_clk`` running for at least the transport depth of the whole ring plus
+2 cycles, with the ring source idle: 4 x 48 + 2 = 194 ``ring_clk`` cycles for
+48 units. The source holds ``ring_in_valid`` low from 6 ``ring_clk`` cycles
+before the assertion until the release (interface, section 1.2). A shorter ring
+reset can let a write from before the reset reach a unit after its release. The
+core keeps its copy of the settings during the ring reset and takes the reset
+values within 16 ``clk`` cycles after it ends.
+
+6.3 Power-up
+------------
+
+At power-up the settings registers hold no defined value until the ring reset
+has acted, and the core copies them at the release of ``rst_n`` and again when
+the ring reset ends. The chip must therefore send no group before the ring
+reset has ended and 16 ``clk`` cycles have passed, even if ``grp_ready`` is
+high earlier.
+
+7. Port budgets
+===============
+
+The port budgets are given in the following table, in ps, with the shift
+mode's figures where they differ. An input budget is
+the time that the chip's path may take from the reference clock edge to the
+block's pin. An output budget is the time that the chip's path may take from
+the block's pin to its capturing register, setup included, and the block
+delivers within the rest of the cycle less the setup uncertainty. Every minimum
+is 0 ps.
+
+====================  ============  =====  ======  ===========  =================================
+Interface             Clock         Input  Output  Shift        Ports
+====================  ============  =====  ======  ===========  =================================
+Group input           ``clk``       450    450                  ``grp_valid``, ``grp_x``,
+                                                                ``grp_y``, ``grp_prim``,
+                                                                ``grp_cov``, ``grp_ready``
+Coefficient writes    ``clk``       500    500                  ``cw_valid``, ``cw_set``,
+                                                                ``cw_beat``, ``cw_data``,
+                                                                ``cw_ready``
+Results               ``clk``              400                  ``res_<pipe>_valid``,
+                                                                ``res_<pipe>_data``
+Credits               ``clk``       400    400                  ``cred_<pipe>``, ``cred_open``
+Pass-through          ``clk``       550    550                  ``pt_in``, ``pt_out``
+Register ring         ``ring_clk``  4,000  4,000                ``ring_in_valid``,
+                                                                ``ring_in_data``, ``ring_id``,
+                                                                ``ring_out_valid``,
+                                                                ``ring_out_data``
+Scan chains 0 to 19   ``clk``       400    200     4,000 each   ``scan_in[19:0]``,
+                                                                ``scan_out[19:0]``
+Scan chain 20         ``ring_clk``  400    200     4,000 each   ``scan_in[20]``, ``scan_out[20]``
+====================  ============  =====  ======  ===========  =================================
+
+``scan_out`` keeps only 200 ps in functional mode because the tile chains end in
+lockup latches that launch on the falling edge of ``clk``. ``scan_en`` is held
+constant in each mode and is not timed.
+
+The budgets count from a reference inside the block, not from the clock pin.
+For ``clk`` it is the mean clock arrival at the strip's registers, which the
+block's sign-off takes because it times the tiles as macros, and for
+``ring_clk`` the mean arrival at the ring's registers. The SDC files of the
+hand-off are written by the timer on the final layout and name the register
+nearest that mean as the ``-reference_pin`` of every port delay, so the chip
+reads them without the sign-off's helper commands. The MANIFEST gives each
+reference register with its arrival after the clock pin at SS and at FF. When
+the chip times a unit from its Liberty view, whose arcs start at the clock pin,
+each budget moves by that arrival: a ``clk`` input must reach the pin within the
+arrival plus its budget after the edge at the block's ``clk`` pin. The hand-off's
+smoke test times two chained units this way.
+
+8. Scan
+=======
+
+The block has 21 scan chains, given in the following table with their lengths
+in the block-15 layout. Every register is on a chain, the synchronizers
+included.
+
+=========  ============  ==========================================  ================
+Chains     Clock         Route                                       Flip-flops
+=========  ============  ==========================================  ================
+0 to 15    ``clk``       chains 4r to 4r + 3 through the four tiles  6,980 to 6,988,
+                         of row r from west to east                  and 4 latches
+16 to 19   ``clk``       strip                                       1,623 to 1,624
+20         ``ring_clk``  ring registers                              169
+=========  ============  ==========================================  ================
+
+``scan_en`` high selects shift: every flip-flop takes its scan input and every
+clock gate is held open through its test enable. Both clocks shift at 100 MHz
+on their rising edges, which is the ``scan_shift`` mode of the constraints.
+With ``scan_en`` low the next edge captures. The internal resets act
+synchronously, so a capture with a reset pin low keeps the loaded state. The
+kit's scan flip-flop has only an inverting output, which drives the next scan
+input, so each flip-flop inverts the shifted bit. The pattern generator reads
+this from the netlists.
+
+Each tile chain ends in a lockup latch (``DLLx1_ASAP7_75t_L``), open while
+``clk`` is low, so the bit leaving a tile changes after the falling edge and the
+next tile takes it at the following rising edge, half a cycle later. At the
+block's boundary ``scan_out[15:0]`` are the latches of the column-3 tiles and
+change after the falling edge of ``clk``, while ``scan_out[20:16]`` change after
+the rising edge of their clock. Every ``scan_in`` enters its first flip-flop
+without a latch, so where the chip joins one of ``scan_out[20:16]`` to a chain
+of another unit, it must provide the lockup latch itself.
+
+9. Coefficient SRAMs
+====================
+
+The seven coefficient SRAMs are the kit's ``fakeregfile_128x64``, 8.36 x
+33.6 um with their pins on one long edge in M4. The kit gives no layout for
+them, so ``sculptor_tfe.gds`` holds the cell ``fakeregfile_128x64`` empty and
+places it seven times, as the MANIFEST notes. The chip must
+merge the SRAM layout into that cell by name before its own DRC and LVS. The
+instances ``u_coef_store.g_macro[0..6].u_ram.u_macro`` stand in one row across
+the middle of the strip at y = 208.704 um: macros 0 to 3 in R0 at x = 166.155,
+188.043, 209.787 and 231.675 um, and macros 4 to 6 mirrored (MY) at x =
+240.331, 262.075 and 283.963 um (block-15 layout). The block's routing was
+checked against the LEF's pins and obstructions only, so the merged layout must
+keep to them.
+
+10. Hand-off
+============
+
+``make handoff`` takes the final layouts as they stand, never starts a layout
+flow, and writes the files of the following table to ``build/handoff``. Each
+level's files stand in a folder of its own, ``tfe_tile/`` or ``sculptor_tfe/``,
+and carry its name (``NAME``).
+
+=================================  ===========================================================
+File                               Contents
+=================================  ===========================================================
+``NAME.gds``, ``NAME.def``         the final layout, the block's GDS with the tile's layout
+                                   and with the SRAMs empty
+``NAME.lef``                       the abstract, the block's written from its final layout
+``NAME_{ss,tt,ff}.lib``            the timing views of functional mode, one session a corner,
+                                   the block's written flat from the tiles' netlists and
+                                   parasitics without a driving cell
+``NAME.v``, ``NAME.pg.v``          the netlist without physical-only cells, and with every
+                                   cell and its supplies
+``NAME.spef``                      the parasitics, one file for all corners
+``NAME.{func,scan_shift}.sdc``     the constraints of each mode, with the budgets' reference
+                                   registers named
+``sculptor_tfe.pass_through.csv``  the pass-through pin order (section 3.2)
+``checks/*.txt``                   the results of the hand-off's own checks
+``doc/*``                          this datasheet, the interface document and the sign-off
+                                   figures (``signoff.csv``)
+``MANIFEST``                       commit, notes and the SHA-256 of every file
+=================================  ===========================================================
+
+The MANIFEST names the commit and whether the tree was clean, and its notes say
+what the files alone do not: that the SRAMs are empty black boxes in the GDS,
+that one SPEF serves SS, TT and FF because extraction has a rules file of one
+corner, which physical-only cells each level holds and whether decap cells are
+placed, each reference register with its arrival at SS and FF, how many of the
+compared port paths rest on the SRAM's typical-only view, and whether the block
+was laid out on the tile views that are handed off. It ends with the verdicts
+of the checks, which are given in the following table. ``make handoff-bad``
+shows that the first three fail on a faulty view, DEF and LEF.
+
+=============  ================================================================
+Check          Passes when
+=============  ================================================================
+compare        every port path of the block's timing view lies within 5 ps of
+               flat timing, at SS and FF
+pins           bit 64r + k of ``pt_in`` and ``pt_out`` stands at one height
+               within tile row r, for all 256 bits
+views          every port of the netlist is in the LEF and in each Liberty view
+               with its arcs (``scan_en`` has none)
+smoke SS, FF   two units instantiated from the LEF and Liberty view, ``pt_out``
+               of one driving ``pt_in`` of the next, leave no port untimed and
+               meet the port budgets
+=============  ================================================================
+
+11. Not covered by sign-off
+===========================
+
+The sign-off command leaves out the following, by its own notes. The chip's
+own checks of the merged layout must cover them.
+
+* DRC ran on a sample of windows: 424 of the block's 2,116 (block-15) and 36 of
+  the tile's 110 (tile-14). The rules that stock blocks break too were not
+  judged, 276,699 markers in 16 rules on the block and 17,521 markers in 11
+  rules on the tile.
+* LVS traced the metal and vias of the GDS to the cells' pins, because the kit
+  has no LVS deck. It took the SRAMs as their LEF pins and did not look inside
+  the tile at the block level.
+* Equivalence held ``scan_en`` at 0 and rested 526 of 46,462 compare points on
+  random simulation cycles (block-15). The shift paths are covered by the
+  project's scan-shift simulation of all 21 chains, not by a proof.
+* The SRAM has a typical-only timing view, which every corner reads with a 10%
+  derate. Every figure that rests on it, such as the paths to and from the
+  SRAMs, is an estimate.
+* The block's slack timed the tiles by their Liberty views. Timing across the
+  hierarchy is the project's flat timing check.

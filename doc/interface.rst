@@ -14,7 +14,9 @@ specification (section 3) and, bit for bit, by the reference model.
 ====================
 
 The block has two clock domains. Every port is sampled or launched on the rising
-edge of its domain's clock, as the following table gives.
+edge of its domain's clock, except ``scan_out[15:0]``, which change after the
+falling edge of ``clk`` (section 7). The clocks and resets are given in the
+following table.
 
 ==============  ========  ==========================================================
 Port            Domain    Description
@@ -33,13 +35,15 @@ release, and the synchronized reset acts synchronously on every register that
 has a reset. Counting the edge that first samples ``rst_n`` low as edge 0, the
 synchronizer output falls at edge 1 and the registers take their reset values
 at edge 2. The release follows the same count from the edge that first samples
-``rst_n`` high. Because the sampling edge of an asynchronous pin can fall either
-side of a transition, ``grp_ready``, ``cw_ready`` and ``cred_open`` are defined
-from the third edge after ``rst_n`` changes, at the latest. Each tile registers
-its reset once more, so the four ``res_*_valid`` are defined from the fourth edge
-after ``rst_n`` falls, and a quad of a group accepted before the reset can still
-leave in the cycles before that edge. ``clk`` must run while ``rst_n`` is low, for at least 4
-cycles.
+``rst_n`` high. An asynchronous pin that changes just before an edge may be
+sampled at that edge or at the next one, so edge 0 is the first or the second
+rising edge after ``rst_n`` changes. ``grp_ready``, ``cw_ready`` and
+``cred_open`` are therefore defined from the third edge after ``rst_n`` changes,
+or the fourth at the latest. Each tile registers its reset once more, so the
+four ``res_*_valid`` are low from the fourth edge after ``rst_n`` falls, or the
+fifth at the latest, and a quad of a group accepted before the reset can still
+leave in the cycles before that edge. ``clk`` must run while ``rst_n`` is low,
+for at least 4 cycles.
 
 While the internal core reset is asserted:
 
@@ -64,13 +68,15 @@ guard of section 5.3 has ended and every pipe holds a credit.
 
 ``ring_rst_n`` is synchronized to ``ring_clk`` by two flip-flops in the same way.
 While the internal ring reset is asserted, the ring settings hold their reset
-values and ring writes are not applied. The ring transport registers have no
-reset, so words already on the ring are still forwarded.
+values, ring writes are not applied and reads are forwarded with their data
+field unchanged. The ring transport registers have no reset, so words already
+on the ring are still forwarded.
 
 The ring source must hold ``ring_in_valid`` low from 6 ``ring_clk`` cycles before
-``ring_rst_n`` is asserted until it is released, and must keep ``ring_rst_n`` asserted, with ``ring_clk`` running, for at least
-as many ``ring_clk`` cycles as the whole ring has transport stages (4 per
-Sculptor-TFE, section 5.1) plus 2. Every word on the ring has then left it
+``ring_rst_n`` is asserted until it is released, and must keep ``ring_rst_n``
+asserted, with ``ring_clk`` running, for at least as many ``ring_clk`` cycles as
+the whole ring has transport stages (4 per Sculptor-TFE, section 5.1) plus 2,
+which is 194 cycles for 48 units. Every word on the ring has then left it
 before any unit leaves reset, so no write from before the reset takes effect
 after it. A unit inside the ring may see ``ring_in_valid`` high during its
 reset, from an upstream unit that is draining, and ignores such words.
@@ -297,10 +303,11 @@ Data bits outside the fields are ignored on a write and read as 0.
 
 The core works with a copy of the 33 setting bits. The ring side publishes the
 settings with an update toggle, which flips at every applied write and once when
-the ring reset ends. The core synchronizes the toggle and, 2 ``clk`` cycles after
-it sees a toggle edge, copies all settings at once. A group uses the copy that
-the core holds at the edge at which the group is accepted, so a change applies
-from one group to the next and never within a group. Writes on consecutive
+the ring reset ends. The core synchronizes the toggle by two flip-flops and
+copies all settings at once, at the third ``clk`` edge after the synchronized
+toggle changes. A group uses the copy that the core holds at the edge at which
+the group is accepted, so a change applies from one group to the next and never
+within a group. Writes on consecutive
 ``ring_clk`` cycles are all taken.
 
 When the core reset releases, the core takes a snapshot of the settings at the
@@ -308,6 +315,11 @@ first edge out of reset and starts a guard of 16 ``clk`` cycles, during which
 ``grp_ready`` stays low. A toggle edge seen in that time is handled as above, and
 the guard's count stops while that copy is pending, so a write that races the
 snapshot is taken before the first group.
+
+When the internal ring reset asserts with the toggle high, the toggle returns
+to 0 and the settings take their reset values one ``ring_clk`` cycle later. The
+core copies the settings on that toggle edge while they still hold their old
+values, so its copy is unchanged until the ring reset ends.
 
 A write that reaches the fourth transport stage at the edge where the internal
 ring reset asserts may or may not be applied, and the reset values replace it
@@ -348,9 +360,13 @@ Chains 4r to 4r + 3 run through tile row r from west to east. Chains 16 to 19
 hold the strip's core registers and chain 20 the ``ring_clk`` registers. Every
 chain shifts on the rising edge of its clock. The kit's scan flip-flop has an
 inverting output and a chain links each flip-flop's output straight to the next
-scan input, so every stage of a chain inverts the shifted bit. A tile chain ends
-in a lockup latch that passes the bit unchanged. Scan is inserted in the layout
-flow, so the RTL ties ``scan_out`` low.
+scan input, so every flip-flop of a chain inverts the shifted bit. A tile chain
+ends in a lockup latch that passes the bit unchanged and is open while ``clk`` is
+low, so the bit leaving a tile changes after the falling edge of ``clk`` and
+the next tile takes it at the following rising edge. ``scan_out[15:0]`` are
+driven by these latches in the tiles of column 3, and ``scan_out[20:16]`` by
+flip-flops of the strip. Scan is inserted in the layout flow, so the RTL ties
+``scan_out`` low.
 
 8. Tile ports
 =============
@@ -383,8 +399,8 @@ Port                 Width  Dir  Edge  Description
 ``pt_out``           64     out  E     pass-through output, registered once
 ``scan_in``          4      in   W     chain inputs
 ``scan_out``         4      out  E     chain outputs
-``pos_x``            2      in   any   column, tied per instance
-``pos_y``            2      in   any   row, tied per instance
+``pos_x``            2      in   A     column, tied per instance
+``pos_y``            2      in   A     row, tied per instance
 ===================  =====  ===  ====  ======================================================
 
 ``bcast_b_out`` and ``res_a_fwd`` are plain feed-throughs without registers.
