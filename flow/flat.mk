@@ -19,19 +19,20 @@ FLAT_UNANNOTATED_LIMIT := 10
 
 # Neighbor clock bounds in ps, from the hold budget between tiles
 # (specification, section 7.2): clock pins of two neighbor tiles at most 20 ps
-# apart, and interface registers within 10 ps of their tile's mean, so a
-# capture at most 40 ps after a launch across a tile boundary. A tile times
+# apart, and a launching register at most 10 ps ahead of its tile's mean, so
+# at most 30 ps ahead of the capturing tile's mean. A tile times
 # its strip inputs from its own mean with no hold budget, so the strip's
 # launch registers may lead a tile's mean by at most the least clock-to-output
-# of a strip register at FF, early derated (25 ps of 27.2, census 01). The
-# paths themselves are timed too.
+# of a strip register at FF, early derated (25 ps of 27.2, census 01). Across
+# a strip-tile boundary the registers stay within 60 ps, inside the core
+# domain's 100 ps. The paths themselves are timed too.
 FLAT_PIN_PAIR_LIMIT_VERTICAL      := 20
 FLAT_PIN_PAIR_LIMIT_HORIZONTAL    := 20
 FLAT_PIN_PAIR_LIMIT_CENTRE        := 20
 FLAT_STRIP_PAIR_LIMIT             := 25
-FLAT_BOUNDARY_LIMIT_VERTICAL      := 40
-FLAT_BOUNDARY_LIMIT_HORIZONTAL    := 40
-FLAT_BOUNDARY_LIMIT_CENTRE        := 40
+FLAT_BOUNDARY_LIMIT_VERTICAL      := 30
+FLAT_BOUNDARY_LIMIT_HORIZONTAL    := 30
+FLAT_BOUNDARY_LIMIT_CENTRE        := 30
 FLAT_BOUNDARY_LIMIT_STRIP_TO_TILE := 60
 FLAT_BOUNDARY_LIMIT_TILE_TO_STRIP := 60
 

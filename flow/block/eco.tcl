@@ -79,6 +79,14 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $::env(BLOCK_SDC)
 unset_dont_touch [get_nets $tile_nets]
+
+# That repair also splits routed wires that run over the length limit, with
+# no regard to timing: in block-20 it put 1,415 buffers on 1,379 nets and took
+# cred_s1 to grp_ready from met to -86 ps. Setup and then hold are repaired
+# once more behind it.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 puts "eco: [hold_new_cells] new cells held in their regions"
 
 # Unchanged cells are locked, so that only new and resized cells move

@@ -59,6 +59,30 @@ foreach inst [$block getInsts] {
 }
 puts "place: $held cells held in the strip"
 
+# The core reset synchronizer drives every tile's rst_n and the strip's
+# valid chains. Left to the placer it stood a quarter across the strip, and
+# its path to the far corner tile ran 765 ps through repair buffers (block-18
+# at the clock tree: -17.5 ps). It stands at the strip's centre, just above
+# the SRAM row, so that every tile is about equally far.
+set site_w [[lindex [$block getRows] 0] getSpacing]
+set row_h  [[[lindex [$block getRows] 0] getSite] getHeight]
+set sram_top $strip_y0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+  }
+}
+set x [expr {(([$die xMin] + [$die xMax]) / 2 / $site_w) * $site_w}]
+set y [expr {(($sram_top + $row_h - 1) / $row_h + 2) * $row_h}]
+foreach name {u_core_reset_sync.stage1$_DFF_P_ u_core_reset_sync.sync_out$_DFF_P_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "place: $name not found" }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + 4 * [[$inst getMaster] getWidth] / $site_w * $site_w}]
+}
+puts [format "place: core reset synchronizer at %.3f, %.3f um" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------

@@ -19,7 +19,7 @@ foreach {layer share} $route_adjustments {
 global_route -allow_congestion -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
-# Repair on the routes
+# Estimate on the routes
 # ------------------------------------------------------------------------------
 
 # Port delays from the mean clock arrival on the routed estimate
@@ -38,16 +38,12 @@ foreach row {0 1 2 3} {
   }
 }
 
-# No repair_design here: on the first run it buffered 30,304 nets that met
-# their limits narrowly (35,045 buffers), and setup fell from -130 to -2,100 ps.
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-puts "groute: [hold_new_cells] new cells held in their regions"
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-puts "groute: [hold_new_cells] new cells held in their regions"
-detailed_placement
-global_route -end_incremental
+# No repair on these estimates. The tile tree's long M6 and M7 nets can take
+# wide detours through gcells that overflowed in the first routes, which the
+# detailed router does not take: block-19 read u_tile_r3c0's clock pin 140 ps
+# after its neighbors here, and block-16's repair put 9,176 hold buffers on
+# such arrivals, which cost pt_in 154 ps of setup once routed. The clock-tree
+# stage repairs on placement estimates, and the ECO on extracted wires.
 
 # ASAP7 has no antenna rules, so the check is expected to find nothing
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt

@@ -397,7 +397,14 @@ foreach tile $tile_names {
         if {$class eq ""} continue
         lassign $capture - - late late_pin
         dict incr crossings $class
-        set gap [expr {$late - $early}]
+        # Between tiles the hold budget counts from the capturing tile's mean,
+        # and the tile's own check covers its registers about that mean
+        if {$class in {vertical horizontal centre}} {
+          set gap [expr {[dict get $tile_mean $to] - $early}]
+          set late_pin "$to mean"
+        } else {
+          set gap [expr {$late - $early}]
+        }
         if {![dict exists $boundary $class] || $gap > [lindex [dict get $boundary $class] 0]} {
           dict set boundary $class [list $gap $early_pin $late_pin]
         }
