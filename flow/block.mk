@@ -108,7 +108,7 @@ $(BLOCK)/1_synth.v: $(BLOCK_STAMP)/1_synth
 # -----------------------------------------------------------------------------
 BLOCK_FLOORPLAN := $(addprefix $(BLOCK_SCRIPTS)/,read.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
 BLOCK_COMMON    := $(BLOCK_SCRIPTS)/load.tcl $(BLOCK_SCRIPTS)/settings.tcl $(BLOCK_SDC) $(BLOCK_TILE_LEF)
-BLOCK_TREE      := $(BLOCK_SCRIPTS)/regions.tcl $(BLOCK_SCRIPTS)/report.tcl $(BLOCK_TILE_LIB_FF) \
+BLOCK_TREE      := $(BLOCK_SCRIPTS)/regions.tcl $(BLOCK_SCRIPTS)/report.tcl $(BLOCK_SCRIPTS)/means.tcl $(BLOCK_TILE_LIB_FF) \
                    constraints/sculptor_tfe.scan_shift.sdc
 
 # $(call block_step,stage,script,input file,more inputs[,more environment[,threads]])

@@ -175,9 +175,8 @@ foreach name $tile_cells { [$block findInst $name] setPlacementStatus LOCKED }
 # Tiles against the strip
 # ------------------------------------------------------------------------------
 
-# A tile's registers see its pin's arrival plus its own insertion delay,
-# which its slow view gives as a clock tree path (about 205 ps, the mean of
-# its early and late tables at 20 ps of slew). The side that arrives first,
+# A tile's registers see its pin's arrival plus its own insertion delay
+# (about 205 ps at SS). The side that arrives first,
 # strip tree or tile tree, is delayed by a chain of buffers ahead of its
 # first buffer, until the means meet within one buffer's delay.
 set ::clock_tree_built 1
@@ -185,37 +184,7 @@ estimate_parasitics -placement
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
-proc tile_insertion {} {
-  set file [open $::env(TILE_LIB)]
-  set text [read $file]
-  close $file
-  set start [string first {pin("clk")} $text]
-  set times {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first $type $text $start]
-    regexp {values\("([^"]+)"\)} [string range $text $at [expr {$at + 400}]] - row
-    lappend times [lindex [split $row ,] 3]
-  }
-  expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
-}
-
-proc pin_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
-    error "cts: no clk arrival read at $pin"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-proc clock_means {} {
-  global tile_clock_pins
-  set strip [mean_clock_arrival clk slow]
-  set tiles 0.0
-  foreach iterm $tile_clock_pins {
-    set tiles [expr {$tiles + [pin_arrival "[[$iterm getInst] getName]/clk"]}]
-  }
-  list $strip [expr {$tiles / [llength $tile_clock_pins] + [tile_insertion]}]
-}
+source [file join [file dirname [info script]] means.tcl]
 
 set step_master BUFx4_ASAP7_75t_L
 set steps 0

@@ -37,6 +37,100 @@ foreach inst [$block getInsts] {
 # No repair_design, which at global route buffered every net that met its
 # limits narrowly
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Tile clock pins balanced on the extracted wires
+# ------------------------------------------------------------------------------
+
+# The tile tree is balanced on estimates at the clock-tree stage, but the
+# router may still send one half net up another channel: in block-21 the
+# north half of column 2 went up the channel east of it, 55 um longer, and
+# u_tile_r0c2's pin came 41 ps after u_tile_r0c1's at SS. Every pin that
+# arrives early gets buffers ahead of its leaf until it is within half a
+# buffer of the latest, and the strip's tree as many as the tiles took on
+# average, so that the strip keeps its place against them.
+source [file join [file dirname [info script]] means.tcl]
+
+proc step_ahead {cell name} {
+  global block dbu
+  set inst  [$block findInst $cell]
+  set input [[$inst findITerm A] getNet]
+  unset_dont_touch [get_cells $cell]
+  unset_dont_touch [get_nets [$input getName]]
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell $::clock_step_cell -load_pins [get_pins $cell/A] \
+                            -location [list [expr {double($x) / $dbu - 1}] [expr {double($y) / $dbu}]] \
+                            -buffer_name $name -net_name ${name}_net]
+  set_dont_touch [get_cells $cell]
+  set_dont_touch [get_cells [get_full_name $buffer]]
+  set_dont_touch [get_nets [$input getName]]
+  # A buffer ahead of an outer tile's leaf stays with it in the edge band
+  if {[info exists ::band_cell($cell)]} { set ::band_cell([get_full_name $buffer]) 1 }
+  return [get_full_name $buffer]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_step_cell BUFx4_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {[string match clk_outer_* [$inst getName]]} { set band_cell([$inst getName]) 1 }
+}
+set step_count 0
+set tiles {}
+foreach row {0 1 2 3} {
+  foreach column {0 1 2 3} { lappend tiles u_tile_r${row}c${column} }
+}
+set latest [tcl::mathfunc::max {*}[lmap tile $tiles { pin_arrival $tile/clk }]]
+set added 0
+foreach tile $tiles {
+  set leaf [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $tile/clk]] -filter "direction == output"]]]
+  set steps 0
+  while {$steps < 6} {
+    set gap [expr {$latest - [pin_arrival $tile/clk]}]
+    if {$gap < 8} break
+    set leaf [step_ahead $leaf clk_balance_[incr step_count]]
+    incr steps
+  }
+  incr added $steps
+  puts [format "eco: %s clock pin %.1f ps before the latest, %d buffers ahead of its leaf" $tile $gap $steps]
+}
+
+# The clk port feeds the tile tree's root and the strip's tree, each maybe
+# behind a chain of step buffers from the clock-tree stage
+proc leads_to_tile_root {inst} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[$inst getName] eq "clk_tile_root"} { return 1 }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return 0 }
+    set inst [lindex $loads 0]
+  }
+  return 0
+}
+set strip_first {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {![leads_to_tile_root [$iterm getInst]]} { lappend strip_first [[$iterm getInst] getName] }
+}
+if {[llength $strip_first] != 1} { error "eco: the strip's tree on clk is not one cell: $strip_first" }
+set tile_clock_pins [lmap tile $tiles { [$block findInst $tile] findITerm clk }]
+set strip_steps 0
+while {$strip_steps < 4} {
+  set lead 0.0
+  foreach scene {slow fast} {
+    lassign [clock_means $scene] strip_mean tile_mean
+    set lead [expr {max($lead, $tile_mean - $strip_mean)}]
+  }
+  if {$lead < 8} break
+  set strip_first [step_ahead $strip_first clk_balance_[incr step_count]]
+  incr strip_steps
+}
+puts [format "eco: %d buffers ahead of the strip tree, whose registers lead the tiles' by %.1f ps at most" $strip_steps $lead]
+foreach tile $tiles {
+  puts [format "eco: %s clock pin at %.1f ps" $tile [pin_arrival $tile/clk]]
+}
+
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
