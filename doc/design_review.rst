@@ -84,9 +84,10 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
      - A mate path at FF with 100 ps of flop-to-flop skew needs about 130 ps of
        minimum delay, and the channels hold no cells.
      - serious
-     - 105 ps of derated minimum delay inside the receiving tile, set by a
-       minimum input delay on every neighbor input, and both tiles of a column
-       half on one strip clock buffer.
+     - Both tiles of a column half on one strip clock buffer, and a minimum
+       input delay on every neighbor input. It was 105 ps, taking the whole
+       100 ps skew target as the skew between neighbors; census 01 measured at
+       most 38.8 ps, and the budget is now derived from the tree (H1 to H9).
      - ``make flat-timing`` (hold of every tile-to-tile group at FF, and the
        skew among the registers of the core domain)
    * - R11
@@ -149,3 +150,82 @@ covers each. A test named ``bench:NAME`` is a run of the block testbench.
        bus within their port budgets while the tile-to-tile budget stays.
      - block runs block-02 to block-06 (setup reports); flat timing
        (``make flat-timing``), pass-through and pass-through-port groups
+
+The hold budget between tiles was derived again from the clock tree (section
+7.2 of the specification), and one more reviewer, given only the requirements
+and the specification, worked cases through it at FF and SS. The faults that
+reviewer showed are kept in the following table with the fix and the run or
+check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The layouts cited (census 01) had column 3's clock pins 30 to 34 ps
+       after column 2's, over the 20 ps pin bound, so data across that
+       boundary arrived 33 ps ahead at FF against a 26 ps budget.
+     - serious
+     - Every column's half buffers stand at the mouth of the channel west of
+       it; the ECO balances the 16 pins on the extracted wires.
+     - ``make flat-timing`` pin pairs (census 02: 15.3 ps), block-24
+   * - H2
+     - Inputs launched from the strip had no hold budget; the strip's
+       registers led the outer tiles' mean by 62 ps at FF.
+     - serious
+     - Strip inputs are taken no earlier than the tile's mean, and the strip's
+       launch registers may lead a tile's mean by at most 25 ps, their least
+       clock-to-output; the ECO aligns the two trees' means at both corners.
+     - ``make flat-timing`` strip pairs (block-24: 15.1 ps at FF)
+   * - H3
+     - The derate term used the horizontal pairs' paths; the centre split's
+       block paths are longer.
+     - moderate
+     - The budget now takes each class's late less early arrival less the
+       common-path credit from the timer, per class.
+     - census 02, section 7.2 table
+   * - H4
+     - The early and late arrivals differ by about 6.3% of the path with
+       slews, not 5%.
+     - moderate
+     - Same fix as H3: the timer's own early and late arrivals.
+     - census 02
+   * - H5
+     - The 40 ps boundary check bounded neither the pins nor the launching
+       register as the budget assumed.
+     - moderate
+     - Flat timing bounds the launching register against the capturing
+       tile's mean (30 ps) beside the pin pairs (20 ps), and times every
+       boundary's hold on the real registers.
+     - ``make flat-timing``, ``make flat-timing-bad`` (slowed clock pin)
+   * - H6
+     - The tile took ``pt_in`` 700 ps into the cycle, where column 0 has at
+       most about 400 ps behind the block port.
+     - moderate
+     - ``pt_in`` takes the block port's 550 ps and 20 ps of channel.
+     - tile-19 sign-off (slack), flat timing ``ports-in:pt_*``
+   * - H7
+     - The specification counted the port budgets from the port registers'
+       mean, where sign-off counts from the strip registers' mean.
+     - moderate
+     - Section 7.1 states sign-off's reference, and flat timing takes it.
+     - ``make flat-timing`` (port-registers line)
+   * - H8
+     - Scan shift across tile boundaries and the lockup latches were not
+       specified.
+     - moderate
+     - Section 8 states the lockup latch at each tile chain's east end and
+       the falling-edge timing of ``scan_in``; both modes take the same
+       budgets (tile-17 failed shift-mode hold while they differed).
+     - tile-19 sign-off (``hold/scan_shift``), ``make scan-shift-block``
+   * - H9
+     - Text: the budget table's heading named one corner for hold rows, and
+       the clock-to-output was derated twice.
+     - minor
+     - Section 7 rewritten with the timer's early figures.
+     - section 7

@@ -254,7 +254,16 @@ with the seven SRAMs in its middle third and a row of broadcast drivers along
 both long edges, so that every strip-to-tile net stays under 20 um. Bands of a
 few rows along the die edges hold the port buffers, the outer tiles' clock
 buffers and the ties of the outer tiles' unused inputs. No top-level signal
-route runs over a tile.
+route runs over a tile, and a check on the routed block shows it.
+
+The channels are 7.02 um (26 rows) wide and the edge bands 2.97 um (11 rows),
+so four tiles of 103.14 x 86.40 um give an outline of 441.83 x 435.78 um. The
+strip band is 70.2 um (260 rows) high, and routing sets that height, not its
+cells, which fill about a sixth of its rows. Some 2,000 nets cross the middle
+third of the strip, where the seven SRAMs leave only M6 running east to west
+over them, and the rows above and below the SRAMs carry that traffic. At 167
+rows the strip overflowed in global routing beside the SRAMs, and at 215 rows
+detailed routing left 2,620 violations there.
 
 The ports sit on the edges given in the following table.
 
@@ -273,12 +282,18 @@ Tiles route signals on M1 to M6 and the block on M1 to M7. M8 and M9 carry power
 7. Timing budgets
 =================
 
-The block's port budgets are the requirements' figures, counted from the mean
-clock arrival at the port registers. The tile's partition budgets are derived
-from them as follows.
+7.1 Port and partition budgets
+------------------------------
+
+The block's port budgets are the requirements' figures. They count from the
+mean clock arrival at the block's registers outside the tiles, which is the
+mean that the block's sign-off takes, since it reads the tiles as macros, and
+flat timing takes the same. The tile's partition budgets are derived from them
+as the following table shows. Setup budgets hold at SS and hold budgets at
+both corners.
 
 ====================================================  ==========================
-Path                                                  Budget at the slow corner
+Path                                                  Budget
 ====================================================  ==========================
 tile output, register to pin                          150 ps
 feed-through A to B or B to A                         150 ps
@@ -287,26 +302,77 @@ quad-mate exchange (register, channel, subtract)      one cycle, 150 ps of setup
 strip launch register to inner-tile capture           300 ps
 result from an inner tile through the outer tile      570 ps
 to the port
-tile input from a neighbor, hold                      105 ps of derated minimum
-                                                      delay inside the tile at FF
-pass-through, register to ``pt_out``                  250 ps, held for 70 ps
-                                                      of derated minimum delay
-                                                      from the register's clock
-pass-through, ``pt_in`` to its register               700 ps, held for data
-                                                      50 ps ahead of the clock
+tile input from a neighbor, hold                      data up to 34 ps ahead of
+                                                      the tile's mean arrival
+tile input from the strip, hold                       data no earlier than the
+                                                      tile's mean arrival
+pass-through, register to ``pt_out``                  250 ps, held 22 ps after
+                                                      the tile's mean arrival
+pass-through, ``pt_in`` to its register               the block port's 550 ps and
+                                                      20 ps of channel, data
+                                                      taken up to 22 ps ahead of
+                                                      the tile's mean arrival
 ====================================================  ==========================
 
 The result budget is the cycle less the 400 ps output delay and the 30 ps setup
-uncertainty. The hold budget is the 100 ps skew target, plus 8 ps of hold
-uncertainty, 5% of the non-common clock latency on both sides and the hold time,
-less the least clock-to-output. It is set as a minimum input delay on every
-neighbor input of the tile, and the hold buffers that it needs count in the tile
-area. The pass-through is the exception: its hold budget is split between the
-sending tile, ahead of ``pt_out``, and the receiving one, so that neither tile
-column 0, which takes the block's ``pt_in`` port 550 ps into the cycle, nor
-column 3, which drives ``pt_out`` with 550 ps of the cycle left outside, carries
-all of it. Both tiles of a column half branch from one strip clock buffer, so that
-little of their clock paths is not common.
+uncertainty. One tile master serves every column, so ``pt_in`` takes column
+0's budget, which follows from the block's port. The 100 ps skew target bounds
+the whole core domain, over every register of the strip and the tiles.
+
+7.2 Hold between tiles
+----------------------
+
+A tile times each neighbor input against its own mean clock arrival, and its
+check adds its own capture clock, the late derate on it, the hold time and the
+8 ps of hold uncertainty. The budget covers only the launching side: how far
+ahead of the receiving tile's mean the neighbor's data can reach the pin. For
+each boundary it is the capture register's late arrival less the launch
+register's early arrival less the common-path credit, which the timer gives
+with every derate in place, less the least clock-to-output. The following
+table gives these terms from census 02, on the layouts of tile-19 and
+block-24.
+
+==========================  ============  ============  =======  =======
+Boundary                    Late less     Least clock-  Needed   Needed
+                            early, FF/SS  to-output     at FF    at SS
+==========================  ============  ============  =======  =======
+Vertical, column half       42.5 / 57.8   22.9 / 41.0   19.6     16.8
+Horizontal, column pair     44.1 / 58.7   23.3 / 41.6   20.8     17.1
+Columns 1 and 2             45.2 / 74.7   23.3 / 41.6   21.9     33.1
+==========================  ============  ============  =======  =======
+
+The neighbor inputs take 34 ps, which covers the boundary across the centre
+split at SS. Those figures hold while the clock pins of two neighbor tiles
+arrive at most 20 ps apart and a launching register is at most 10 ps ahead of
+its tile's mean (census 02: 15.3 ps and 3.7 ps). Flat timing enforces both:
+it fails when two neighbor tiles' pins arrive more than 20 ps apart at either
+corner, or when a launching register arrives more than 30 ps ahead of the
+capturing tile's mean. It also times the hold of every boundary on the real
+registers, where the least slack in census 02 is 65.5 ps at FF.
+
+A tile times its strip inputs with no hold budget, so the strip's launch
+registers may lead a tile's mean by no more than their least clock-to-output,
+25 ps at FF, early derated. The block's tree aligns the two means, and flat
+timing fails when a strip launch register leads a tile's mean by more than
+25 ps. The broadcast fed through an inner tile reaches the outer tile no
+earlier than the inner tile's mean plus the feed-through's own delay, which
+the vertical bound covers.
+
+The pass-through splits its budget between the two tiles, so that neither end
+of the bus carries it all to a block port. The sending tile holds ``pt_out``
+22 ps after its mean arrival and its check adds 8 ps. The receiving tile takes
+data 22 ps ahead of its mean. Together they give 52 ps, against the 33.1 ps
+that the worst boundary needs. Column 0 and column 3 meet the block's ``pt_*``
+port budgets, which the block's own check times.
+
+The tiles of a column half hang on one strip buffer. Each column's half
+buffers stand at the mouth of the channel west of it, column 0's in the west
+edge band, and the centre buffer stands midway between the two pair buffers.
+The router can still send one long half net up another channel, so the
+block's ECO measures the 16 pins on the extracted wires and puts buffers ahead
+of each early tile's leaf, and then ahead of the strip's tree, until the pins
+are within half a buffer of the latest and the strip's registers lead the
+tiles' by under 8 ps.
 
 8. Test and low power
 =====================
@@ -318,6 +384,14 @@ has four chains of its own, and the ``ring_clk`` registers a fifth. Scan is
 inserted in the layout flow on the synthesized netlist. Because the internal
 resets act synchronously, a shifted pattern never clears a chain, and the capture
 cycle after a load sees the loaded state.
+
+Each tile chain ends in a lockup latch at the tile's east edge, open while the
+clock is low, so the next tile's first flip-flop takes the bit half a cycle
+after it leaves, and each tile's ``scan_in`` is timed against the falling
+edge. Hold between tiles in shift therefore needs no budget. After the clock
+tree the layout flow orders each chain leaf by leaf, keeping its flip-flops,
+its ``scan_in`` net and its lockup latch, so that most shifts stay under one
+leaf buffer and need no hold buffer. Both modes take the same hold budgets.
 
 Clock gates sit behind the wrapper ``tfe_clock_gate``, whose test enable is
 ``scan_en``. The valid chain is never gated. The data registers of a stage are
@@ -358,9 +432,26 @@ Strip cells                 19,000               18,898 (6,664 registers)
 Block die                   about 423 x 397 um   458.35 x 425.79 um
 ==========================  ===================  ===============================
 
-The tile core holds the cells at 58% with an allowance of 9% for the hold
-buffers that the minimum input delays of section 7 call for, which a trial hold
-repair at FF measured at 8.6% of area. The B edge holds 701 pin pairs in 67.3 um,
+The tile core holds the cells at 58%, with no allowance: the hold buffers, the
+tree and repair fill the rest. The B edge holds 701 pin pairs in 67.3 um,
 so the cell area, not the pin wall, sets the tile's width. The block die follows
 from four tiles and three channels across, and from four tile rows, the strip
 band and the edge bands down.
+
+The layouts that closed (tile-19 and block-24, census 02) came to the sizes of
+the following table.
+
+==========================  ===================  ===============================
+Item                        Planned              Closed layouts
+==========================  ===================  ===============================
+Tile die                    about 8,200 um2      103.14 x 86.40 um, 8,911 um2
+Tile placed cells           28,000               37,934, with 5,691 hold cells
+Strip placed cells          19,000               39,837, with 3,916 hold cells
+Block die                   about 423 x 397 um   441.83 x 435.78 um, 192,540 um2
+Placed cells, flat          about 465,000        646,781
+==========================  ===================  ===============================
+
+The 646,781 cells placed flat hold the 478,000 cells that synthesis gave
+(registers, clock gates and logic) and 168,000 that the layout added: 94,972
+hold cells, 34,479 port and feed buffers (1,995 in each tile), 15,603 setup
+and 10,359 electrical repair cells, 7,216 clock buffers and 5,440 ties.

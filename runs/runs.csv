@@ -11,6 +11,10 @@ tile-08,tfe_tile,c809b5c,final (sign-off slack passed),-19.1,-4580.3,+0.7,0,0,59
 tile-11,tfe_tile,9d10b84,final (sign-off slack +9.4 ps),-20.6,-2956.6,+0.6,0,0,6028.9,tile-11-split-budget.rst
 tile-13,tfe_tile,fd97360,full sign-off (PASS),+9.4,0,+9.5,0,0,6029.4,tile-13-signoff-pass.rst
 tile-14,tfe_tile,b2d20b5,full sign-off (PASS),+9.4,0,+9.5,0,0,6029.4,tile-14-signoff-rebuild.rst
+tile-15,tfe_tile,2de6655,final (no hold allowance),-11.4,-810.3,+0.7,n/a,0,5851.6,tile-19-signoff-pass.rst
+tile-16,tfe_tile,2de6655,final (leaf-ordered scan),-19.0,-2516.0,+1.4,n/a,0,5657.1,tile-19-signoff-pass.rst
+tile-17,tfe_tile,2de6655,full sign-off (FAIL: scan_shift hold),-13.5,-1523.1,+2.0,n/a,0,5637.7,tile-19-signoff-pass.rst
+tile-19,tfe_tile,e74cef2,full sign-off (PASS),+5.1,0,+9.5,n/a,0,5635.5,tile-19-signoff-pass.rst
 block-01,sculptor_tfe,3d0972a,placement,+58.6,0,-7.9,n/a,n/a,4599.0,block-01-placement.rst
 block-01r3,sculptor_tfe,37b721f,trial route of the north row channel,n/a,n/a,n/a,0,0,n/a,block-01-placement.rst
 block-02,sculptor_tfe,b2e9266,clock tree,-130.1,-11922.6,+14.3,n/a,n/a,4738.3,block-02-clock-tree.rst
@@ -26,5 +30,15 @@ block-12,sculptor_tfe,0f1af9a,full sign-off (FAIL: drc; levels),+2.8,0,+6.3,9,0,
 block-13,sculptor_tfe,647915e,full sign-off (FAIL: levels),-0.8,-2.0,+5.9,2,0,5443.9,block-13-grid-vias.rst
 block-14,sculptor_tfe,99dd1ae,full sign-off (FAIL: stale pending rows),-0.8,-2.0,+5.9,2,0,5443.9,block-14-signoff.rst
 block-15,sculptor_tfe,5aa5a23,full sign-off (PASS),+6.0,0,+5.3,2,0,5443.9,block-15-signoff-pass.rst
+block-16,sculptor_tfe,n/a,final (tree in two channels),-154.4,-19482.7,+7.9,n/a,0,5841.2,block-24-tile-tree.rst
+block-17,sculptor_tfe,4d2d53a,final (tree west of each column),+29.0,0,+3.6,n/a,0,5533.6,block-24-tile-tree.rst
+block-18,sculptor_tfe,4d2d53a,final (tile-19 views),-11.5,-11.5,+7.3,n/a,0,6324.5,block-24-tile-tree.rst
+block-19,sculptor_tfe,n/a,global route (reset synchronizer centred),-150.9,-1257.2,-64.3,9,n/a,n/a,block-24-tile-tree.rst
+block-20,sculptor_tfe,n/a,final (no repair at global route),-86.3,-472.5,-2.2,n/a,0,n/a,block-24-tile-tree.rst
+block-21,sculptor_tfe,72bc962,final (ECO repairs after repair_design),+40.6,0,+0.9,n/a,0,5104.7,block-24-tile-tree.rst
+block-23,sculptor_tfe,n/a,final (ECO balances tile pins),+42.4,0,+1.0,n/a,0,n/a,block-24-tile-tree.rst
+block-24,sculptor_tfe,07d75e6,final (ECO aligns strip tree),+40.1,0,+1.1,n/a,0,5107.9,block-24-tile-tree.rst
 bench-01,sculptor_tfe,06e5697,bench (ratio boundaries and mutants),n/a,n/a,n/a,n/a,n/a,n/a,mutant-survivors.rst
 rtl-freeze,both,613ee99,RTL freeze (bench and coverage),n/a,n/a,n/a,n/a,n/a,n/a,rtl-freeze.rst
+census-01,both,45cc2cd,census of tile-14 and block-13,n/a,n/a,n/a,n/a,n/a,n/a,census-01.rst
+census-02,both,07d75e6,census of tile-19 and block-24,n/a,n/a,n/a,n/a,n/a,n/a,census-02.rst
