@@ -21,6 +21,8 @@ if {[info exists ::env(NET_LENGTH_MOVE)]} {
   }
   if {$moved eq "NULL"} { error "net length: no cell $::env(NET_LENGTH_MOVE) to move" }
   lassign [$moved getLocation] x y
+  # The layout locks the feed buffers, so the copy frees the one it moves
+  $moved setPlacementStatus PLACED
   $moved setLocation [expr {$x + 60 * $dbu}] $y
   foreach iterm [$moved getITerms] {
     set net [$iterm getNet]
