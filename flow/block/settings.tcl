@@ -45,7 +45,10 @@ set hold_margin         15
 # at or above 0 the repair also pads endpoints that meet hold narrowly, for
 # coupling and variation: 979 endpoints and 1,066 buffers at 5 ps in block-05,
 # which took the pass-through into column 0 from -4 to -50 ps of setup.
-set eco_hold_margin     -0.001
+# Sign-off's extraction then read one strip scan path 1.2 ps worse than the
+# ECO did (block-24: -0.1 ps at FF), so the ECO keeps 2 ps, with setup now
+# 40 ps clear.
+set eco_hold_margin     2
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
