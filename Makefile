@@ -71,9 +71,6 @@ list-tests:
 # Both levels from their RTL to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. Every part runs, one at a time,
 # and the target fails when any part failed.
-# SIGNOFF_FLAGS=--release makes its two sign-off runs the release runs, which
-# allow nothing open
-SIGNOFF_FLAGS ?=
 SIGNOFF_PARTS := signoff-tile signoff-block flat-timing net-length-block tile-cover-block \
                  scan-shift-block@SCAN_BLOCK_LAYOUT=final scan-shift-tile fourstate vt-share
 

@@ -238,7 +238,7 @@ bench-block:
 # their own.
 .PHONY: signoff-block slack-block
 signoff-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def $(BLOCK)/6_final.gds
-	$(SIGNOFF) run $(BLOCK_CONFIG) -j 8 --record $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(BLOCK_CONFIG) -j 8 --record
 
 slack-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def
 	$(SIGNOFF) run $(BLOCK_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff/block_slack

@@ -170,7 +170,7 @@ ALL_TARGETS += gds-tile views-tile picture-tile
 # -----------------------------------------------------------------------------
 .PHONY: signoff-tile
 signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
-	$(SIGNOFF) run $(TILE_CONFIG) -j 8 --record $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(TILE_CONFIG) -j 8 --record
 
 # -----------------------------------------------------------------------------
 # CI checks

@@ -16,15 +16,15 @@ sculptor_tfe,timed_endpoints,56510
 sculptor_tfe,wire_length_um,657048
 tfe_tile,bench_groups_per_cycle,1
 tfe_tile,bench_sets_per_cycle,0.25
-tfe_tile,cell_area_um2,6029.43
-tfe_tile,core_area_um2,9278.01
-tfe_tile,die_area_um2,9700.48
+tfe_tile,cell_area_um2,5636.06
+tfe_tile,core_area_um2,8506.56
+tfe_tile,die_area_um2,8911.3
 tfe_tile,excepted_endpoints,0
 tfe_tile,exceptions,2
-tfe_tile,hold_slack_ns,0.009511
+tfe_tile,hold_slack_ns,0.009775
 tfe_tile,period_ns,1
-tfe_tile,power_mw,21.5281
-tfe_tile,setup_slack_ns,0.00938
-tfe_tile,synth_cells,29693
+tfe_tile,power_mw,21.2607
+tfe_tile,setup_slack_ns,0.010628
+tfe_tile,synth_cells,29695
 tfe_tile,timed_endpoints,30346
-tfe_tile,wire_length_um,236822
+tfe_tile,wire_length_um,244857
