@@ -6,8 +6,8 @@ Runs block-16 to block-24 laid the block out again on the 58% tile (tile-17
 views up to block-17, tile-19 views from block-18 on) and reworked the tile
 tree until flat timing held the pin bound of the specification's section 7.2.
 Each ran from the floorplan or a later stage with 4 threads (8 in detailed
-routing) and took 5 to 10 minutes. Block-24 is the layout of commit 07d75e6;
-its sign-off is in the release record.
+routing) and took 5 to 10 minutes. Block-25, the released layout, differs from
+block-24 only in the ECO's hold margin; its sign-off is in the release record.
 
 1. What each run showed
 =======================
@@ -57,7 +57,16 @@ block-22, block-23
 
 block-24
    The ECO also aligns the strip's tree with the tiles' at both corners (two
-   buffers ahead of it). Flat timing passes.
+   buffers ahead of it). Flat timing passes. The first release run's sign-off
+   of this layout failed hold by 0.1 ps on one strip scan path at FF
+   (``u_coef_store.bypass_data[94]`` to ``s2_set[281]``, SI), where the
+   ECO's own extraction read +1.1 ps.
+
+block-25
+   The ECO keeps 2 ps of hold margin. It padded 2,189 endpoints that met hold
+   narrowly, setup in the flow fell from +40.1 to +24.6 ps, and sign-off's
+   slack check (``--only slack,electrical``) read +56.8 ps of setup and
+   +2.3 ps of hold. Flat timing passes.
 
 2. Block-24
 ===========
@@ -99,7 +108,7 @@ Neighbor pins apart, SS     33.8 ps      13.8 ps
 - Another SRAM arrangement that might free the strip's routing and shrink its
   band was not tried.
 - The block flow reads output delays as before; ``flow/ports.tcl`` serves the
-  tile only. The block's own figures against sign-off are in the release
-  record.
+  tile only. On block-25 the flow read +24.6 ps of setup where sign-off read
+  +56.8 ps, and +3.6 ps of hold against +2.3 ps.
 - The flat hold of register paths inside the block is +1.5 ps at FF, which
   leaves little for extraction differences.

@@ -38,6 +38,7 @@ block-20,sculptor_tfe,n/a,final (no repair at global route),-86.3,-472.5,-2.2,n/
 block-21,sculptor_tfe,72bc962,final (ECO repairs after repair_design),+40.6,0,+0.9,n/a,0,5104.7,block-24-tile-tree.rst
 block-23,sculptor_tfe,n/a,final (ECO balances tile pins),+42.4,0,+1.0,n/a,0,n/a,block-24-tile-tree.rst
 block-24,sculptor_tfe,07d75e6,final (ECO aligns strip tree),+40.1,0,+1.1,n/a,0,5107.9,block-24-tile-tree.rst
+block-25,sculptor_tfe,503eb8b,final (ECO hold margin 2 ps; released),+24.6,0,+3.6,n/a,0,5294.3,block-24-tile-tree.rst
 bench-01,sculptor_tfe,06e5697,bench (ratio boundaries and mutants),n/a,n/a,n/a,n/a,n/a,n/a,mutant-survivors.rst
 rtl-freeze,both,613ee99,RTL freeze (bench and coverage),n/a,n/a,n/a,n/a,n/a,n/a,rtl-freeze.rst
 census-01,both,45cc2cd,census of tile-14 and block-13,n/a,n/a,n/a,n/a,n/a,n/a,census-01.rst
