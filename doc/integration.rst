@@ -11,38 +11,33 @@ M8 and M9. The core clock runs at 1.0 GHz and the register-ring clock at
 100 MHz. Ports, registers and protocols are defined in the Sculptor-TFE
 interface document and are not repeated here.
 
-Figures come from the runs that signed both levels off, tile-14 and block-15,
-unless another run is named. Block-15 judged the block layout of block-13 with
-the tile of tile-14, so figures of block-13 and of census 01 describe the same
-layout.
+Figures describe release 1.0, which was built from commit 503eb8b in a clean
+checkout, unless another run is named. Its layouts are those of runs tile-19
+and block-25 byte for byte.
 
 1. Characteristics
 ==================
 
 The main figures of the block are given in the following table.
 
-==================================  =========================================  ==========
+==================================  =========================================  ============
 Item                                Value                                      Run
-==================================  =========================================  ==========
-Block die                           458.352 x 450.900 um, 206,671 um2          block-15
-Tile die                            107.568 x 90.180 um, 9,700 um2             tile-14
+==================================  =========================================  ============
+Block die                           441.828 x 435.780 um, 192,540 um2          release 1.0
+Tile die                            103.140 x 86.400 um, 8,911 um2             release 1.0
 Corners                             SS 0.63 V 100 C, TT 0.70 V 25 C,
                                     FF 0.77 V 0 C
 Routing layers                      signals M1 to M7 (tiles M1 to M6),
                                     supply mesh M8 and M9
-Signal pins                         2,588                                      block-15
-Worst setup slack, SS               +6.0 ps (tile: +9.4 ps)                    block-15,
-                                                                               tile-14
-Worst hold slack, FF                +5.3 ps (tile: +9.5 ps)                    block-15,
-                                                                               tile-14
-Core-domain skew, flat              72.0 ps at SS, 77.5 ps at FF               block-13
-Power, bench workload               426.3 mW (tile: 21.5 mW)                   block-15,
-                                                                               tile-14
-Static IR drop                      block grid 1.43%, tile 0.35%               block-15,
-                                                                               tile-14
-Throughput                          1 group per cycle, 1 coefficient set       block-15
+Signal pins                         2,588                                      release 1.0
+Worst setup slack, SS               +56.8 ps (tile: +10.6 ps)         release 1.0
+Worst hold slack, FF                +2.3 ps (tile: +9.8 ps)            release 1.0
+Core-domain skew, flat              82.8 ps at SS, 33.6 ps at FF               release 1.0
+Power, bench workload               421.8 mW (tile: 21.26 mW)             release 1.0
+Static IR drop                      block grid 1.27%, tile 0.356%            release 1.0
+Throughput                          1 group per cycle, 1 coefficient set       release 1.0
                                     per 4 cycles
-==================================  =========================================  ==========
+==================================  =========================================  ============
 
 2. Placement and orientation
 ============================
@@ -55,17 +50,17 @@ routes no signal across the block and connects to it only at its pins.
 
 The tiles stand in four rows of four between thin edge bands (3.456 um on the
 west and east, 2.94 um on the north and 2.976 um on the south edge), as the
-following table gives for the block-15 layout. Columns start at x = 3.456,
-118.080, 232.704 and 347.328 um, with channels of 7.056 um between them.
+following table gives for release 1.0. Columns start at x = 3.456, 114.048,
+224.640 and 335.232 um, with channels of 7.452 um between them.
 
 ===========  ===========  ==================  =================  ==================
 Row          Orientation  y (um)              Tile edge A faces  Pass-through bits
 ===========  ===========  ==================  =================  ==================
-0 (north)    MX           357.780 - 447.960   north die edge     63 .. 0
-1            R0           260.592 - 350.772   strip              127 .. 64
-strip band                190.392 - 260.592                      
-2            MX           100.212 - 190.392   strip              191 .. 128
-3 (south)    R0           2.976 - 93.156      south die edge     255 .. 192
+0 (north)    MX           346.440 - 432.840   north die edge     63 .. 0
+1            R0           253.008 - 339.408   strip              127 .. 64
+strip band                182.808 - 253.008                      
+2            MX           96.408 - 182.808    strip              191 .. 128
+3 (south)    R0           2.976 - 89.376      south die edge     255 .. 192
 ===========  ===========  ==================  =================  ==================
 
 The strip band holds the strip logic, the broadcast drivers along both long
@@ -78,24 +73,24 @@ edges and the seven SRAMs in its middle third.
 ---------------
 
 The signal pins sit on the edges and layers given in the following table, with
-their positions along the edge in the block-15 layout. The LEF gives every pin
-exactly.
+their positions along the edge in release 1.0. The LEF gives every pin exactly.
 
 =====  ======  ====  ===================================================================
 Edge   Layers  Pins  Ports, position along the edge (um)
 =====  ======  ====  ===================================================================
-West   M4, M6  370   ``pt_in`` (4.2 to 446.7), group input from the rasterizer
-                     (217.6 to 238.5), ``clk`` (234.0), ``rst_n`` (237.5),
-                     ring input and ``ring_id`` (237.9 to 242.3), ``ring_clk``
-                     (239.5), ``ring_rst_n`` (239.4), ``scan_en`` (224.3),
-                     ``scan_in`` (15.0 to 435.9)
-East   M4, M6  449   ``pt_out`` (4.2 to 446.7), coefficient writes from primitive
-                     setup (217.8 to 229.4), ring output (236.9 to 242.0),
-                     ``scan_out`` (15.0 to 435.9)
-North  M5, M7  885   pipe ``n0`` results (4.6 to 135.6), pipe ``n1`` results (233.9
-                     to 364.8), ``cred_n0``, ``cred_n1`` and ``cred_open`` (205.7)
-South  M5, M7  884   pipe ``s0`` results (4.6 to 135.6), pipe ``s1`` results (233.8
-                     to 364.9), ``cred_s0`` and ``cred_s1`` (205.7)
+West   M4, M6  370   ``pt_in`` (4.2 to 431.5), group input from the rasterizer
+                     (212.8 to 227.7), ``clk`` (225.0), ``rst_n`` (226.5),
+                     ring input and ``ring_id`` (221.3 to 226.1), ``ring_clk``
+                     (224.1), ``ring_rst_n`` (223.1), ``scan_en`` (216.5),
+                     ``scan_in`` (14.6 to 421.2)
+East   M4, M6  449   ``pt_out`` (4.2 to 431.5), coefficient writes from primitive
+                     setup (210.3 to 221.8), ring output (221.2 to 226.4),
+                     ``scan_out`` (14.6 to 421.2)
+North  M5, M7  885   pipe ``n0`` results (4.6 to 131.0), pipe ``n1`` results (225.8
+                     to 352.1), ``cred_n0``, ``cred_n1`` and ``cred_open`` (197.2
+                     to 197.3)
+South  M5, M7  884   pipe ``s0`` results (4.6 to 131.0), pipe ``s1`` results (225.8
+                     to 352.1), ``cred_s0`` and ``cred_s1`` (197.2 to 197.3)
 =====  ======  ====  ===================================================================
 
 ``ring_out`` of one unit drives ``ring_in`` of the next, and ``ring_id`` is tied
@@ -121,7 +116,7 @@ that height.
 The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
 straps, 1.6 um wide, which run the full height of the die on a 10.8 um pitch
 for each net: ``VSS`` at x = 1.2 + 10.8 k um and ``VDD`` at x = 4.4 + 10.8 k um
-(43 and 42 straps in the LEF of the block-15 layout). The M8 straps run from
+(41 of each in the LEF of release 1.0). The M8 straps run from
 west to east at the same width and pitch, ``VSS`` at y = 1.2 + 10.8 k um and
 ``VDD`` at 4.4 + 10.8 k um, and their ends at the west and east edges are pins
 as well. The chip's M9 straps must continue the block's at the same x, and its
@@ -133,14 +128,14 @@ to its M6 pins.
 The specification limits the static drop to 3% per rail and splits it between
 the levels, because their drops add: 1.5% for the block grid from the M9 pins
 to the tile pins, the strip cells and the SRAMs, and 1.5% for the tile's own
-grid. Sign-off measured 1.43% in the block grid (block-15, with each tile loaded
-at its own run's power) and 0.35% in the tile (tile-14). The chip's drop down
-to the M9 pins is outside both shares. The two levels together take at most
-1.78%, the sum of their worst points, so a chip that holds 3% from its supply
-to the cells has 1.22% left for its grid above the block.
+grid. Sign-off measured 1.27% in the block grid, with each tile loaded at its
+own run's power, and 0.356% in the tile (release 1.0). The chip's drop down to
+the M9 pins is outside both shares. The two levels together take 1.63%, the
+sum of their worst points, so a chip that holds 3% from its supply to the
+cells would have 1.37% left for its grid above the block.
 
-The block takes 426.3 mW on the bench workload of block-15, with each tile at
-the 21.53 mW of tile-14.
+The block takes 421.8 mW on the bench workload of release 1.0, with each tile
+at the 21.26 mW of its own run and the SRAMs as their Liberty view states.
 
 5. Clocks
 =========
@@ -154,25 +149,30 @@ asynchronous.
 ============  =============  =====  ========  ==============  ======================
 Clock         Pin            Layer  ``func``  ``scan_shift``  Uncertainty
 ============  =============  =====  ========  ==============  ======================
-``clk``       west, 234.0    M6     1.0 ns    10 ns           30 ps setup, 8 ps hold
-``ring_clk``  west, 239.5    M4     10 ns     10 ns           30 ps setup, 8 ps hold
+``clk``       west, 225.0    M6     1.0 ns    10 ns           30 ps setup, 8 ps hold
+``ring_clk``  west, 224.1    M6     10 ns     10 ns           30 ps setup, 8 ps hold
 ============  =============  =====  ========  ==============  ======================
 
 Sign-off drove every input pin, the clock pins included, from a
 ``BUFx4_ASAP7_75t_L`` and loaded every output with 5 fF, under derates of 0.95
 early and 1.05 late (0.90 and 1.10 on the SRAMs). The chip must deliver both
 clocks with transitions no slower than that cell gives into the pin, which by
-the kit's table is about 42 ps rising and 35 ps falling at SS, and 21 ps rising
-at FF, into the 12 fF that the Liberty views give for ``clk``. The views also
-state each pin's capacitance and ``max_transition``.
+the kit's table is about 46 ps rising and 37 ps falling at SS, and 23 ps rising
+at FF, into the 13.0 fF (13.5 fF at FF) that the Liberty views give for
+``clk``. The views also state each pin's capacitance and ``max_transition``.
 
-The clock tree inside the block starts at the ``clk`` pin. On the block-15
-layout the strip's registers are reached 572.3 ps after the pin at SS and
-333.2 ps at FF on average, and the tiles' clock pins 345.5 to 402.1 ps after it
-at SS (census 01). The skew over all 118,271 register clock pins of the core
-domain, tiles included, is 72.0 ps at SS and 77.5 ps at FF against the
-specification's 100 ps (flat timing, block-13). The Liberty views include this
-insertion in their arcs, which start at the clock pins.
+The clock tree inside the block starts at the ``clk`` pin. The tiles of a
+column half hang on one strip buffer, and each column's half buffers stand at
+the mouth of the channel west of it, column 0's in the west edge band. The
+block's ECO measures the 16 tile clock pins on the extracted wires and puts
+buffers ahead of the early tiles until the pins are balanced, and the clock
+pins of neighbor tiles arrive at most 15.3 ps apart at either corner. The
+strip's registers are reached 556.3 ps after the ``clk`` pin at SS and 326.9 ps
+at FF on average, and the tiles' clock pins 322.9 to 343.2 ps after it at SS.
+The skew over all 118,271 register clock pins of the core domain, tiles
+included, is 82.8 ps at SS and 33.6 ps at FF against the specification's
+100 ps. These figures come from the flat timing of release 1.0. The Liberty
+views include this insertion in their arcs, which start at the clock pins.
 
 6. Resets
 =========
@@ -261,18 +261,21 @@ block's sign-off takes because it times the tiles as macros, and for
 hand-off are written by the timer on the final layout and name the register
 nearest that mean as the ``-reference_pin`` of every port delay, so the chip
 reads them without the sign-off's helper commands. The MANIFEST gives each
-reference register with its arrival after the clock pin at SS and at FF. When
-the chip times a unit from its Liberty view, whose arcs start at the clock pin,
-each budget moves by that arrival: a ``clk`` input must reach the pin within the
-arrival plus its budget after the edge at the block's ``clk`` pin. The hand-off's
-smoke test times two chained units this way.
+reference register with its arrival after the clock pin at SS and at FF. In
+release 1.0 the ``clk`` budgets count from
+``u_origin.s3_b_low[0][12]$_DFF_P_/CLK``, 544.0 ps after the ``clk`` pin at SS
+and 335.3 ps at FF, and the ``ring_clk`` budgets from
+``u_ring.ring_out_data[8]$_DFF_P_/CLK``, 178.0 ps and 118.0 ps after the
+``ring_clk`` pin. When the chip times a unit from its Liberty view, whose arcs
+start at the clock pin, each budget moves by that arrival: a ``clk`` input must
+reach the pin within the arrival plus its budget after the edge at the block's
+``clk`` pin. The hand-off's smoke test times two chained units this way.
 
 8. Scan
 =======
 
 The block has 21 scan chains, given in the following table with their lengths
-in the block-15 layout. Every register is on a chain, the synchronizers
-included.
+in release 1.0. Every register is on a chain, the synchronizers included.
 
 =========  ============  ==========================================  ================
 Chains     Clock         Route                                       Flip-flops
@@ -310,9 +313,9 @@ them, so ``sculptor_tfe.gds`` holds the cell ``fakeregfile_128x64`` empty and
 places it seven times, as the MANIFEST notes. The chip must
 merge the SRAM layout into that cell by name before its own DRC and LVS. The
 instances ``u_coef_store.g_macro[0..6].u_ram.u_macro`` stand in one row across
-the middle of the strip at y = 208.704 um: macros 0 to 3 in R0 at x = 166.155,
-188.043, 209.787 and 231.675 um, and macros 4 to 6 mirrored (MY) at x =
-240.331, 262.075 and 283.963 um (block-15 layout). The block's routing was
+the middle of the strip at y = 201.120 um: macros 0 to 3 in R0 at x = 159.819,
+180.843, 202.011 and 223.035 um, and macros 4 to 6 mirrored (MY) at x =
+231.691, 252.715 and 273.739 um (release 1.0). The block's routing was
 checked against the LEF's pins and obstructions only, so the merged layout must
 keep to them.
 
@@ -375,15 +378,15 @@ smoke SS, FF   two units instantiated from the LEF and Liberty view, ``pt_out``
 The sign-off command leaves out the following, by its own notes. The chip's
 own checks of the merged layout must cover them.
 
-* DRC ran on a sample of windows: 424 of the block's 2,116 (block-15) and 36 of
-  the tile's 110 (tile-14). The rules that stock blocks break too were not
-  judged, 276,699 markers in 16 rules on the block and 17,521 markers in 11
+* DRC ran on a sample of windows: 396 of the block's 1,980 (release 1.0) and
+  36 of the tile's 99 (release 1.0). The rules that stock blocks break too were not
+  judged, 252,797 markers in 17 rules on the block and 16,293 markers in 11
   rules on the tile.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the kit
   has no LVS deck. It took the SRAMs as their LEF pins and did not look inside
   the tile at the block level.
-* Equivalence held ``scan_en`` at 0 and rested 526 of 46,462 compare points on
-  random simulation cycles (block-15). The shift paths are covered by the
+* Equivalence held ``scan_en`` at 0 and rested 525 of 46,462 compare points on
+  random simulation cycles (release 1.0). The shift paths are covered by the
   project's scan-shift simulation of all 21 chains, not by a proof.
 * The SRAM has a typical-only timing view, which every corner reads with a 10%
   derate. Every figure that rests on it, such as the paths to and from the

@@ -43,3 +43,4 @@ bench-01,sculptor_tfe,06e5697,bench (ratio boundaries and mutants),n/a,n/a,n/a,n
 rtl-freeze,both,613ee99,RTL freeze (bench and coverage),n/a,n/a,n/a,n/a,n/a,n/a,rtl-freeze.rst
 census-01,both,45cc2cd,census of tile-14 and block-13,n/a,n/a,n/a,n/a,n/a,n/a,census-01.rst
 census-02,both,07d75e6,census of tile-19 and block-24,n/a,n/a,n/a,n/a,n/a,n/a,census-02.rst
+release-1.0,both,503eb8b,release (tile --release PASS; block --record PASS),+56.8,0,+2.3,n/a,0,5294.3,release-1.0.rst

@@ -9,7 +9,7 @@ sculptor_tfe,exceptions,16
 sculptor_tfe,hold_slack_ns,0.002322
 sculptor_tfe,max_delays_ns,11
 sculptor_tfe,period_ns,1
-sculptor_tfe,power_mw,81.5939
+sculptor_tfe,power_mw,421.766
 sculptor_tfe,setup_slack_ns,0.056786
 sculptor_tfe,synth_cells,18879
 sculptor_tfe,timed_endpoints,56510
