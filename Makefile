@@ -14,6 +14,8 @@ BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow
 SIGNOFF     := signoff
 SIGNOFF_DIR := /opt/signoff
+# Parallel jobs of each sign-off run; a run beside another takes fewer
+SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/kit.mk

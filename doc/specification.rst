@@ -319,6 +319,21 @@ uncertainty. One tile master serves every column, so ``pt_in`` takes column
 0's budget, which follows from the block's port. The 100 ps skew target bounds
 the whole core domain, over every register of the strip and the tiles.
 
+Sign-off's timer reads a port delay from its reference register's late clock
+arrival for setup and from its early arrival for hold, with no credit for a
+clock path that the reference shares with the launching register. The
+router's timer reads an output's delay the other way round, early for setup
+and late for hold, less that credit. The layout flows of both levels
+therefore move each output's setup delay by the reference's late less early
+spread, less the credit on that output's worst path, so that the router reads
+output setup as sign-off does. They keep the router's reading of output hold,
+which is stricter than sign-off's by the spread of the reference's clock path
+that the launch does not share. In the block that is the reference's whole
+path, since the tiles' clock leaves the strip's tree at the clock port: about
+80 ps at SS, which an output's hold keeps as margin for the capturing unit's
+clock, at the cost of the strip's hold cells on tile-to-port paths (1,000 in
+census 02).
+
 7.2 Hold between tiles
 ----------------------
 

@@ -107,7 +107,7 @@ $(BLOCK)/1_synth.v: $(BLOCK_STAMP)/1_synth
 # Layout stages
 # -----------------------------------------------------------------------------
 BLOCK_FLOORPLAN := $(addprefix $(BLOCK_SCRIPTS)/,read.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
-BLOCK_COMMON    := $(BLOCK_SCRIPTS)/load.tcl $(BLOCK_SCRIPTS)/settings.tcl $(BLOCK_SDC) $(BLOCK_TILE_LEF)
+BLOCK_COMMON    := $(BLOCK_SCRIPTS)/load.tcl $(BLOCK_SCRIPTS)/settings.tcl $(BLOCK_SCRIPTS)/ports.tcl flow/ports.tcl $(BLOCK_SDC) $(BLOCK_TILE_LEF)
 BLOCK_TREE      := $(BLOCK_SCRIPTS)/regions.tcl $(BLOCK_SCRIPTS)/report.tcl $(BLOCK_SCRIPTS)/means.tcl $(BLOCK_TILE_LIB_FF) \
                    constraints/sculptor_tfe.scan_shift.sdc
 
@@ -236,11 +236,14 @@ bench-block:
 # -----------------------------------------------------------------------------
 # Between layouts only slack and electrical checks run, into a folder of
 # their own.
-.PHONY: signoff-block slack-block
+.PHONY: signoff-block release-block slack-block
 signoff-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def $(BLOCK)/6_final.gds
-	$(SIGNOFF) run $(BLOCK_CONFIG) -j 8 --record
+	$(SIGNOFF) run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+release-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def $(BLOCK)/6_final.gds
+	$(SIGNOFF) run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) --release
 
 slack-block: $(BLOCK)/1_synth.v $(BLOCK)/6_final.def
-	$(SIGNOFF) run $(BLOCK_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff/block_slack
+	$(SIGNOFF) run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/block_slack
 
 TEST_TARGETS += bench-block early-block undriven-block trial-route-block

@@ -9,7 +9,11 @@
 # res_b_out[103] at -13.3 ps against +17.4 ps on the same parasitics). Each
 # output -max delay is moved by the reference's late less early arrival at the
 # slow corner, less the same spread where the tree's trunk ends. Input delays
-# and -min delays are read alike by both timers and stay.
+# are read alike by both timers. For an output's -min delay the router takes
+# the reference's late arrival less the credit, and sign-off's the early one,
+# so the router reads output hold stricter by the spread of the reference's
+# clock path below the trunk (seen at the block, flow/block/ports.tcl). The
+# -min delays stay and keep that margin.
 
 proc clock_trunk_end {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]

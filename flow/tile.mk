@@ -168,9 +168,14 @@ ALL_TARGETS += gds-tile views-tile picture-tile
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-.PHONY: signoff-tile
+# The full run renews the record of figures; the release run, made after it
+# in the same build, compares the figures with that record.
+.PHONY: signoff-tile release-tile
 signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
-	$(SIGNOFF) run $(TILE_CONFIG) -j 8 --record
+	$(SIGNOFF) run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+release-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
+	$(SIGNOFF) run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) --release
 
 # -----------------------------------------------------------------------------
 # CI checks

@@ -181,7 +181,7 @@ foreach name $tile_cells { [$block findInst $name] setPlacementStatus LOCKED }
 # first buffer, until the means meet within one buffer's delay.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] means.tcl]
@@ -221,7 +221,7 @@ for {set column 0} {$column < 4} {incr column} {
 puts "cts: [hold_new_cells] new cells held in their regions"
 detailed_placement
 estimate_parasitics -placement
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
   lassign [clock_means] strip_mean tile_mean
@@ -252,7 +252,7 @@ for {set round 0} {$round < 3} {incr round} {
   puts "cts: [hold_new_cells] new cells held in their regions"
   detailed_placement
   estimate_parasitics -placement
-  read_sdc $::env(BLOCK_SDC)
+  read_block_constraints $::env(BLOCK_SDC)
   estimate_parasitics -placement
 }
 foreach iterm $tile_clock_pins {
@@ -352,7 +352,7 @@ foreach entry $sram_buffers {
   set_dont_touch [get_cells [$buffer getName]]
 }
 estimate_parasitics -placement
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 estimate_parasitics -placement
 lassign [clock_means] strip_mean
 foreach {read write} $sram_clock_pins {
@@ -369,7 +369,7 @@ foreach {read write} $sram_clock_pins {
 # which is found on the wires of the tree, so the constraints are read after
 # the estimate.
 estimate_parasitics -placement
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
@@ -397,7 +397,7 @@ read_sdc $::env(SCAN_SDC)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 puts "cts: [hold_new_cells] new cells held in their regions"
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

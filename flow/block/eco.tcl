@@ -26,7 +26,7 @@ proc net_pins {block} {
 # ------------------------------------------------------------------------------
 
 extract_corners
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 set before [net_pins $block]
 
 set masters [dict create]
@@ -138,7 +138,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 # Shift hold in the scan mode's constraints, then the functional ones again
 read_sdc $::env(SCAN_SDC)
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 
 # Hold buffers that the earlier stages sized on estimated wires may now be
 # larger than hold needs, so setup is repaired once more with them free to
@@ -166,13 +166,17 @@ set tile_nets [lsort -unique $tile_nets]
 
 # The delay cells serve hold repair only. Left free, this repair sized a
 # buffer of a 221 um channel net down to HB1xp67 (388 ps of slew at sign-off
-# in block-10).
-set_dont_use $hold_cells
+# in block-10). The repair sizes the buffers that it adds on estimated
+# wires: one BUFx2 that it put on the scan_en tree drove 234 um once routed,
+# at 335 ps of slew in sign-off against the 320 ps limit (block-26 to
+# block-28), so it takes nothing weaker than BUFx3 here.
+set_dont_use [concat $hold_cells $eco_weak_buffers]
 set_dont_touch [get_nets $tile_nets]
 unset_case_analysis [get_ports scan_en]
-repair_design
-read_sdc $::env(BLOCK_SDC)
+repair_design -slew_margin $eco_slew_margin
+read_block_constraints $::env(BLOCK_SDC)
 unset_dont_touch [get_nets $tile_nets]
+unset_dont_use $eco_weak_buffers
 
 # That repair also splits routed wires that run over the length limit, with
 # no regard to timing: in block-20 it put 1,415 buffers on 1,379 nets and took
@@ -223,6 +227,6 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 write_stage
 
 extract_corners
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 set report_parasitics "parasitics extracted"
 source [file join [file dirname [info script]] report.tcl]

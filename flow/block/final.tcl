@@ -13,6 +13,6 @@ write_stage
 write_verilog -remove_cells [concat $::env(KIT_TAP_CELL) $fill_cells] $::env(STAGE_OUT).v
 
 extract_corners
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 set report_parasitics "parasitics extracted"
 source [file join [file dirname [info script]] report.tcl]

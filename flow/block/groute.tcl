@@ -24,7 +24,7 @@ global_route -allow_congestion -congestion_report_file $::env(STAGE_OUT).congest
 
 # Port delays from the mean clock arrival on the routed estimate
 estimate_parasitics -global_routing
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 estimate_parasitics -global_routing
 
 # Tile clock pins as the routed tree stands
@@ -51,7 +51,7 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 write_stage
 
 estimate_parasitics -global_routing
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 estimate_parasitics -global_routing
 set report_parasitics "parasitics estimated from global routes"
 source [file join [file dirname [info script]] report.tcl]

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 
 # From the clock tree on, hold is repaired at the fast corner, so those
 # stages read both corners. The SRAM has a typical view only, taken in both.
@@ -30,7 +31,7 @@ read_db $::env(STAGE_IN)
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 source $::env(KIT_RC_TCL)
 
 # The kit gives M8 and M9 no resistance, which stops any drop analysis of the

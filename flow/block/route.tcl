@@ -11,6 +11,6 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 write_stage
 
 extract_corners
-read_sdc $::env(BLOCK_SDC)
+read_block_constraints $::env(BLOCK_SDC)
 set report_parasitics "parasitics extracted"
 source [file join [file dirname [info script]] report.tcl]

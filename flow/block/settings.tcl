@@ -49,6 +49,15 @@ set hold_margin         15
 # ECO did (block-24: -0.1 ps at FF), so the ECO keeps 2 ps, with setup now
 # 40 ps clear.
 set eco_hold_margin     2
+# The ECO's slew repair keeps a tenth of each limit in hand, and adds no
+# buffer weaker than BUFx3. Sign-off's timer read feed_r3c2_scan_en15645/A at
+# 333 ps against the 320 ps limit at SS (block-26), where the ECO read 285 ps
+# on the same wire: 234 um from a BUFx2, with 36.5 fF and 3.10 kohm in the
+# flow's extraction and 37.6 fF and 3.11 kohm in sign-off's. A fifth in hand
+# (block-28) left that net as it was and added 391 buffers elsewhere. With
+# BUFx2 kept out of this repair, sign-off read 273.6 ps there (block-30).
+set eco_slew_margin     10
+set eco_weak_buffers    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
