@@ -39,6 +39,12 @@ block-21,sculptor_tfe,72bc962,final (ECO repairs after repair_design),+40.6,0,+0
 block-23,sculptor_tfe,n/a,final (ECO balances tile pins),+42.4,0,+1.0,n/a,0,n/a,block-24-tile-tree.rst
 block-24,sculptor_tfe,07d75e6,final (ECO aligns strip tree),+40.1,0,+1.1,n/a,0,5107.9,block-24-tile-tree.rst
 block-25,sculptor_tfe,503eb8b,final (ECO hold margin 2 ps; released),+24.6,0,+3.6,n/a,0,5294.3,block-24-tile-tree.rst
+block-26,sculptor_tfe,n/a,final (port setup delays read as sign-off),+38.5,0,+1.3,n/a,n/a,n/a,block-26-flow-reading.rst
+block-27,sculptor_tfe,n/a,final (ECO slew margin 10%),+38.6,0,+2.4,n/a,n/a,n/a,block-26-flow-reading.rst
+block-28,sculptor_tfe,n/a,final (ECO slew margin 20%),+36.0,0,+2.3,n/a,n/a,n/a,block-26-flow-reading.rst
+block-29,sculptor_tfe,n/a,ECO (second round; not kept),-7.6,n/a,n/a,n/a,201,n/a,block-26-flow-reading.rst
+block-30,sculptor_tfe,d7fd60f,final (ECO without BUFx2),+39.5,0,+2.2,n/a,0,5265.3,block-26-flow-reading.rst
+trial-sram-row,sculptor_tfe,n/a,global route (SRAMs in one row; strip 180 rows),+2.9,n/a,-22.0,1,n/a,n/a,trial-sram-row.rst
 bench-01,sculptor_tfe,06e5697,bench (ratio boundaries and mutants),n/a,n/a,n/a,n/a,n/a,n/a,mutant-survivors.rst
 rtl-freeze,both,613ee99,RTL freeze (bench and coverage),n/a,n/a,n/a,n/a,n/a,n/a,rtl-freeze.rst
 census-01,both,45cc2cd,census of tile-14 and block-13,n/a,n/a,n/a,n/a,n/a,n/a,census-01.rst
