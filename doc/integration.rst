@@ -11,9 +11,11 @@ M8 and M9. The core clock runs at 1.0 GHz and the register-ring clock at
 100 MHz. Ports, registers and protocols are defined in the Sculptor-TFE
 interface document and are not repeated here.
 
-Figures describe release 1.0, which was built from commit 503eb8b in a clean
+Figures describe release 1.1, which was built from commit 8e0eaaa in a clean
 checkout, unless another run is named. Its layouts are those of runs tile-19
-and block-25 byte for byte.
+and block-30 byte for byte. Its tile is release 1.0's, and its block has
+release 1.0's floorplan, pins and supply grid, laid out again with the flow's
+reading of the port delays brought to sign-off's.
 
 1. Characteristics
 ==================
@@ -23,19 +25,19 @@ The main figures of the block are given in the following table.
 ==================================  =========================================  ============
 Item                                Value                                      Run
 ==================================  =========================================  ============
-Block die                           441.828 x 435.780 um, 192,540 um2          release 1.0
-Tile die                            103.140 x 86.400 um, 8,911 um2             release 1.0
+Block die                           441.828 x 435.780 um, 192,540 um2          release 1.1
+Tile die                            103.140 x 86.400 um, 8,911 um2             release 1.1
 Corners                             SS 0.63 V 100 C, TT 0.70 V 25 C,
                                     FF 0.77 V 0 C
 Routing layers                      signals M1 to M7 (tiles M1 to M6),
                                     supply mesh M8 and M9
-Signal pins                         2,588                                      release 1.0
-Worst setup slack, SS               +56.8 ps (tile: +10.6 ps)         release 1.0
-Worst hold slack, FF                +2.3 ps (tile: +9.8 ps)            release 1.0
-Core-domain skew, flat              82.8 ps at SS, 33.6 ps at FF               release 1.0
-Power, bench workload               421.8 mW (tile: 21.26 mW)             release 1.0
-Static IR drop                      block grid 1.27%, tile 0.356%            release 1.0
-Throughput                          1 group per cycle, 1 coefficient set       release 1.0
+Signal pins                         2,588                                      release 1.1
+Worst setup slack, SS               +42.8 ps (tile: +10.6 ps)                  release 1.1
+Worst hold slack, FF                +1.7 ps (tile: +9.8 ps)                    release 1.1
+Core-domain skew, flat              80.9 ps at SS, 34.3 ps at FF               release 1.1
+Power, bench workload               421.8 mW (tile: 21.26 mW)                  release 1.1
+Static IR drop                      block grid 1.27%, tile 0.356%              release 1.1
+Throughput                          1 group per cycle, 1 coefficient set       release 1.1
                                     per 4 cycles
 ==================================  =========================================  ============
 
@@ -50,7 +52,7 @@ routes no signal across the block and connects to it only at its pins.
 
 The tiles stand in four rows of four between thin edge bands (3.456 um on the
 west and east, 2.94 um on the north and 2.976 um on the south edge), as the
-following table gives for release 1.0. Columns start at x = 3.456, 114.048,
+following table gives for release 1.1. Columns start at x = 3.456, 114.048,
 224.640 and 335.232 um, with channels of 7.452 um between them.
 
 ===========  ===========  ==================  =================  ==================
@@ -73,7 +75,7 @@ edges and the seven SRAMs in its middle third.
 ---------------
 
 The signal pins sit on the edges and layers given in the following table, with
-their positions along the edge in release 1.0. The LEF gives every pin exactly.
+their positions along the edge in release 1.1. The LEF gives every pin exactly.
 
 =====  ======  ====  ===================================================================
 Edge   Layers  Pins  Ports, position along the edge (um)
@@ -116,7 +118,7 @@ that height.
 The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
 straps, 1.6 um wide, which run the full height of the die on a 10.8 um pitch
 for each net: ``VSS`` at x = 1.2 + 10.8 k um and ``VDD`` at x = 4.4 + 10.8 k um
-(41 of each in the LEF of release 1.0). The M8 straps run from
+(41 of each in the LEF of release 1.1). The M8 straps run from
 west to east at the same width and pitch, ``VSS`` at y = 1.2 + 10.8 k um and
 ``VDD`` at 4.4 + 10.8 k um, and their ends at the west and east edges are pins
 as well. The chip's M9 straps must continue the block's at the same x, and its
@@ -129,12 +131,12 @@ The specification limits the static drop to 3% per rail and splits it between
 the levels, because their drops add: 1.5% for the block grid from the M9 pins
 to the tile pins, the strip cells and the SRAMs, and 1.5% for the tile's own
 grid. Sign-off measured 1.27% in the block grid, with each tile loaded at its
-own run's power, and 0.356% in the tile (release 1.0). The chip's drop down to
+own run's power, and 0.356% in the tile (release 1.1). The chip's drop down to
 the M9 pins is outside both shares. The two levels together take 1.63%, the
 sum of their worst points, so a chip that holds 3% from its supply to the
 cells would have 1.37% left for its grid above the block.
 
-The block takes 421.8 mW on the bench workload of release 1.0, with each tile
+The block takes 421.8 mW on the bench workload of release 1.1, with each tile
 at the 21.26 mW of its own run and the SRAMs as their Liberty view states.
 
 5. Clocks
@@ -158,7 +160,7 @@ Sign-off drove every input pin, the clock pins included, from a
 early and 1.05 late (0.90 and 1.10 on the SRAMs). The chip must deliver both
 clocks with transitions no slower than that cell gives into the pin, which by
 the kit's table is about 46 ps rising and 37 ps falling at SS, and 23 ps rising
-at FF, into the 13.0 fF (13.5 fF at FF) that the Liberty views give for
+at FF, into the 13.5 fF (14.0 fF at FF) that the Liberty views give for
 ``clk``. The views also state each pin's capacitance and ``max_transition``.
 
 The clock tree inside the block starts at the ``clk`` pin. The tiles of a
@@ -166,12 +168,13 @@ column half hang on one strip buffer, and each column's half buffers stand at
 the mouth of the channel west of it, column 0's in the west edge band. The
 block's ECO measures the 16 tile clock pins on the extracted wires and puts
 buffers ahead of the early tiles until the pins are balanced, and the clock
-pins of neighbor tiles arrive at most 15.3 ps apart at either corner. The
-strip's registers are reached 556.3 ps after the ``clk`` pin at SS and 326.9 ps
-at FF on average, and the tiles' clock pins 322.9 to 343.2 ps after it at SS.
-The skew over all 118,271 register clock pins of the core domain, tiles
-included, is 82.8 ps at SS and 33.6 ps at FF against the specification's
-100 ps. These figures come from the flat timing of release 1.0. The Liberty
+pins of neighbor tiles arrive at most 19.7 ps apart at either corner, against
+the specification's 20 ps bound. The strip's registers that launch to the
+tiles are reached 556.9 ps after the ``clk`` pin at SS and 326.3 ps at FF on
+average, and the tiles' clock pins 326.2 to 346.5 ps after it at SS. The skew
+over all 118,271 register clock pins of the core domain, tiles included, is
+80.9 ps at SS and 34.3 ps at FF against the specification's 100 ps. These
+figures come from the flat timing and the clock census of release 1.1. The Liberty
 views include this insertion in their arcs, which start at the clock pins.
 
 6. Resets
@@ -262,10 +265,10 @@ hand-off are written by the timer on the final layout and name the register
 nearest that mean as the ``-reference_pin`` of every port delay, so the chip
 reads them without the sign-off's helper commands. The MANIFEST gives each
 reference register with its arrival after the clock pin at SS and at FF. In
-release 1.0 the ``clk`` budgets count from
-``u_origin.s3_b_low[0][12]$_DFF_P_/CLK``, 544.0 ps after the ``clk`` pin at SS
-and 335.3 ps at FF, and the ``ring_clk`` budgets from
-``u_ring.ring_out_data[8]$_DFF_P_/CLK``, 178.0 ps and 118.0 ps after the
+release 1.1 the ``clk`` budgets count from
+``u_origin.s3_bias[1]$_DFF_P_/CLK``, 544.5 ps after the ``clk`` pin at SS
+and 334.6 ps at FF, and the ``ring_clk`` budgets from
+``u_ring.capture_data[28]$_DFF_P_/CLK``, 179.0 ps and 116.8 ps after the
 ``ring_clk`` pin. When the chip times a unit from its Liberty view, whose arcs
 start at the clock pin, each budget moves by that arrival: a ``clk`` input must
 reach the pin within the arrival plus its budget after the edge at the block's
@@ -275,7 +278,7 @@ reach the pin within the arrival plus its budget after the edge at the block's
 =======
 
 The block has 21 scan chains, given in the following table with their lengths
-in release 1.0. Every register is on a chain, the synchronizers included.
+in release 1.1. Every register is on a chain, the synchronizers included.
 
 =========  ============  ==========================================  ================
 Chains     Clock         Route                                       Flip-flops
@@ -315,7 +318,7 @@ merge the SRAM layout into that cell by name before its own DRC and LVS. The
 instances ``u_coef_store.g_macro[0..6].u_ram.u_macro`` stand in one row across
 the middle of the strip at y = 201.120 um: macros 0 to 3 in R0 at x = 159.819,
 180.843, 202.011 and 223.035 um, and macros 4 to 6 mirrored (MY) at x =
-231.691, 252.715 and 273.739 um (release 1.0). The block's routing was
+231.691, 252.715 and 273.739 um (release 1.1). The block's routing was
 checked against the LEF's pins and obstructions only, so the merged layout must
 keep to them.
 
@@ -378,15 +381,15 @@ smoke SS, FF   two units instantiated from the LEF and Liberty view, ``pt_out``
 The sign-off command leaves out the following, by its own notes. The chip's
 own checks of the merged layout must cover them.
 
-* DRC ran on a sample of windows: 396 of the block's 1,980 (release 1.0) and
-  36 of the tile's 99 (release 1.0). The rules that stock blocks break too were not
-  judged, 252,797 markers in 17 rules on the block and 16,293 markers in 11
+* DRC ran on a sample of windows: 396 of the block's 1,980 (release 1.1) and
+  36 of the tile's 99 (release 1.1). The rules that stock blocks break too were not
+  judged, 254,154 markers in 17 rules on the block and 16,293 markers in 11
   rules on the tile.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the kit
   has no LVS deck. It took the SRAMs as their LEF pins and did not look inside
   the tile at the block level.
 * Equivalence held ``scan_en`` at 0 and rested 525 of 46,462 compare points on
-  random simulation cycles (release 1.0). The shift paths are covered by the
+  random simulation cycles (release 1.1). The shift paths are covered by the
   project's scan-shift simulation of all 21 chains, not by a proof.
 * The SRAM has a typical-only timing view, which every corner reads with a 10%
   derate. Every figure that rests on it, such as the paths to and from the

@@ -93,16 +93,24 @@ FF, ``u_coef_store.bypass_data[94]`` to ``u_coef_store.s2_set[281]``, read
 +2.9 ps in the flow. The outputs read alike within 6 ps for setup
 (``pt_out[225]`` +78.8 ps in the flow, +72.8 ps in sign-off) and stricter in
 the flow for hold, as the specification's section 7.1 says
-(``scan_out[16]`` at FF +31.3 ps in the flow, +52.9 ps in sign-off). The flow
-reports setup at SS and hold at FF only; at FF sign-off read +246.4 ps of
-setup on register paths and +186.4 ps on outputs, and at SS +3.9 ps of hold.
+(``scan_out[16]`` at FF +31.3 ps in the flow, +52.9 ps in sign-off).
+
+The flow's reports give setup at SS and hold at FF. The other two readings
+were taken on block-30's final database with both corners loaded, as the
+final stage loads them. Hold at SS read +4.2 ps in the flow and +3.9 ps in
+sign-off, on the same endpoint (``u_origin.s4_origin[0][40]``). Setup at FF
+read +225.6 ps in the flow and +186.4 ps in sign-off, both on
+``scan_out[2]``: the output delays are moved by the references' spread at
+SS, and one set of constraints serves both corners, so at FF, where the
+spread is smaller, the flow reads output setup about 40 ps more loosely than
+sign-off. Setup at FF does not bind, and this is left as it is.
 
 3. Own checks on block-30
 =========================
 
-These ran on the build of block-30 with the tile of tile-19. The shift of the
-block's scan chains and the four-state reset check were not run on this
-build; ``make signoff`` of release 1.1 runs every own check on it.
+These ran on the build of block-30 with the tile of tile-19. The four-state
+reset check was not run on this build; ``make signoff`` of release 1.1 runs
+every own check on the same layout.
 
 .. code-block:: text
 
@@ -110,6 +118,8 @@ build; ``make signoff`` of release 1.1 runs every own check on it.
    CHECK PASS: every net on a tile pin within 20.0 um
    CHECK PASS: tile cover, 1498736 shapes of 60125 nets clear of 16 tiles
    vt_share: PASS, every share is at most 35.0%
+   scan: unload: 32648 of 32648 captured bits at scan_out as captured
+   CHECK PASS: scan shift block
 
 Flat timing read 1.8 ps of hold on register paths at FF, 327.5 ps of setup
 from the scan lockup of ``u_tile_r3c2`` into ``u_tile_r3c3`` at FF, and

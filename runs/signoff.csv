@@ -1,19 +1,19 @@
 name,figure,value
 sculptor_tfe,bench_groups_per_cycle,1
 sculptor_tfe,bench_sets_per_cycle,0.25
-sculptor_tfe,cell_area_um2,5294.29
+sculptor_tfe,cell_area_um2,5265.35
 sculptor_tfe,core_area_um2,192540
 sculptor_tfe,die_area_um2,192540
 sculptor_tfe,excepted_endpoints,144
 sculptor_tfe,exceptions,16
-sculptor_tfe,hold_slack_ns,0.002322
+sculptor_tfe,hold_slack_ns,0.001675
 sculptor_tfe,max_delays_ns,11
 sculptor_tfe,period_ns,1
-sculptor_tfe,power_mw,421.766
-sculptor_tfe,setup_slack_ns,0.056786
+sculptor_tfe,power_mw,421.784
+sculptor_tfe,setup_slack_ns,0.042777
 sculptor_tfe,synth_cells,18879
 sculptor_tfe,timed_endpoints,56510
-sculptor_tfe,wire_length_um,651682
+sculptor_tfe,wire_length_um,650414
 tfe_tile,bench_groups_per_cycle,1
 tfe_tile,bench_sets_per_cycle,0.25
 tfe_tile,cell_area_um2,5636.06
