@@ -50,3 +50,4 @@ rtl-freeze,both,613ee99,RTL freeze (bench and coverage),n/a,n/a,n/a,n/a,n/a,n/a,
 census-01,both,45cc2cd,census of tile-14 and block-13,n/a,n/a,n/a,n/a,n/a,n/a,census-01.rst
 census-02,both,07d75e6,census of tile-19 and block-24,n/a,n/a,n/a,n/a,n/a,n/a,census-02.rst
 release-1.0,both,503eb8b,release (tile --release PASS; block --record PASS),+56.8,0,+2.3,n/a,0,5294.3,release-1.0.rst
+release-1.1,both,8e0eaaa,release (make signoff PASS at both levels; tile and block --release PASS),+42.8,0,+1.7,n/a,0,5265.3,release-1.1.rst
