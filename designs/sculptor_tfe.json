@@ -8,6 +8,7 @@
     "rtl/strip/tfe_credits.sv",
     "rtl/strip/tfe_coef_store.sv",
     "rtl/strip/tfe_origin.sv",
+    "rtl/strip/tfe_late_delay.sv",
     "rtl/strip/tfe_launch.sv",
     "rtl/strip/tfe_ring.sv",
     "rtl/strip/tfe_settings_sync.sv",

@@ -229,3 +229,72 @@ check that covers each.
      - minor
      - Section 7 rewritten with the timer's early figures.
      - section 7
+
+The late broadcast fields of release 1.2 (specification sections 4.1 and 4.2)
+were reviewed in the same way before the RTL changed. The reviewer worked a
+settings write in flight, a new primitive on every fourth group with bubbles,
+a core reset at each phase, scan shift and the launch copies through the
+planned change, and found no case in which a group's outputs differ from the
+model. Its findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The count of moved registers (s per bit) read as the tile holding a
+       field in stages 0 to s - 1. Then the first group of each primitive
+       would take the previous terms.
+     - moderate
+     - Section 4.2 gives a table of the register that holds each late field
+       and of the registers that moved. The tile keeps its stage-s register,
+       which the logic of stage s + 1 reads, and the s registers ahead of it
+       move to the strip.
+     - bench:workload, bench:same_set, bench:bubbles on RTL and netlists;
+       ``make bench-tile-quad`` and ``make bench-tile-quad-bad`` (a field
+       taken one stage early fails)
+   * - L2
+     - The eight copies of each late launch register have the same input
+       and enable, so synthesis could merge them, and one register would
+       then drive eight tiles across the strip.
+     - minor
+     - Synthesis keeps every register of the RTL. Each copy sits in its
+       tile's driver region, which the floorplan finds from the nets on the
+       tile's ``bcast_a_in`` pins.
+     - block floorplan log (broadcast drivers held under each tile),
+       ``make net-length-block``
+   * - L3
+     - "The strip's valid delayed by k cycles" had no reference point. Taken
+       from the group input, it is four stages off and loads wrong data next
+       to a bubble. Interface section 8.2 gave the cycle of a late bit
+       loosely.
+     - minor
+     - Sections 4.1 and 8.2 now state the enable as the valid of the group
+       entering the stage, and the launch and take edges of each field.
+     - bench:bubbles
+   * - L4
+     - Sizes and the tile's outline basis were not restated.
+     - minor
+     - Section 4.2 states that the tile keeps the outline of release 1.1, and
+       the release record gives the new counts.
+     - release record
+   * - L5
+     - Flat timing's bound on how far strip launch registers lead a tile, and
+       the ECO that aligns the strip's tree, must find the late launch
+       registers too.
+     - minor
+     - Both find the launch registers by tracing back from the tile pins, so
+       the late copies are among them.
+     - ``make flat-timing`` (strip groups of 494 launch registers per tile)
+   * - L6
+     - The settings copy rule gives no window in which a bench knows which
+       group sees a new setting first. This predates the change.
+     - minor
+     - None. The locked bench follows the model's copy edge, and the change
+       keeps each group's settings from edge n on.
+     - bench:ring_traffic

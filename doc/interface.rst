@@ -422,8 +422,16 @@ edge B.
 -------------
 
 The strip launches one broadcast word per group, five edges after the group is
-accepted, and every tile captures it at the next edge. Its fields are listed in
-the following table.
+accepted, and every tile captures it at the next edge, except the four late
+fields (bits 493..317), which the strip delays and launches in the cycle before
+the tile's stage takes them: the u and v terms (bits 460..317) for the
+tile's stage 11, the derivative mode (bit 493) for stage 16, the anisotropy
+limit (bits 492..489) for stage 22 and the LOD bias and clamps (bits
+470..461, 479..471, 488..480) for stage 24. With k the group's capture edge,
+a late field for stage s is launched at edge k + s - 1 and is stable until
+edge k + s, where the tile's stage-s register takes it. Between groups a late
+bit holds the value of the last valid group to pass its launch register. The
+fields are listed in the following table.
 
 =========  =======  ============================================================
 Bits       Format   Field
@@ -478,5 +486,5 @@ port, always on its west side, and ``hmate_e_in[95:48]`` is read by no tile.
 
 ``pt_out`` is ``pt_in`` registered once, without reset, enable or clock gate.
 
-The tile captures the broadcast at edge k and loads its result register at edge
-k + 26. Inner results reach the port through the outer tile's ``res_a_fwd``.
+The tile captures bits 316..0 of the broadcast at edge k and loads its result
+register at edge k + 26. Inner results reach the port through the outer tile's ``res_a_fwd``.

@@ -189,14 +189,64 @@ n + 1  SRAM read and write (both ports on ``clk``)
 n + 2  set register with the write-to-read bypass
 n + 3  origin products of the three planes
 n + 4  origin sums and clamp, LOD bias, upper clamp and limit
-n + 5  broadcast launch registers, one copy per inner tile
+n + 5  broadcast launch registers, one copy per inner tile, for the fields
+       that the tile takes at capture; the first register of the late-field
+       delay line, one copy
+n + 6  late-field delay line, one copy, loaded at each edge by the valid of
+...    the group entering that stage, as the tile's stages are (section 8)
+n + 16 launch registers of the u and v terms, one copy per inner tile
+n + 21 launch registers of the derivative mode, one copy per inner tile
+n + 27 launch registers of the anisotropy limit, one copy per inner tile
+n + 29 launch registers of the LOD bias and clamps, one copy per inner tile
 =====  ===========================================================================
+
+Four broadcast fields are the same in all 16 tiles and are used only late in
+the tile's pipeline: the u and v terms (144 bits, used at the tile's stage 11),
+the derivative mode (1 bit, stage 16), the anisotropy limit (4 bits, stage 22)
+and the LOD bias and clamps (28 bits, stage 24). The strip delays each of them
+once and launches it in the cycle before the tile's stage takes it, on the
+same broadcast bits as before, so that no tile carries them along its own
+pipeline. The delay line is a shift register of 2,360 bits in all (144 x 11,
+1 x 16, 4 x 22 and 28 x 24). Each of its stages is loaded only when the group
+entering that stage is valid, and the valid that gates it is reset with the
+strip. A group therefore
+takes, at every stage, the fields that were launched with it at edge n + 5,
+which are the coefficient set and settings attached to it at edge n, as
+before. A core reset clears the strip's chain one edge before the tile's
+(the tile registers ``rst_n``); the tile's stages that still load at that
+edge belong to groups that the reset discards, and no output is valid from
+them.
 
 4.2 Tile
 --------
 
 The tile captures the broadcast at edge n + 6 and loads its result register at
-edge n + 32, 27 register levels in all. The reciprocal-to-footprint chain is the
+edge n + 32, 27 register levels in all. The four late fields are not taken at
+capture: the tile loads the u and v terms into its stage-11 register at edge
+n + 17, the derivative mode into its stage-16 register at edge n + 22, the
+anisotropy limit into its stage-22 register at edge n + 28 and the LOD bias and
+clamps into its stage-24 register at edge n + 30, each straight from its
+broadcast bits and gated like the other registers of its stage. The
+following table gives, for each late field, the tile register that holds it
+and the registers that moved to the strip. The logic that loads stage s + 1
+reads the stage-s register, as before the change.
+
+=========================  ======  ===========  ==============  ===============
+Field                      Bits    Tile stage   Tile register   Moved to the
+                                   s            loaded at       strip, per bit
+=========================  ======  ===========  ==============  ===============
+u and v terms              144     11           n + 17          stages 0 to 10
+Derivative mode            1       16           n + 22          stages 0 to 15
+Anisotropy limit           4       22           n + 28          stages 0 to 21
+LOD bias and clamps        28      24           n + 30          stages 0 to 23
+=========================  ======  ===========  ==============  ===============
+
+Before the change the tile held each late field from its capture register
+(stage 0) to its stage-s register, s + 1 registers a bit. The stage-s
+register stays, and the s registers ahead of it, 2,360 in each tile, are
+the strip's delay line. The tile keeps the outline of release 1.1, which was
+sized at 58% for the tile that still held them, so that the block's
+floorplan stands. Its cells then take about 43% of the core. The reciprocal-to-footprint chain is the
 deepest arithmetic, and its wide multiplies are spread over two stages each.
 The quad-mate exchange takes one cycle from the register that holds u and v,
 across the channel, through the 25-bit subtraction into the mate's capture

@@ -78,6 +78,8 @@ module sculptor_tfe (
   logic [32:0]  s2_settings;
   logic [447:0] s2_set;
   logic [493:0] s4_word;
+  logic [493:317] late_word;
+  logic [3:0]   late_enable;
   logic [493:0] launch_word [8];
 
   // Resets
@@ -182,11 +184,22 @@ module sculptor_tfe (
     .s4_word     (s4_word)
   );
 
+  tfe_late_delay u_late_delay (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .core_rst_n  (core_rst_n),
+    .s4_word     (s4_word),
+    .late_word   (late_word),
+    .late_enable (late_enable)
+  );
+
   tfe_launch u_launch (
     .clk         (clk),
     .scan_en     (scan_en),
     .core_rst_n  (core_rst_n),
     .s4_word     (s4_word),
+    .late_word   (late_word),
+    .late_enable (late_enable),
     .launch_word (launch_word)
   );
 

@@ -103,10 +103,10 @@ module tfe_tile (
   // ---------------------------------------------------------------------------
   // Stage 0: broadcast capture
   // ---------------------------------------------------------------------------
-  logic [493:1] capture;
+  logic [316:1] capture;
 
   always_ff @(posedge stage_clk[0])
-    capture <= bcast[493:1];
+    capture <= bcast[316:1];
 
   // broadcast fields
   logic [15:0] coverage;
@@ -119,13 +119,6 @@ module tfe_tile (
   logic [35:0] inverse_w_origin;
   logic [31:0] inverse_w_coef_a;
   logic [31:0] inverse_w_coef_b;
-  logic [71:0] u_terms;
-  logic [71:0] v_terms;
-  logic [9:0]  lod_bias;
-  logic [8:0]  lod_min;
-  logic [8:0]  lod_max;
-  logic [3:0]  limit_m1;
-  logic        coarse;
 
   assign coverage         = capture[16:1];
   assign i_origin         = capture[52:17];
@@ -137,13 +130,25 @@ module tfe_tile (
   assign inverse_w_origin = capture[252:217];
   assign inverse_w_coef_a = capture[284:253];
   assign inverse_w_coef_b = capture[316:285];
-  assign u_terms          = capture[388:317];
-  assign v_terms          = capture[460:389];
-  assign lod_bias         = capture[470:461];
-  assign lod_min          = capture[479:471];
-  assign lod_max          = capture[488:480];
-  assign limit_m1         = capture[492:489];
-  assign coarse           = capture[493];
+
+  // Late fields
+  // The strip delays these and launches each one for the stage that takes it.
+  logic [143:0] terms_q11;
+  logic         coarse_q16;
+  logic [3:0]   limit_m1_q22;
+  logic [27:0]  lod_settings_q24;
+
+  always_ff @(posedge stage_clk[11])
+    terms_q11 <= bcast[460:317];
+
+  always_ff @(posedge stage_clk[16])
+    coarse_q16 <= bcast[493];
+
+  always_ff @(posedge stage_clk[22])
+    limit_m1_q22 <= bcast[492:489];
+
+  always_ff @(posedge stage_clk[24])
+    lod_settings_q24 <= bcast[488:461];
 
   // ---------------------------------------------------------------------------
   // Stages 1-2: planes at the pixel center
@@ -227,17 +232,10 @@ module tfe_tile (
   // ---------------------------------------------------------------------------
   // Stages 12-14: u and v
   // ---------------------------------------------------------------------------
-  logic [143:0] terms_q11;
   logic [23:0]  u_next;
   logic [23:0]  v_next;
   logic [23:0]  u;
   logic [23:0]  v;
-
-  tfe_tile_delay #(.WIDTH(144), .FIRST(1), .LAST(11)) u_terms_delay (
-    .stage_clk (stage_clk),
-    .data_in   ({v_terms, u_terms}),
-    .data_out  (terms_q11)
-  );
 
   tfe_tile_coord u_u_coord (
     .stage_clk  (stage_clk),
@@ -264,17 +262,10 @@ module tfe_tile (
   // ---------------------------------------------------------------------------
   // Stages 15-17: quad-mate exchange
   // ---------------------------------------------------------------------------
-  logic        coarse_q16;
   logic [23:0] dudx;
   logic [23:0] dvdx;
   logic [23:0] dudy;
   logic [23:0] dvdy;
-
-  tfe_tile_delay #(.WIDTH(1), .FIRST(1), .LAST(16)) u_mode_delay (
-    .stage_clk (stage_clk),
-    .data_in   (coarse),
-    .data_out  (coarse_q16)
-  );
 
   tfe_tile_mate u_mate (
     .stage_clk   (stage_clk),
@@ -335,24 +326,10 @@ module tfe_tile (
   // ---------------------------------------------------------------------------
   // Stages 22-26: sample count, LOD and step
   // ---------------------------------------------------------------------------
-  logic [3:0]  limit_m1_q22;
-  logic [27:0] lod_settings_q24;
   logic [3:0]  count_m1;
   logic [8:0]  lod;
   logic [23:0] step_u;
   logic [23:0] step_v;
-
-  tfe_tile_delay #(.WIDTH(4), .FIRST(1), .LAST(22)) u_limit_delay (
-    .stage_clk (stage_clk),
-    .data_in   (limit_m1),
-    .data_out  (limit_m1_q22)
-  );
-
-  tfe_tile_delay #(.WIDTH(28), .FIRST(1), .LAST(24)) u_lod_settings_delay (
-    .stage_clk (stage_clk),
-    .data_in   ({lod_max, lod_min, lod_bias}),
-    .data_out  (lod_settings_q24)
-  );
 
   tfe_tile_footprint u_footprint (
     .stage_clk  (stage_clk),
