@@ -93,7 +93,30 @@ scan-shift-tile: $(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_MAP)
 	@status=0; $(call sim_run,tfe_tile_scan_tb,$(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_MAP) $(CHECKS_TB)/tfe_tile_scan_tb.sv,$(CELL_MODELS),$(CHECKS)/scan_shift_tile.log) || status=1; \
 	 $(call check_result,$(CHECKS)/scan_shift_tile.log,SCAN PASS,scan shift placed tile,$$status)
 
-TEST_TARGETS += fourstate scan-shift-tile
+TEST_TARGETS += fourstate scan-shift-tile bench-tile-quad
+
+# -----------------------------------------------------------------------------
+# Tile quad bench
+# -----------------------------------------------------------------------------
+# Four tiles wired as one quad run on the tile RTL against the reference
+# model, with the broadcast driven as the strip launches it. Each of the four
+# quads runs once, since inner and outer rows and mate sides differ among
+# them; the four runs take a few seconds.
+TILE_QUAD_TB     := tb/tile_quad_tb.sv
+TILE_QUAD_RTL    ?= $(TILE_RTL)
+TILE_QUAD_LOG    ?= $(CHECKS)/tile_quad
+TILE_QUAD_GROUPS ?= 4000
+TILE_QUAD_QUADS  ?= 0 1 2 3
+
+# One log per quad, $(TILE_QUAD_LOG)_<quad>.log; the first failing quad stops the run.
+.PHONY: bench-tile-quad
+bench-tile-quad:
+	@mkdir -p $(dir $(TILE_QUAD_LOG))
+	@for quad in $(TILE_QUAD_QUADS); do \
+	   status=0; $(call sim_run,tile_quad_tb,$(TILE_QUAD_RTL) model/tfe_model_pkg.sv $(TILE_QUAD_TB),$(CELL_MODELS_RTL),$(TILE_QUAD_LOG)_$$quad.log,+quad=$$quad +groups=$(TILE_QUAD_GROUPS) +seed=1) || status=1; \
+	   grep -E "^(quad [0-9]|checked [0-9]+ groups)" $(TILE_QUAD_LOG)_$$quad.log || true; \
+	   $(call check_result,$(TILE_QUAD_LOG)_$$quad.log,BENCH PASS,tile quad bench on quad $$quad,$$status); \
+	 done
 
 # -----------------------------------------------------------------------------
 # Bad inputs
@@ -107,10 +130,34 @@ BAD_BLOCK_RTL  = $(subst rtl/strip/tfe_credits.sv,$(CHECKS_BAD)/tfe_credits.sv,$
 expect_fail = if $(MAKE) --no-print-directory $(2) > $(CHECKS_BAD)/$(1).log 2>&1; then \
         echo "CHECK FAIL: the checks passed $(1)"; missed=1; \
     else echo "$(1) fails:"; \
-        { grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [A-Za-z ,]+: chain)" $(CHECKS_BAD)/$(1).log || true; } | head -3 | sed 's/^/    /'; fi
+        { grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [A-Za-z ,]+: chain|ERROR edge [0-9]+:|checked [0-9]+ groups|BENCH FAIL: [0-9]+ errors)" $(CHECKS_BAD)/$(1).log || true; } | head -3 | sed 's/^/    /'; fi
+
+# The tile copy takes the LOD bias and clamps at stage 23, one edge before
+# the strip launches them. The quad bench must stop there on its own verdict,
+# not on a build error.
+TILE_QUAD_BAD      := tile_quad_lod_early
+TILE_QUAD_BAD_TILE := $(CHECKS_BAD)/tfe_tile_lod_early.sv
+BAD_TILE_QUAD_RTL   = $(subst rtl/tile/tfe_tile.sv,$(TILE_QUAD_BAD_TILE),$(TILE_RTL))
+
+$(TILE_QUAD_BAD_TILE): rtl/tile/tfe_tile.sv
+	@mkdir -p $(@D)
+	@sed -E '/^\s*always_ff @\(posedge stage_clk\[24\]\)$$/{N;s/stage_clk\[24\](\)\n\s*lod_settings_q24 <=)/stage_clk[23]\1/}' $< > $@
+	@if cmp -s $< $@; then rm -f $@; echo "CHECK FAIL: no LOD settings register of stage 24 in $<"; exit 1; fi
+
+# $(call tile_quad_bad) in a recipe that counts misses in missed
+tile_quad_bad = rm -f $(CHECKS_BAD)/$(TILE_QUAD_BAD)_sim_*.log; \
+    $(call expect_fail,$(TILE_QUAD_BAD),bench-tile-quad TILE_QUAD_RTL='$(BAD_TILE_QUAD_RTL)' \
+        TILE_QUAD_LOG=$(CHECKS_BAD)/$(TILE_QUAD_BAD)_sim); \
+    if ! grep -qhE "^BENCH FAIL: [0-9]+ errors$$" $(CHECKS_BAD)/$(TILE_QUAD_BAD)_sim_*.log 2>/dev/null; then \
+        echo "CHECK FAIL: the tile quad bench stopped on the $(TILE_QUAD_BAD) copy for another reason"; missed=1; fi
+
+.PHONY: bench-tile-quad-bad
+bench-tile-quad-bad: $(TILE_QUAD_BAD_TILE)
+	@missed=0; $(tile_quad_bad); \
+	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: the tile quad bench fails on LOD settings taken a stage early"
 
 .PHONY: checks-bad-inputs
-checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_copies.py
+checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_copies.py $(TILE_QUAD_BAD_TILE)
 	@python3 scripts/bad_copies.py --credits-rtl rtl/strip/tfe_credits.sv --netlist $(CHECKS_TILE_PLACE).sim.v \
 	    --map $(CHECKS)/tfe_tile_scan_map.sv --out $(CHECKS_BAD)
 	@missed=0; \
@@ -120,6 +167,7 @@ checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_cop
 	 $(call expect_fail,tile_crossed,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_crossed.v); \
 	 $(call expect_fail,tile_short,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_short.v); \
 	 $(call expect_fail,tile_extra_reset,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_extra_reset.v); \
+	 $(tile_quad_bad); \
 	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: every bad input fails its check"
 
 # -----------------------------------------------------------------------------

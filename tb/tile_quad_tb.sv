@@ -296,6 +296,45 @@ module tile_quad_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Late broadcast fields
+  // ---------------------------------------------------------------------------
+  // The tile takes these at its stage edges, not at capture. The strip
+  // launches each in the cycle before the stage edge of its group, and a
+  // late bit holds the last valid group's value between those edges.
+  localparam int LATE_FIELDS = 4;
+
+  function automatic logic [493:0] bit_range(int msb, int lsb);
+    logic [493:0] range;
+    range = '0;
+    for (int b = lsb; b <= msb; b++)
+      range[b] = 1'b1;
+    return range;
+  endfunction
+
+  // u and v terms, derivative mode, anisotropy limit, LOD bias and clamps
+  function automatic int late_stage(int field);
+    case (field)
+      0:       return 11;
+      1:       return 16;
+      2:       return 22;
+      default: return 24;
+    endcase
+  endfunction
+
+  function automatic logic [493:0] late_bits(int field);
+    case (field)
+      0:       return bit_range(460, 317);
+      1:       return bit_range(493, 493);
+      2:       return bit_range(492, 489);
+      default: return bit_range(488, 461);
+    endcase
+  endfunction
+
+  logic [493:0] late_all;
+  logic [493:0] late_held;
+  logic [493:0] late_word_at [int];
+
+  // ---------------------------------------------------------------------------
   // Group generators
   // ---------------------------------------------------------------------------
   typedef enum int {
@@ -735,6 +774,19 @@ module tile_quad_tb;
     return 1'b1;
   endfunction
 
+  // The strip's stage for a field loads the group captured at edge k at edge
+  // k + stage - 1 if the group enters it valid: valid at capture, and no
+  // reset at edges k - 1 .. k + stage - 2, since the strip's chain clears one
+  // edge before the tile's.
+  function automatic bit launched(int capture_edge, int stage);
+    if (!valid_at.exists(capture_edge) || !valid_at[capture_edge])
+      return 1'b0;
+    for (int e = capture_edge - 1; e <= capture_edge + stage - 2; e++)
+      if (!reset_at.exists(e) || !reset_at[e])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic logic [23:0] fine_difference(group_result_t g, int later, int earlier, int lsb);
     return 24'(difference(signed_24(g.pixel[later][lsb +: 24]), signed_24(g.pixel[earlier][lsb +: 24])));
   endfunction
@@ -865,6 +917,8 @@ module tile_quad_tb;
   settings_t   st;
   logic [SET_BITS-1:0] set;
   group_result_t       g;
+  logic [493:0]        word;
+  int                  late_edge;
 
   logic running = 1'b0;
   logic done    = 1'b0;
@@ -911,11 +965,21 @@ module tile_quad_tb;
         default: coverage = 16'(next_random());
       endcase
       offer_valid = (cycle < group_count) && (pick(5) != 0 || after_reset == 1);
-      bcast       = make_broadcast(set, gx, gy, offer_valid, coverage, st);
+      word        = make_broadcast(set, gx, gy, offer_valid, coverage, st);
       if (!offer_valid)
-        bcast[493:1] = random_word()[493:1];
+        word[493:1] = random_word()[493:1];
+
+      // late fields of earlier groups, each its stage's cycles behind
+      for (int field = 0; field < LATE_FIELDS; field++) begin
+        late_edge = cycle + 1 - late_stage(field);
+        if (launched(late_edge, late_stage(field)))
+          late_held = (late_held & ~late_bits(field)) | (late_word_at[late_edge] & late_bits(field));
+      end
+      bcast = (word & ~late_all) | (late_held & late_all);
+
       valid_at[cycle + 1] = offer_valid;
       if (offer_valid) begin
+        late_word_at[cycle + 1] = word;
         g                     = group(set, gx, gy, 1'b1, coverage, st);
         result_at[cycle + 1]  = g;
         edges_at[cycle + 1]   = classify(set, gx, gy, coverage, st, g);
@@ -953,7 +1017,10 @@ module tile_quad_tb;
 
     scan_en     = 1'b0;
     rst_n       = 1'b0;
-    bcast       = '0;
+    // Late bits hold junk until the first valid group reaches their stage.
+    late_all    = bit_range(493, 317);
+    late_held   = random_word() & late_all;
+    bcast       = late_held;
     edge_index  = 0;
     errors      = 0;
     reset_left  = 6;
