@@ -53,19 +53,20 @@ set in_pitch   [expr {double([[$tech findLayer $pin_in_layer] getPitch]) / $dbu}
 set pairs [llength [get_ports {bcast_b_out[*] res_b_out[*] vmate_out[*]}]]
 set pin_wall [expr {$pairs * $pin_pair_tracks * $in_pitch}]
 
-set core_area [expr {$cell_area * (1 + $tile_hold_share) / $tile_utilization}]
-set core_w    [expr {max(sqrt($core_area * $tile_aspect), $pin_wall)}]
-set core_w    [expr {ceil($core_w / $site_w) * $site_w}]
-set core_h    [expr {ceil($core_area / $core_w / $row_h) * $row_h}]
+set core_w $tile_core_w
+set core_h $tile_core_h
+if {$core_w < $pin_wall || abs($core_w / $site_w - round($core_w / $site_w)) > 1e-6
+    || abs($core_h / $row_h - round($core_h / $row_h)) > 1e-6} {
+    error "tile outline $core_w x $core_h um is off the site grid or narrower than the pin wall"
+}
 
 set die_w [expr {$core_w + 2 * $tile_margin}]
 set die_h [expr {$core_h + 2 * $tile_margin}]
 
 puts [format "Tile outline: %.0f um2 of cells (%d flops as scan), B-edge pin wall %.1f um" \
           $cell_area $flops $pin_wall]
-puts [format "Tile outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%% (%.1f%% with hold buffers)" \
-          $core_w $core_h $die_w $die_h [expr {100 * $cell_area / ($core_w * $core_h)}] \
-          [expr {100 * $cell_area * (1 + $tile_hold_share) / ($core_w * $core_h)}]]
+puts [format "Tile outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+          $core_w $core_h $die_w $die_h [expr {100 * $cell_area / ($core_w * $core_h)}]]
 
 initialize_floorplan -site $::env(KIT_SITE) \
     -die_area  [list 0 0 $die_w $die_h] \

@@ -5,13 +5,11 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set tile_utilization 0.58
-# Hold buffers for the 105 ps budget on neighbor inputs count in the area. A
-# hold repair at FF on the first placed tile (ideal clocks) added 8.6% of
-# cell area, 5211 buffers on 755 endpoints.
-set tile_hold_share  0.0
-# Width over height of the core, as planned (99 x 83 um)
-set tile_aspect      1.2
+# The core of release 1.1 stands, so that the block's floorplan does too. It
+# was sized at 58% utilization with an aspect of 1.2 for the tile that still
+# carried the broadcast's late fields.
+set tile_core_w      100.98
+set tile_core_h      84.24
 # Die margin around the core. The supply straps end at the core, so the pin
 # tracks at the die edges stay free.
 set tile_margin      1.08
