@@ -72,9 +72,11 @@ set_input_delay {*}$outside -max $launch $strip_inputs
 set_input_delay {*}$outside -min 0 $strip_inputs
 
 # Broadcast into an outer tile: strip launch, inner feed-through, channel
-# 150 + 150 + 20 = 320
+# 150 + 150 + 20 = 320. Its data comes from the strip's launch registers like
+# bcast_a_in's, and flat timing bounds how far they lead this tile's own mean
+# (section 7.2), so it takes the strip inputs' hold budget.
 set_input_delay {*}$outside -max [expr {$launch + $feed + $channel}] [get_ports {bcast_b_in[*]}]
-set_input_delay {*}$outside -min [expr {-$hold_inside}] [get_ports {bcast_b_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {bcast_b_in[*]}]
 
 # Inner result into the outer tile: 150 + 20 = 170
 set_input_delay {*}$outside -max [expr {$launch + $channel}] [get_ports {res_b_in[*]}]

@@ -181,24 +181,28 @@ so the testbench checks the generator as well.
 The strip pipeline is given below, counted from the edge n at which a group is
 accepted.
 
-=====  ===========================================================================
-Edge   Work
-=====  ===========================================================================
-n      group input register, credit count, SRAM read address, settings attached
-n + 1  SRAM read and write (both ports on ``clk``)
-n + 2  set register with the write-to-read bypass
-n + 3  origin products of the three planes
-n + 4  origin sums and clamp, LOD bias, upper clamp and limit
-n + 5  broadcast launch registers, one copy per inner tile, for the fields
-       that the tile takes at capture; the first register of the late-field
-       delay line, one copy
-n + 6  late-field delay line, one copy, loaded at each edge by the valid of
-...    the group entering that stage, as the tile's stages are (section 8)
-n + 16 launch registers of the u and v terms, one copy per inner tile
-n + 21 launch registers of the derivative mode, one copy per inner tile
-n + 27 launch registers of the anisotropy limit, one copy per inner tile
-n + 29 launch registers of the LOD bias and clamps, one copy per inner tile
-=====  ===========================================================================
+===============  ===============================================================
+Edge             Work
+===============  ===============================================================
+n                group input register, credit count, SRAM read address, settings
+                 attached
+n + 1            SRAM read and write (both ports on ``clk``)
+n + 2            set register with the write-to-read bypass
+n + 3            origin products of the three planes
+n + 4            origin sums and clamp, LOD bias, upper clamp and limit
+n + 5            broadcast launch registers, one copy per inner tile, for the
+                 fields that the tile takes at capture; first stage of the
+                 late-field delay line, one copy
+n + 6 to n + 28  late-field delay line, one copy, each stage loaded by the valid
+                 of the group entering it, as the tile's stages are (section 8)
+n + 16           launch registers of the u and v terms, one copy per inner tile
+n + 21           launch registers of the derivative mode, one copy per inner
+                 tile
+n + 27           launch registers of the anisotropy limit, one copy per inner
+                 tile
+n + 29           launch registers of the LOD bias and clamps, one copy per
+                 inner tile
+===============  ===============================================================
 
 Four broadcast fields are the same in all 16 tiles and are used only late in
 the tile's pipeline: the u and v terms (144 bits, used at the tile's stage 11),
@@ -354,8 +358,8 @@ result from an inner tile through the outer tile      570 ps
 to the port
 tile input from a neighbor, hold                      data up to 34 ps ahead of
                                                       the tile's mean arrival
-tile input from the strip, hold                       data no earlier than the
-                                                      tile's mean arrival
+tile input from the strip, hold, also through an      data no earlier than the
+inner tile's feed-through                             tile's mean arrival
 pass-through, register to ``pt_out``                  250 ps, held 22 ps after
                                                       the tile's mean arrival
 pass-through, ``pt_in`` to its register               the block port's 550 ps and
@@ -419,9 +423,12 @@ A tile times its strip inputs with no hold budget, so the strip's launch
 registers may lead a tile's mean by no more than their least clock-to-output,
 25 ps at FF, early derated. The block's tree aligns the two means, and flat
 timing fails when a strip launch register leads a tile's mean by more than
-25 ps. The broadcast fed through an inner tile reaches the outer tile no
-earlier than the inner tile's mean plus the feed-through's own delay, which
-the vertical bound covers.
+25 ps. The broadcast fed through an inner tile comes from the same launch
+registers and only gains the feed-through's delay, and flat timing bounds
+their lead against every capturing tile's mean, the outer tiles' included.
+The outer tile therefore takes ``bcast_b_in`` with the strip inputs' budget
+as well. Up to release 1.1 it took the neighbor inputs' 34 ps, which cost
+about 445 hold cells in each tile.
 
 The pass-through splits its budget between the two tiles, so that neither end
 of the bus carries it all to a block port. The sending tile holds ``pt_out``

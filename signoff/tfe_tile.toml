@@ -34,7 +34,7 @@ against   = "mean"
 
 [[timing.port]]
 name     = "bcast_b_in*"
-input_ns = [-0.034, 0.32]
+input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name     = "res_b_in*"
