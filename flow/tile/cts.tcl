@@ -5,6 +5,13 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # -----------------------------------------------------------------------------
+# Stage clock gates by region
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] clock_gates.tcl]
+clone_clock_gates $clock_gate_cell $clock_gate_sinks
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 # The platform's clock wire value is M2-like (51 ohm/um). The tree is routed

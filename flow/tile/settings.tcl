@@ -53,10 +53,21 @@ set place_density    0.68
 # -----------------------------------------------------------------------------
 # Signoff holds the clock-pin slew at TT to 60 ps and the port registers to
 # 30 ps of the mean arrival. The slew aim is read at SS, about a third slower.
+# Behind a copied gate the span of its registers sets their arrival, and
+# the slew aim bounds the span of a leaf. At 55 ps the tile without the late
+# fields (47% full at the kept outline) clocked its result registers late,
+# and the outputs missed setup by 10 ps at global route; 45 ps met it.
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     25
-set clock_max_slew     70
+set clock_max_slew     45
+# Stage gate copies: one a leaf of the tree, about 24 registers at the aim.
+# Synthesis bars ICG* and RVT, so the gate is sized here. ICGx1 RVT took
+# 35 ps at SS into the buffer behind it, ICGx2 LVT about 20 by its table. Gates
+# that drive their registers alone (ICGx8DC) left the tree 19 ps of skew
+# that it could not even out, and missed setup at the outputs.
+set clock_gate_cell    ICGx2_ASAP7_75t_L
+set clock_gate_sinks   24
 
 # -----------------------------------------------------------------------------
 # Timing repair
