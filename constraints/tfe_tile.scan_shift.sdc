@@ -71,6 +71,13 @@ set strip_inputs [get_ports {bcast_a_in[*] rst_n scan_en pos_x[*] pos_y[*]}]
 set_input_delay {*}$outside -max $launch $strip_inputs
 set_input_delay {*}$outside -min 0 $strip_inputs
 
+# The core reset leaves one synchronizer at the strip's centre for all 16
+# tiles, so the block keeps most of the cycle for it: 800 ps, and the tile
+# takes it to its register within the rest. At 850 ps the tile's reset
+# register, clocked 32 ps ahead of the mean, had no room left for hold.
+set reset_arrival 800
+set_input_delay {*}$outside -max $reset_arrival [get_ports rst_n]
+
 # Broadcast into an outer tile: strip launch, inner feed-through, channel
 # 150 + 150 + 20 = 320. Its data comes from the strip's launch registers like
 # bcast_a_in's, and flat timing bounds how far they lead this tile's own mean

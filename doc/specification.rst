@@ -354,6 +354,8 @@ feed-through A to B or B to A                         150 ps
 quad-mate exchange (register, channel, subtract)      one cycle, 150 ps of setup
                                                       slack planned
 strip launch register to inner-tile capture           300 ps
+core reset, synchronizer to a tile's ``rst_n``        800 ps, the tile taking the
+                                                      rest of the cycle
 result from an inner tile through the outer tile      570 ps
 to the port
 tile input from a neighbor, hold                      data up to 34 ps ahead of
@@ -369,7 +371,13 @@ pass-through, ``pt_in`` to its register               the block port's 550 ps an
 ====================================================  ==========================
 
 The result budget is the cycle less the 400 ps output delay and the 30 ps setup
-uncertainty. One tile master serves every column, so ``pt_in`` takes column
+uncertainty. The core reset leaves one synchronizer at the strip's centre for
+all 16 tiles and reaches the corner tiles through about 400 um of wire, so the
+block keeps 800 ps of the cycle for it. With the strip inputs' 150 ps, the
+tile had placed its reset register up to 170 ps from the pin, which left the
+block 0.6 ps in the flow of release 1.2's first layout. At 850 ps the tile's
+reset register, clocked 32 ps ahead of the tile's mean, kept no room for its
+hold. One tile master serves every column, so ``pt_in`` takes column
 0's budget, which follows from the block's port. The 100 ps skew target bounds
 the whole core domain, over every register of the strip and the tiles.
 

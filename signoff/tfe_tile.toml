@@ -33,6 +33,10 @@ load_ff   = 5
 against   = "mean"
 
 [[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.80]
+
+[[timing.port]]
 name     = "bcast_b_in*"
 input_ns = [0.0, 0.32]
 
