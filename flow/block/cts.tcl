@@ -41,6 +41,23 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $tile_clock_pins] tile and [llength $sram_clock_pins] SRAM clock pins taken off clk"
 
 # ------------------------------------------------------------------------------
+# Strip clock gates
+# ------------------------------------------------------------------------------
+
+# The tiles' stage gates are sized to $clock_gate_cell in their own flow. The
+# strip's take the same cell, so that its tree and the tiles' scale alike
+# from SS to FF and one alignment serves both corners.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates strip clock gates sized to $clock_gate_cell"
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
