@@ -45,10 +45,13 @@ global_route -start_incremental
 # The tile tree is balanced on estimates at the clock-tree stage, but the
 # router may still send one half net up another channel: in block-21 the
 # north half of column 2 went up the channel east of it, 55 um longer, and
-# u_tile_r0c2's pin came 41 ps after u_tile_r0c1's at SS. Every pin that
-# arrives early gets buffers ahead of its leaf until it is within half a
-# buffer of the latest, and the strip's tree as many as the tiles took on
-# average, so that the strip keeps its place against them.
+# u_tile_r0c2's pin came 41 ps after u_tile_r0c1's at SS. Flat timing bounds
+# each pair of neighbor pins to 20 ps at SS and at FF, and the outer tiles'
+# channel wire takes as long at both corners while the inner tiles' buffers
+# do not, so one corner alone cannot judge a step. A buffer goes ahead of a
+# leaf only where it narrows the widest neighbor pair over both corners, one
+# at a time. Stepping every pin that was 8 ps early at SS took two neighbors
+# 23 ps apart at SS, and one pair 22 ps apart at FF.
 source [file join [file dirname [info script]] means.tcl]
 
 proc step_ahead {cell name} {
@@ -69,6 +72,34 @@ proc step_ahead {cell name} {
   return [get_full_name $buffer]
 }
 
+# Widest neighbor pair over both corners, from {tile {slow fast}} arrivals
+proc widest_pair {arrivals} {
+  set widest 0.0
+  foreach row {0 1 2 3} {
+    foreach column {0 1 2 3} {
+      set tile u_tile_r${row}c$column
+      set neighbors {}
+      if {$row in {0 2}} { lappend neighbors u_tile_r[expr {$row + 1}]c$column }
+      if {$column < 3} { lappend neighbors u_tile_r${row}c[expr {$column + 1}] }
+      foreach other $neighbors {
+        foreach corner {0 1} {
+          set gap [expr {abs([lindex [dict get $arrivals $tile] $corner] - [lindex [dict get $arrivals $other] $corner])}]
+          set widest [expr {max($widest, $gap)}]
+        }
+      }
+    }
+  }
+  return $widest
+}
+
+proc tile_arrivals {tiles} {
+  set arrivals [dict create]
+  foreach tile $tiles {
+    dict set arrivals $tile [list [pin_arrival $tile/clk slow] [pin_arrival $tile/clk fast]]
+  }
+  return $arrivals
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set clock_step_cell BUFx4_ASAP7_75t_L
 foreach inst [$block getInsts] {
@@ -79,19 +110,39 @@ set tiles {}
 foreach row {0 1 2 3} {
   foreach column {0 1 2 3} { lappend tiles u_tile_r${row}c${column} }
 }
-set latest [tcl::mathfunc::max {*}[lmap tile $tiles { pin_arrival $tile/clk }]]
-set added 0
+
+# A step's delay at each corner is measured at the first one; the guess is
+# under the kit's BUFx4 at either corner.
+set step {20 12}
+set measured 0
+set arrivals [tile_arrivals $tiles]
+puts [format "eco: neighbor pins at most %.1f ps apart before the steps" [widest_pair $arrivals]]
 foreach tile $tiles {
-  set leaf [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $tile/clk]] -filter "direction == output"]]]
-  set steps 0
-  while {$steps < 6} {
-    set gap [expr {$latest - [pin_arrival $tile/clk]}]
-    if {$gap < 8} break
-    set leaf [step_ahead $leaf clk_balance_[incr step_count]]
-    incr steps
+  set leaf($tile) [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $tile/clk]] -filter "direction == output"]]]
+}
+for {set round 0} {$round < 16} {incr round} {
+  set widest [widest_pair $arrivals]
+  set chosen ""
+  foreach tile $tiles {
+    lassign [dict get $arrivals $tile] slow fast
+    set trial [dict replace $arrivals $tile [list [expr {$slow + [lindex $step 0]}] [expr {$fast + [lindex $step 1]}]]]
+    set narrowed [widest_pair $trial]
+    if {$narrowed < $widest - 0.5} {
+      set widest  $narrowed
+      set chosen  $tile
+    }
   }
-  incr added $steps
-  puts [format "eco: %s clock pin %.1f ps before the latest, %d buffers ahead of its leaf" $tile $gap $steps]
+  if {$chosen eq ""} break
+  set before_step [dict get $arrivals $chosen]
+  set leaf($chosen) [step_ahead $leaf($chosen) clk_balance_[incr step_count]]
+  set arrivals [tile_arrivals $tiles]
+  if {!$measured} {
+    set step [lmap now [dict get $arrivals $chosen] was $before_step { expr {$now - $was} }]
+    set measured 1
+    puts [format "eco: a step adds %.1f ps at SS and %.1f ps at FF" {*}$step]
+  }
+  puts [format "eco: a buffer ahead of %s's leaf, neighbor pins now at most %.1f ps apart" \
+    $chosen [widest_pair $arrivals]]
 }
 
 # The clk port feeds the tile tree's root and the strip's tree, each maybe
