@@ -219,3 +219,25 @@ Target                 Time
 ``proof-valid-reset``  3 s
 ``proof-formal``       17 s
 =====================  ======
+
+7. The RTL of release 1.2
+=========================
+
+The late broadcast fields added expressions to the strip, so the draw on the
+RTL of commit 993c59b numbers the same four mutations 21, 27, 95 and 102
+(``signoff run signoff/sculptor_tfe.toml --only lock,design,bench,coverage,mutants``,
+795 s for the mutants):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 795 s
+      all:     93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+      control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Survivor 21 is the toggle synchronizer's first stage inverted, 27 bit 2 of
+the ratio product stuck at 0, 95 ``u_tile_r2c0.rst_n_q`` stuck at 1 and 102
+the toggle synchronizer's output inverted, each at the line given in the
+table above. The checks of section 2 stand for them as before. Of the drawn
+mutants, two fell in the new strip registers (``u_late_delay`` stage 4 of the
+derivative mode, and a late launch copy of the anisotropy limit), and the
+bench caught both.
