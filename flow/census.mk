@@ -51,3 +51,31 @@ census-cells: $(CENSUS_TILE_FINAL).v $(CENSUS_BLOCK_FINAL).v $(CENSUS_TILE_FINAL
 	@mkdir -p $(CENSUS)
 	python3 scripts/census_cells.py --tile-netlist $(CENSUS_TILE_FINAL).v --block-netlist $(CENSUS_BLOCK_FINAL).v \
 	    --tile-def $(CENSUS_TILE_FINAL).def --block-def $(CENSUS_BLOCK_FINAL).def --out $(CENSUS)/cells
+
+# -----------------------------------------------------------------------------
+# Goals of release 1.2
+# -----------------------------------------------------------------------------
+# Flat placed cells, hold cells, and their area at most half of census 02's
+CENSUS_GOALS ?= flat_cells=580000 flat_hold_cells=48000 flat_hold_um2=6345
+
+census_goals = python3 scripts/census_cells.py --tile-netlist $(CENSUS_TILE_FINAL).v \
+    --block-netlist $(CENSUS_BLOCK_FINAL).v --tile-def $(CENSUS_TILE_FINAL).def \
+    --block-def $(CENSUS_BLOCK_FINAL).def --out $(1) $(foreach goal,$(2),--goal $(goal))
+
+.PHONY: census-goals census-goals-bad
+census-goals: $(CENSUS_TILE_FINAL).v $(CENSUS_BLOCK_FINAL).v $(CENSUS_TILE_FINAL).def $(CENSUS_BLOCK_FINAL).def
+	@mkdir -p $(CENSUS)
+	@$(call census_goals,$(CENSUS)/goals,$(CENSUS_GOALS)) | grep -E "^census"
+
+# Each goal set just under its figure must fail
+census-goals-bad: $(CENSUS_TILE_FINAL).v $(CENSUS_BLOCK_FINAL).v $(CENSUS_TILE_FINAL).def $(CENSUS_BLOCK_FINAL).def
+	@mkdir -p $(CENSUS)/goals_bad
+	@missed=0; \
+	 for goal in flat_cells flat_hold_cells flat_hold_um2; do \
+	   if $(call census_goals,$(CENSUS)/goals_bad,$$goal=1) > $(CENSUS)/goals_bad/$$goal.log 2>&1; then \
+	     echo "CHECK FAIL: census goals passed $$goal=1"; missed=1; \
+	   elif ! grep -q "goals missed: $$goal" $(CENSUS)/goals_bad/$$goal.log; then \
+	     echo "CHECK FAIL: census goals stopped on $$goal=1 for another reason"; missed=1; \
+	   fi; \
+	 done; \
+	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: each census goal fails when set under its figure"

@@ -914,7 +914,21 @@ def main():
     parser.add_argument("--block-def", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", action="append", help="cell and SRAM LEF files, the kit's by default")
+    parser.add_argument("--goal", action="append", default=[], metavar="FIGURE=MAX",
+                        help="flat_cells, flat_hold_cells or flat_hold_um2 and its largest value")
     arguments = parser.parse_args()
+
+    goals = {}
+    for text in arguments.goal:
+        name, _, value = text.partition("=")
+        if name not in ("flat_cells", "flat_hold_cells", "flat_hold_um2"):
+            print(f"census_cells: FAIL, unknown goal {name}", file=sys.stderr)
+            return 1
+        try:
+            goals[name] = float(value)
+        except ValueError:
+            print(f"census_cells: FAIL, goal {text} has no number", file=sys.stderr)
+            return 1
 
     try:
         result, tile_details, strip_details = run(arguments)
@@ -940,6 +954,24 @@ def main():
         classes = levels[level]["hold_classes"]
         print(f"{level} hold classes: " + ", ".join(f"{name} {entry['count']}"
                                                    for name, entry in classes.items() if entry["count"]))
+
+    # Goals on the flat figures: placed cells without physical-only ones, and
+    # hold cells with the HB cells that carry other names
+    flat = levels["flat"]["kinds"]
+    figures = {
+        "flat_cells": levels["flat"]["cells"]["count"],
+        "flat_hold_cells": flat["hold"]["count"] + flat["delay"]["count"],
+        "flat_hold_um2": round(flat["hold"]["area_um2"] + flat["delay"]["area_um2"], 1),
+    }
+    missed = []
+    for name, largest in goals.items():
+        met = figures[name] <= largest
+        print(f"census goal: {name} {figures[name]:g}, at most {largest:g}, {'met' if met else 'MISSED'}")
+        if not met:
+            missed.append(name)
+    if missed:
+        print(f"census_cells: FAIL, goals missed: {' '.join(missed)}; written to {arguments.out}")
+        return 1
     print(f"census_cells: PASS, written to {arguments.out}")
     return 0
 

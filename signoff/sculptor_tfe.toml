@@ -109,3 +109,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Goals of release 1.2
+# -----------------------------------------------------------------------------
+# Power on the bench workload, each tile at its own run's figure (release 1.1:
+# 421.8 mW)
+[[goal]]
+figure = "power_mw"
+max = 380

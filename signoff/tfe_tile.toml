@@ -129,3 +129,11 @@ names  = ["hmate_e_in[48]", "hmate_e_in[49]", "hmate_e_in[50]", "hmate_e_in[51]"
           "hmate_e_in[84]", "hmate_e_in[85]", "hmate_e_in[86]", "hmate_e_in[87]", "hmate_e_in[88]", "hmate_e_in[89]",
           "hmate_e_in[90]", "hmate_e_in[91]", "hmate_e_in[92]", "hmate_e_in[93]", "hmate_e_in[94]", "hmate_e_in[95]"]
 reason = "coarse y derivatives come from column 0 of the quad, which a tile with qx = 1 takes from its west mate and a tile with qx = 0 computes itself, so no tile reads the derivative half of hmate_e_in"
+
+# -----------------------------------------------------------------------------
+# Goals of release 1.2
+# -----------------------------------------------------------------------------
+# Power on the bench workload (release 1.1: 21.26 mW)
+[[goal]]
+figure = "power_mw"
+max = 18.5
