@@ -406,20 +406,26 @@ ahead of the receiving tile's mean the neighbor's data can reach the pin. For
 each boundary it is the capture register's late arrival less the launch
 register's early arrival less the common-path credit, which the timer gives
 with every derate in place, less the least clock-to-output. The following
-table gives these terms from census 02, on the layouts of tile-19 and
-block-24.
+table gives these terms from census 03, on the layouts of release 1.2 (tile-26
+and block-37), with census 02's need beside them.
 
-==========================  ============  ============  =======  =======
-Boundary                    Late less     Least clock-  Needed   Needed
-                            early, FF/SS  to-output     at FF    at SS
-==========================  ============  ============  =======  =======
-Vertical, column half       42.5 / 57.8   22.9 / 41.0   19.6     16.8
-Horizontal, column pair     44.1 / 58.7   23.3 / 41.6   20.8     17.1
-Columns 1 and 2             45.2 / 74.7   23.3 / 41.6   21.9     33.1
-==========================  ============  ============  =======  =======
+==========================  ============  ============  =======  =======  =============
+Boundary                    Late less     Least clock-  Needed   Needed   Census 02,
+                            early, FF/SS  to-output     at FF    at SS    FF / SS
+==========================  ============  ============  =======  =======  =============
+Vertical, column half       34.9 / 57.8   22.3 / 38.6   12.6     19.2     19.6 / 16.8
+Horizontal, column pair     33.1 / 50.7   22.2 / 40.0   10.9     10.7     20.8 / 17.1
+Columns 1 and 2             42.1 / 65.1   22.2 / 40.0   19.9     25.1     21.9 / 33.1
+==========================  ============  ============  =======  =======  =============
 
-The neighbor inputs take 34 ps, which covers the boundary across the centre
-split at SS. Those figures hold while the clock pins of two neighbor tiles
+The tile's tree of release 1.2 puts its registers 145 ps behind its pin at SS,
+where release 1.1's took 191 ps, and the block's tree meets the tiles' and
+the strip's registers at 444 ps flat, where it took 528 ps. The spread that
+the derates open across a boundary shrank with that insertion, most across
+the centre split.
+
+The neighbor inputs keep 34 ps, which covers the boundary across the centre
+split at SS with 8.9 ps to spare for the pins' drift within the bound below. Those figures hold while the clock pins of two neighbor tiles
 arrive at most 20 ps apart and a launching register is at most 10 ps ahead of
 its tile's mean (census 02: 15.3 ps and 3.7 ps). Flat timing enforces both:
 it fails when two neighbor tiles' pins arrive more than 20 ps apart at either
@@ -535,3 +541,22 @@ The 646,781 cells placed flat hold the 478,000 cells that synthesis gave
 (registers, clock gates and logic) and 168,000 that the layout added: 94,972
 hold cells, 34,479 port and feed buffers (1,995 in each tile), 15,603 setup
 and 10,359 electrical repair cells, 7,216 clock buffers and 5,440 ties.
+
+Release 1.2 moved the broadcast's late fields into the strip and rebuilt both
+trees on the same outlines. Its layouts (tile-26 and block-37, census 03) came
+to the sizes of the following table.
+
+==========================  ===============================  ===============================
+Item                        Release 1.1 (census 02)          Release 1.2 (census 03)
+==========================  ===============================  ===============================
+Tile registers              6,986                            4,630
+Tile placed cells           37,934, with 5,691 hold cells    29,848, with 2,616 hold cells
+Strip registers             6,664                            9,048
+Strip placed cells          39,837, with 3,916 hold cells    48,891, with 8,741 hold cells
+Placed cells, flat          646,781                          526,459, with 50,597 hold cells
+==========================  ===============================  ===============================
+
+The strip's 5,232 ties hold the outer tiles' unused ``bcast_a_in`` pins low
+(3,952), the mate inputs at the array's ends (768), the SRAMs' write masks
+(448) and the position straps (64). No broadcast bit is constant, so none of
+them stands for a register that a tile is sent.
