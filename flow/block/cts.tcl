@@ -57,6 +57,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates strip clock gates sized to $clock_gate_cell"
 
+# Each strip gate is copied per group of nearby registers, as the tile's are.
+# Alone, the copies took the strip's register paths from 3,129 hold cells to
+# 1,983, but its scan paths from 1,991 to 3,061, so the chains are ordered by
+# leaf once the tree stands.
+source [file join [file dirname [info script]] .. tile clock_gates.tcl]
+clone_clock_gates $clock_gate_cell $clock_gate_sinks
+puts "cts: [hold_new_cells] new cells held in their regions"
+detailed_placement
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
@@ -66,6 +75,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
                      -max_skew $clock_max_skew -max_slew $clock_max_slew
 puts "cts: [hold_new_cells] new cells held in their regions"
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # ------------------------------------------------------------------------------
 # Tile tree

@@ -28,8 +28,9 @@ set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_max_skew      30
 set clock_max_slew      70
-# The tiles' stage gates, as their flow sizes them
+# The tiles' stage gates, as their flow sizes and copies them
 set clock_gate_cell     ICGx2_ASAP7_75t_L
+set clock_gate_sinks    24
 # Last strip buffer of each column half, band buffer of each outer tile, and
 # the buffer at each SRAM's clock pins
 set clock_half_buffer   BUFx16f_ASAP7_75t_L
