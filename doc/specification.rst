@@ -407,25 +407,25 @@ each boundary it is the capture register's late arrival less the launch
 register's early arrival less the common-path credit, which the timer gives
 with every derate in place, less the least clock-to-output. The following
 table gives these terms from census 03, on the layouts of release 1.2 (tile-26
-and block-37), with census 02's need beside them.
+and block-39), with census 02's need beside them.
 
 ==========================  ============  ============  =======  =======  =============
 Boundary                    Late less     Least clock-  Needed   Needed   Census 02,
                             early, FF/SS  to-output     at FF    at SS    FF / SS
 ==========================  ============  ============  =======  =======  =============
-Vertical, column half       34.9 / 57.8   22.3 / 38.6   12.6     19.2     19.6 / 16.8
-Horizontal, column pair     33.1 / 50.7   22.2 / 40.0   10.9     10.7     20.8 / 17.1
-Columns 1 and 2             42.1 / 65.1   22.2 / 40.0   19.9     25.1     21.9 / 33.1
+Vertical, column half       32.5 / 57.9   22.3 / 38.6   10.2     19.3     19.6 / 16.8
+Horizontal, column pair     34.0 / 52.9   22.2 / 40.0   11.8     12.9     20.8 / 17.1
+Columns 1 and 2             41.0 / 64.4   22.2 / 40.0   18.8     24.4     21.9 / 33.1
 ==========================  ============  ============  =======  =======  =============
 
 The tile's tree of release 1.2 puts its registers 145 ps behind its pin at SS,
 where release 1.1's took 191 ps, and the block's tree meets the tiles' and
-the strip's registers at 444 ps flat, where it took 528 ps. The spread that
+the strip's registers at 460 ps flat, where it took 528 ps. The spread that
 the derates open across a boundary shrank with that insertion, most across
 the centre split.
 
 The neighbor inputs keep 34 ps, which covers the boundary across the centre
-split at SS with 8.9 ps to spare for the pins' drift within the bound below. Those figures hold while the clock pins of two neighbor tiles
+split at SS with 9.6 ps to spare for the pins' drift within the bound below. Those figures hold while the clock pins of two neighbor tiles
 arrive at most 20 ps apart and a launching register is at most 10 ps ahead of
 its tile's mean (census 02: 15.3 ps and 3.7 ps). Flat timing enforces both:
 it fails when two neighbor tiles' pins arrive more than 20 ps apart at either
@@ -543,7 +543,7 @@ hold cells, 34,479 port and feed buffers (1,995 in each tile), 15,603 setup
 and 10,359 electrical repair cells, 7,216 clock buffers and 5,440 ties.
 
 Release 1.2 moved the broadcast's late fields into the strip and rebuilt both
-trees on the same outlines. Its layouts (tile-26 and block-37, census 03) came
+trees on the same outlines. Its layouts (tile-26 and block-39, census 03) came
 to the sizes of the following table.
 
 ==========================  ===============================  ===============================
@@ -552,8 +552,8 @@ Item                        Release 1.1 (census 02)          Release 1.2 (census
 Tile registers              6,986                            4,630
 Tile placed cells           37,934, with 5,691 hold cells    29,848, with 2,616 hold cells
 Strip registers             6,664                            9,048
-Strip placed cells          39,837, with 3,916 hold cells    48,891, with 8,741 hold cells
-Placed cells, flat          646,781                          526,459, with 50,597 hold cells
+Strip placed cells          39,837, with 3,916 hold cells    45,397, with 3,867 hold cells
+Placed cells, flat          646,781                          522,965, with 45,723 hold cells
 ==========================  ===============================  ===============================
 
 The strip's 5,232 ties hold the outer tiles' unused ``bcast_a_in`` pins low

@@ -3,55 +3,55 @@ Census 03: the layouts of release 1.2 and census 02
 ===================================================
 
 Census 03 was taken on the layouts of release 1.2: the tile of run tile-26 and
-the block of block-37, built in the working tree at commit 8f3cca6 with the
+the block of block-39, built in the working tree at commit 4a9223f with the
 flat inputs that ``make flat-timing`` extracted from them. It ran the same
-scripts as census 02 (``make census-clock CENSUS=build/census37`` in 97 s on
-4 threads, and ``make census-cells CENSUS=build/census37``), and sections 2 and
-3 below are their output as written, in ``build/census37``.
+scripts as census 02 (``make census-clock CENSUS=build/census39`` and
+``make census-cells CENSUS=build/census39``), and sections 2 and 3 below are
+their output as written, in ``build/census39``. ``make census-goals`` read the
+same layouts against the goals of release 1.2 and met all three.
 
 1. Before and after
 ===================
 
 The following table sets the main figures of the two censuses side by side.
-Hold cells include the HB cells that carry other names. Insertion is the
-midway clock arrival at SS.
+Hold cells include the HB cells that carry other names, and their area is the
+sum of the hold and delay rows. Insertion is the midway clock arrival at SS.
 
 =======================================  ==============  ==============
 Figure                                   Census 02       Census 03
 =======================================  ==============  ==============
 Layouts                                  tile-19,        tile-26,
-                                         block-24        block-37
+                                         block-24        block-39
 Tile die, um2                            8,911.3         8,911.3
 Block die, um2                           192,540         192,540
 Registers, tile / strip                  6,986 / 6,664   4,630 / 9,048
+Clock gates, tile / strip                27 / 74         204 / 416
 Placed cells, tile                       37,934          29,848
-Placed cells, strip                      39,837          48,891
-Placed cells, flat                       646,781         526,459
+Placed cells, strip                      39,837          45,397
+Placed cells, flat                       646,781         522,965
 Hold cells, tile                         5,691           2,616
-Hold cells, strip                        3,916           8,741
-Hold cells, flat                         94,972          50,597
-Hold-cell area flat, um2                 6,345.5         3,390.1
+Hold cells, strip                        3,916           3,867
+Hold cells, flat                         94,972          45,723
+Hold-cell area flat, um2                 6,345.5         3,008.5
 Tile registers behind the pin, SS / FF   191.4 / 109.1   144.6 / 84.8
-Strip registers' mean, SS / FF           555.9 / 326.7   465.6 / 285.0
-Flat mean, SS / FF                       527.6 / 323.9   444.3 / 280.6
-Neighbor pins apart, SS / FF             13.8 / 15.3 ps  16.7 / 10.0 ps
-Flat skew, SS / FF                       81.7 / 32.1 ps  65.8 / 39.4 ps
-Least boundary hold slack, FF            65.5 ps         75.6 ps
+Strip registers' mean, SS / FF           555.9 / 326.7   478.5 / 284.3
+Flat mean, SS / FF                       527.6 / 323.9   459.6 / 285.8
+Neighbor pins apart, SS / FF             13.8 / 15.3 ps  16.8 / 7.7 ps
+Flat skew, SS / FF                       81.7 / 32.1 ps  61.1 / 37.3 ps
+Least boundary hold slack, FF            65.5 ps         76.9 ps
 =======================================  ==============  ==============
 
-Census 02's hold-cell area is the sum of its hold and delay rows. Half of it,
-3,172.7 um2, is the goal of release 1.2, which census 03 misses by 217 um2,
-as it misses the goal of 48,000 hold cells by 2,597. The tile's
-own register paths fell from 3,394 hold cells to 436: the delay lines of the
-late fields are gone, and the copied stage gates let registers of nearby
-stages share their clock down to a gate copy. The strip gained 2,132 cells on
-its own register paths (its 2,360-bit delay line, whose stages hang on
-separate gates), 2,129 on the result paths to the block ports, and 606 on
-its scan paths.
+The goals of release 1.2 were 580,000 placed cells flat, 48,000 hold cells
+and half of census 02's hold-cell area, 3,172.7 um2. The tile's own register
+paths fell from 3,394 hold cells to 436: the delay lines of the late fields
+are gone, and the copied stage gates let registers of nearby stages share
+their clock down to a gate copy. In the strip the new delay line took 170
+more hold cells on register paths than census 02's strip had, the leaf-ordered
+chains 1,088 fewer on scan paths, and the result paths to the block ports 914
+more.
 
-The flat figures of section 1 come from the neighbor-pin and skew lines of
-``make flat-timing`` on block-37 (``runs/block-37-late-fields.rst``) and from
-the tables below.
+The neighbor-pin and skew lines come from ``make flat-timing`` on block-39
+(``runs/block-39-late-fields.rst``), the rest from the tables below.
 
 2. Clock arrivals
 =================
@@ -61,22 +61,22 @@ Clock arrival at each tile's clock pin, in ps, taken at the tile's first clock b
 ===========  ==========  ========  =======  ==========  ========  =======
 Tile         SS nominal  SS early  SS late  FF nominal  FF early  FF late
 ===========  ==========  ========  =======  ==========  ========  =======
-u_tile_r0c0  290.8       272.1     309.9    198.1       185.4     211.2
-u_tile_r0c1  288.4       269.9     307.4    196.4       183.8     209.3
-u_tile_r0c2  295.1       276.2     314.5    201.4       188.5     214.6
-u_tile_r0c3  293.7       274.9     313.1    200.3       187.4     213.5
-u_tile_r1c0  299.0       279.8     318.7    188.2       176.1     200.5
-u_tile_r1c1  299.0       279.8     318.6    188.8       176.7     201.2
-u_tile_r1c2  308.1       288.4     328.2    196.0       183.5     208.7
-u_tile_r1c3  307.8       288.1     328.0    195.9       183.4     208.7
-u_tile_r2c0  299.0       279.8     318.7    188.2       176.1     200.5
-u_tile_r2c1  299.1       279.9     318.8    189.0       176.9     201.4
-u_tile_r2c2  309.2       289.4     329.5    197.1       184.5     210.0
-u_tile_r2c3  309.1       289.4     329.4    196.8       184.2     209.6
-u_tile_r3c0  288.6       270.1     307.7    196.3       183.7     209.2
-u_tile_r3c1  285.7       267.2     304.5    194.1       181.6     206.8
-u_tile_r3c2  292.7       273.9     312.0    199.5       186.6     212.6
-u_tile_r3c3  292.4       273.6     311.6    199.0       186.2     212.1
+u_tile_r0c0  301.4       282.2     321.1    200.2       187.4     213.3
+u_tile_r0c1  303.8       284.4     323.6    202.2       189.4     215.4
+u_tile_r0c2  310.8       291.0     330.9    207.1       194.0     220.5
+u_tile_r0c3  313.8       293.7     334.2    210.1       196.7     223.8
+u_tile_r1c0  312.8       292.8     333.2    193.3       181.0     205.9
+u_tile_r1c1  314.2       294.2     334.7    194.5       182.2     207.1
+u_tile_r1c2  322.5       302.1     343.4    200.6       188.0     213.6
+u_tile_r1c3  326.7       305.9     347.9    204.6       191.7     217.9
+u_tile_r2c0  313.7       293.7     334.2    193.6       181.2     206.1
+u_tile_r2c1  314.2       294.2     334.7    194.5       182.2     207.1
+u_tile_r2c2  323.5       303.0     344.6    201.7       188.9     214.7
+u_tile_r2c3  327.6       306.7     348.9    205.3       192.2     218.6
+u_tile_r3c0  302.2       282.9     322.0    200.7       187.8     213.8
+u_tile_r3c1  301.7       282.5     321.4    200.4       187.7     213.5
+u_tile_r3c2  306.9       287.3     326.9    203.9       190.9     217.2
+u_tile_r3c3  310.8       290.9     331.1    207.4       194.1     220.9
 ===========  ==========  ========  =======  ==========  ========  =======
 
 Strip registers that launch to or capture from tile pins, midway arrival in ps.
@@ -84,16 +84,16 @@ Strip registers that launch to or capture from tile pins, midway arrival in ps.
 =====================  ========  =====  =====  =====  ========  =====  =====  =====
 Strip registers        SS count  min    mean   max    FF count  min    mean   max
 =====================  ========  =====  =====  =====  ========  =====  =====  =====
-launch to u_tile_r1c0  494       452.1  460.2  477.0  494       274.9  279.5  289.2
-launch to u_tile_r1c1  494       458.5  466.1  472.1  494       277.0  282.4  292.8
-launch to u_tile_r1c2  494       456.5  467.0  473.5  494       281.2  285.4  289.9
-launch to u_tile_r1c3  494       451.1  455.8  462.0  494       276.2  279.4  284.2
-launch to u_tile_r2c0  494       459.9  469.1  484.3  494       278.7  282.6  292.8
-launch to u_tile_r2c1  494       461.1  464.8  480.0  494       279.9  282.3  292.8
-launch to u_tile_r2c2  494       460.2  479.5  485.7  494       282.3  297.8  304.6
-launch to u_tile_r2c3  494       454.1  458.9  469.5  494       278.5  281.8  288.9
-launch to inner tiles  3952      451.1  465.2  485.7  3952      274.9  283.9  304.6
-launch to outer tiles  3952      451.1  465.2  485.7  3952      274.9  283.9  304.6
+launch to u_tile_r1c0  494       453.4  459.3  484.3  494       264.0  270.1  289.0
+launch to u_tile_r1c1  494       474.4  482.6  489.4  494       278.6  286.5  291.9
+launch to u_tile_r1c2  494       472.6  480.3  494.0  494       280.6  284.9  295.6
+launch to u_tile_r1c3  494       470.7  476.8  486.8  494       282.8  286.6  293.4
+launch to u_tile_r2c0  494       453.8  463.6  477.6  494       264.4  272.2  283.7
+launch to u_tile_r2c1  494       464.1  478.0  489.3  494       270.1  284.3  291.4
+launch to u_tile_r2c2  494       475.3  485.7  495.0  494       283.2  289.6  293.3
+launch to u_tile_r2c3  494       474.1  481.1  489.8  494       285.3  289.2  292.6
+launch to inner tiles  3952      453.4  475.9  495.0  3952      264.0  282.9  295.6
+launch to outer tiles  3952      453.4  475.9  495.0  3952      264.0  282.9  295.6
 capture from tiles     0         -      -      -      0         -      -      -
 =====================  ========  =====  =====  =====  ========  =====  =====  =====
 
@@ -102,22 +102,22 @@ SS: interface registers of each tile about its pin, midway insertion in ps, besi
 ===========  =====  =========  =====  =====  =====  ======  =============  =====
 Tile         Pin    Interface  Min    Mean   Max    Spread  All registers  Mean
 ===========  =====  =========  =====  =====  =====  ======  =============  =====
-u_tile_r0c0  291.0  1009       134.4  145.7  153.0  18.6    4626           144.6
-u_tile_r0c1  288.6  1105       134.4  145.5  153.0  18.6    4626           144.6
-u_tile_r0c2  295.3  1105       134.3  145.5  152.9  18.6    4626           144.6
-u_tile_r0c3  294.0  1009       134.3  145.3  152.9  18.6    4626           144.5
-u_tile_r1c0  299.2  1009       133.4  144.7  152.1  18.6    4626           143.7
-u_tile_r1c1  299.2  1105       133.5  144.6  152.1  18.6    4626           143.7
-u_tile_r1c2  308.3  1105       133.5  144.6  152.1  18.6    4626           143.7
-u_tile_r1c3  308.1  1009       133.5  144.5  152.1  18.6    4626           143.7
-u_tile_r2c0  299.3  1009       133.5  144.7  152.1  18.6    4626           143.7
-u_tile_r2c1  299.4  1105       133.5  144.7  152.1  18.6    4626           143.7
-u_tile_r2c2  309.5  1105       133.5  144.6  152.1  18.6    4626           143.7
-u_tile_r2c3  309.4  1009       133.5  144.5  152.1  18.6    4626           143.7
-u_tile_r3c0  288.9  1009       134.4  145.6  153.0  18.6    4626           144.6
-u_tile_r3c1  285.9  1105       134.3  145.5  152.9  18.6    4626           144.6
-u_tile_r3c2  292.9  1105       134.2  145.4  152.9  18.6    4626           144.5
-u_tile_r3c3  292.6  1009       134.3  145.2  152.9  18.6    4626           144.5
+u_tile_r0c0  301.6  1009       134.3  145.6  153.0  18.6    4626           144.6
+u_tile_r0c1  304.0  1105       134.4  145.5  153.0  18.6    4626           144.6
+u_tile_r0c2  311.0  1105       134.3  145.5  153.0  18.6    4626           144.6
+u_tile_r0c3  314.0  1009       134.3  145.3  152.9  18.6    4626           144.6
+u_tile_r1c0  313.0  1009       133.5  144.7  152.1  18.6    4626           143.7
+u_tile_r1c1  314.4  1105       133.5  144.6  152.1  18.6    4626           143.7
+u_tile_r1c2  322.7  1105       133.5  144.6  152.1  18.6    4626           143.7
+u_tile_r1c3  326.9  1009       133.5  144.5  152.1  18.6    4626           143.7
+u_tile_r2c0  313.9  1009       133.5  144.7  152.1  18.6    4626           143.7
+u_tile_r2c1  314.5  1105       133.5  144.6  152.1  18.6    4626           143.7
+u_tile_r2c2  323.8  1105       133.5  144.6  152.1  18.6    4626           143.7
+u_tile_r2c3  327.8  1009       133.5  144.5  152.1  18.6    4626           143.7
+u_tile_r3c0  302.5  1009       134.3  145.6  153.0  18.6    4626           144.6
+u_tile_r3c1  302.0  1105       134.3  145.5  153.0  18.6    4626           144.6
+u_tile_r3c2  307.1  1105       134.2  145.4  152.9  18.6    4626           144.5
+u_tile_r3c3  311.0  1009       134.2  145.2  152.9  18.6    4626           144.5
 ===========  =====  =========  =====  =====  =====  ======  =============  =====
 
 SS: insertion of each port group's registers, worst over the 16 tiles, in ps.
@@ -125,57 +125,57 @@ SS: insertion of each port group's registers, worst over the 16 tiles, in ps.
 ===========  =========  =====  ==========  =============  =====  ======================================
 Group        Registers  Min    Least mean  Greatest mean  Max    Registers are
 ===========  =========  =====  ==========  =============  =====  ======================================
-bcast_a_in   494        134.1  145.5       145.6          152.1  capture
+bcast_a_in   494        134.1  145.6       145.6          152.1  capture
 bcast_b_in   494        134.9  146.3       146.5          153.0  capture
 res_b_in     -          -      -           -              -      no register in the tile (feed-through)
-vmate_in     98         140.3  145.1       146.1          149.6  capture
+vmate_in     98         140.3  145.1       146.0          149.6  capture
 hmate_w_in   98         140.7  144.3       145.2          149.2  capture
-hmate_e_in   50         140.7  145.7       146.6          149.3  capture
-pt_in        64         133.4  135.2       136.1          137.5  capture
+hmate_e_in   50         140.7  145.7       146.6          149.2  capture
+pt_in        64         133.5  135.2       136.1          137.4  capture
 res_a_out    111        135.0  143.0       143.2          145.3  launch
-res_b_out    111        134.2  142.2       143.1          145.3  launch
+res_b_out    111        134.3  142.2       143.1          145.3  launch
 res_a_fwd    -          -      -           -              -      no register in the tile (feed-through)
-vmate_out    96         143.9  147.1       148.1          150.1  launch
+vmate_out    96         143.9  147.1       148.0          150.0  launch
 hmate_w_out  48         142.7  144.3       145.2          150.0  launch
-hmate_e_out  96         144.3  146.3       147.3          149.5  launch
-pt_out       64         133.4  135.2       136.1          137.5  launch
+hmate_e_out  96         144.3  146.3       147.2          149.5  launch
+pt_out       64         133.5  135.2       136.1          137.4  launch
 bcast_b_out  -          -      -           -              -      no register in the tile (feed-through)
 ===========  =========  =====  ==========  =============  =====  ======================================
 
-SS: capture minus launch arrival per boundary, midway, and late capture less early launch, in ps. Port classes count against the strip's mean arrival of 465.6 ps (flat mean 444.3 ps).
+SS: capture minus launch arrival per boundary, midway, and late capture less early launch, in ps. Port classes count against the strip's mean arrival of 478.5 ps (flat mean 459.6 ps).
 
 ====================================================  =====  =====  =====  ==============  =========  ============  ========  ========  ==========
 Boundary                                              Pairs  Max    Min    Late-early max  Less CRPR  Least CLK-QN  Hold min  Hold max  Hold slack
 ====================================================  =====  =====  =====  ==============  =========  ============  ========  ========  ==========
-vertical neighbours in a column half (vmate)          11136  20.8   -24.8  87.2            57.8       38.6          -9.8      7.7       170.5
-horizontal neighbours in one column pair (hmate, pt)  11264  8.4    -9.2   73.0            50.7       40.0          -9.3      8.3       157.0
-column 1/2 across the centre split (hmate, pt)        5632   14.1   -16.7  80.9            65.1       40.0          -9.3      8.3       157.3
-pass-through c0 to c1                                 256    0.1    -3.0   64.7            42.3       55.7          1.6       8.3       200.2
-pass-through c1 to c2                                 256    10.1   6.6    75.3            59.5       55.7          1.6       8.3       183.1
-pass-through c2 to c3                                 256    -0.1   -1.4   65.6            42.9       55.7          1.6       8.3       199.5
-strip launch to inner tile (bcast_a_in)               3952   4.4    -43.9  70.1            70.1       52.2          3.2       8.4       79.6
-strip launch to outer tile (bcast_b_in, fed through)  3952   -8.9   -53.5  56.0            56.0       52.2          3.3       8.4       182.5
-pt_in port to column 0                                256    -29.8  -42.4  2.3             -          -             -8.5      8.3       71.4
-column 3 to pt_out port                               256    38.8   19.7   69.6            -          54.6          -         -         79.0
-tile result to res ports                              1764   41.6   11.8   72.6            -          38.3          -         -         64.2
+vertical neighbours in a column half (vmate)          11136  20.9   -24.9  89.4            57.9       38.6          -9.8      7.7       169.7
+horizontal neighbours in one column pair (hmate, pt)  11264  8.2    -10.8  77.2            52.9       40.0          -9.3      8.3       159.1
+column 1/2 across the centre split (hmate, pt)        5632   13.3   -16.0  81.6            64.4       40.0          -9.3      8.3       158.0
+pass-through c0 to c1                                 256    2.4    -0.5   67.6            43.7       55.7          1.6       8.3       198.9
+pass-through c1 to c2                                 256    9.3    5.0    76.0            58.7       55.7          1.6       8.3       183.8
+pass-through c2 to c3                                 256    4.2    3.0    71.6            47.3       55.7          1.6       8.3       195.1
+strip launch to inner tile (bcast_a_in)               3952   7.3    -37.2  73.8            73.8       51.2          -8.9      8.4       74.3
+strip launch to outer tile (bcast_b_in, fed through)  3952   -3.4   -48.1  62.5            62.5       51.6          3.3       8.4       175.8
+pt_in port to column 0                                256    -28.0  -42.5  4.9             -          -             -8.5      8.3       70.2
+column 3 to pt_out port                               256    33.3   14.1   65.2            -          55.7          -         -         77.2
+tile result to res ports                              1764   41.7   6.3    73.4            -          38.3          -         -         54.7
 ====================================================  =====  =====  =====  ==============  =========  ============  ========  ========  ==========
 
-SS: non-common clock path of each boundary's pairs, midway, in ps. Port classes pair the tile register with the strip register nearest the strip's mean, u_launch.g_copy[2].launch_data[242]$_DFF_P_/CLK.
+SS: non-common clock path of each boundary's pairs, midway, in ps. Port classes pair the tile register with the strip register nearest the strip's mean, u_launch.g_copy[5].launch_data[255]$_DFF_P_/CLK.
 
 ====================================================  =====  ========  ================  =================  ========
 Boundary                                              Least  Greatest  Launch + capture  Divergence at      CRPR max
 ====================================================  =====  ========  ================  =================  ========
-vertical neighbours in a column half (vmate)          432.7  454.2     223.7 + 230.5     clk_half_nc0/Y     29.5
-horizontal neighbours in one column pair (hmate, pt)  498.2  562.8     281.9 + 280.9     clk_tile_east/Y    22.8
-column 1/2 across the centre split (hmate, pt)        604.2  662.8     337.0 + 325.8     clk_tile_centre/Y  15.8
-pass-through c0 to c1                                 498.2  526.6     263.2 + 263.3     clk_tile_west/Y    22.3
-pass-through c1 to c2                                 604.2  638.7     314.3 + 324.4     clk_tile_centre/Y  15.8
-pass-through c2 to c3                                 500.9  538.8     269.4 + 269.3     clk_tile_east/Y    22.8
-strip launch to inner tile (bcast_a_in)               891.2  947.0     485.5 + 461.5     clk                0.0
-strip launch to outer tile (bcast_b_in, fed through)  881.9  931.2     485.5 + 445.8     clk                0.0
-pt_in port to column 0                                888.9  901.5     435.8 + 465.6     clk                0.0
-column 3 to pt_out port                               892.5  911.6     445.9 + 465.6     clk                15.8
-tile result to res ports                              889.7  919.5     453.9 + 465.6     clk                42.9
+vertical neighbours in a column half (vmate)          432.5  453.0     231.5 + 221.5     clk_half_nc1/Y     31.5
+horizontal neighbours in one column pair (hmate, pt)  498.3  564.8     285.0 + 279.8     clk_tile_east/Y    24.3
+column 1/2 across the centre split (hmate, pt)        606.3  664.1     337.2 + 326.8     clk_tile_centre/Y  17.3
+pass-through c0 to c1                                 498.3  526.7     263.1 + 263.6     clk_tile_west/Y    23.9
+pass-through c1 to c2                                 606.3  640.0     315.3 + 324.7     clk_tile_centre/Y  17.3
+pass-through c2 to c3                                 502.6  540.7     268.3 + 272.4     clk_tile_east/Y    24.3
+strip launch to inner tile (bcast_a_in)               900.5  969.5     489.6 + 479.9     clk                0.0
+strip launch to outer tile (bcast_b_in, fed through)  890.0  953.4     489.6 + 463.8     clk                0.0
+pt_in port to column 0                                914.5  929.0     450.5 + 478.5     clk                0.0
+column 3 to pt_out port                               923.7  942.9     464.4 + 478.5     clk                24.3
+tile result to res ports                              915.3  950.8     472.3 + 478.5     clk                44.0
 ====================================================  =====  ========  ================  =================  ========
 
 FF: interface registers of each tile about its pin, midway insertion in ps, beside the mean of all its registers.
@@ -183,22 +183,22 @@ FF: interface registers of each tile about its pin, midway insertion in ps, besi
 ===========  =====  =========  ====  ====  ====  ======  =============  ====
 Tile         Pin    Interface  Min   Mean  Max   Spread  All registers  Mean
 ===========  =====  =========  ====  ====  ====  ======  =============  ====
-u_tile_r0c0  198.3  1009       77.3  86.2  91.1  13.8    4626           84.8
-u_tile_r0c1  196.6  1105       77.3  86.0  91.1  13.8    4626           84.8
-u_tile_r0c2  201.6  1105       77.3  86.0  91.1  13.8    4626           84.8
-u_tile_r0c3  200.4  1009       77.3  85.8  91.1  13.8    4626           84.8
-u_tile_r1c0  188.3  1009       76.9  85.7  90.7  13.8    4626           84.4
-u_tile_r1c1  189.0  1105       76.9  85.6  90.7  13.8    4626           84.4
-u_tile_r1c2  196.1  1105       76.9  85.6  90.7  13.8    4626           84.4
-u_tile_r1c3  196.1  1009       76.9  85.4  90.7  13.8    4626           84.4
-u_tile_r2c0  188.3  1009       76.9  85.7  90.7  13.8    4626           84.4
-u_tile_r2c1  189.1  1105       76.9  85.6  90.7  13.8    4626           84.4
-u_tile_r2c2  197.3  1105       76.9  85.6  90.7  13.8    4626           84.4
-u_tile_r2c3  196.9  1009       76.9  85.4  90.7  13.8    4626           84.4
-u_tile_r3c0  196.4  1009       77.3  86.1  91.1  13.8    4626           84.8
-u_tile_r3c1  194.2  1105       77.3  86.0  91.1  13.8    4626           84.8
-u_tile_r3c2  199.6  1105       77.3  85.9  91.0  13.8    4626           84.8
-u_tile_r3c3  199.1  1009       77.3  85.8  91.0  13.8    4626           84.8
+u_tile_r0c0  200.4  1009       77.3  86.1  91.1  13.8    4626           84.8
+u_tile_r0c1  202.4  1105       77.3  86.0  91.1  13.8    4626           84.8
+u_tile_r0c2  207.2  1105       77.3  86.0  91.1  13.8    4626           84.8
+u_tile_r0c3  210.2  1009       77.3  85.8  91.1  13.8    4626           84.8
+u_tile_r1c0  193.4  1009       76.9  85.7  90.7  13.8    4626           84.4
+u_tile_r1c1  194.7  1105       76.9  85.6  90.7  13.8    4626           84.4
+u_tile_r1c2  200.8  1105       76.9  85.6  90.7  13.8    4626           84.4
+u_tile_r1c3  204.8  1009       76.9  85.4  90.7  13.8    4626           84.4
+u_tile_r2c0  193.7  1009       76.9  85.7  90.7  13.8    4626           84.4
+u_tile_r2c1  194.7  1105       76.9  85.6  90.7  13.8    4626           84.4
+u_tile_r2c2  201.8  1105       76.9  85.6  90.7  13.8    4626           84.4
+u_tile_r2c3  205.4  1009       76.9  85.5  90.7  13.8    4626           84.4
+u_tile_r3c0  200.8  1009       77.3  86.1  91.1  13.8    4626           84.8
+u_tile_r3c1  200.6  1105       77.3  86.0  91.1  13.8    4626           84.8
+u_tile_r3c2  204.1  1105       77.3  85.9  91.0  13.8    4626           84.8
+u_tile_r3c3  207.5  1009       77.3  85.8  91.1  13.8    4626           84.8
 ===========  =====  =========  ====  ====  ====  ======  =============  ====
 
 FF: insertion of each port group's registers, worst over the 16 tiles, in ps.
@@ -206,57 +206,57 @@ FF: insertion of each port group's registers, worst over the 16 tiles, in ps.
 ===========  =========  ====  ==========  =============  ====  ======================================
 Group        Registers  Min   Least mean  Greatest mean  Max   Registers are
 ===========  =========  ====  ==========  =============  ====  ======================================
-bcast_a_in   494        78.6  86.4        86.5           90.7  capture
-bcast_b_in   494        79.0  86.8        86.9           91.1  capture
+bcast_a_in   494        78.6  86.4        86.4           90.7  capture
+bcast_b_in   494        79.0  86.8        86.8           91.1  capture
 res_b_in     -          -     -           -              -     no register in the tile (feed-through)
-vmate_in     98         82.3  86.0        86.5           89.7  capture
+vmate_in     98         82.4  86.1        86.5           89.6  capture
 hmate_w_in   98         82.0  84.8        85.2           89.3  capture
-hmate_e_in   50         82.0  85.9        86.4           89.3  capture
-pt_in        64         76.9  78.4        78.9           79.4  capture
+hmate_e_in   50         82.0  86.0        86.4           89.3  capture
+pt_in        64         76.9  78.4        78.8           79.4  capture
 res_a_out    111        78.2  83.9        84.0           85.5  launch
 res_b_out    111        77.9  83.5        83.9           85.5  launch
 res_a_fwd    -          -     -           -              -     no register in the tile (feed-through)
-vmate_out    96         84.4  87.7        88.1           89.6  launch
-hmate_w_out  48         83.4  84.6        85.0           89.5  launch
+vmate_out    96         84.4  87.7        88.1           89.5  launch
+hmate_w_out  48         83.4  84.6        85.1           89.5  launch
 hmate_e_out  96         84.7  87.1        87.5           89.7  launch
-pt_out       64         76.9  78.4        78.9           79.4  launch
+pt_out       64         76.9  78.4        78.8           79.4  launch
 bcast_b_out  -          -     -           -              -     no register in the tile (feed-through)
 ===========  =========  ====  ==========  =============  ====  ======================================
 
-FF: capture minus launch arrival per boundary, midway, and late capture less early launch, in ps. Port classes count against the strip's mean arrival of 285.0 ps (flat mean 280.6 ps).
+FF: capture minus launch arrival per boundary, midway, and late capture less early launch, in ps. Port classes count against the strip's mean arrival of 284.3 ps (flat mean 285.8 ps).
 
 ====================================================  =====  ====  =====  ==============  =========  ============  ========  ========  ==========
 Boundary                                              Pairs  Max   Min    Late-early max  Less CRPR  Least CLK-QN  Hold min  Hold max  Hold slack
 ====================================================  =====  ====  =====  ==============  =========  ============  ========  ========  ==========
-vertical neighbours in a column half (vmate)          11136  13.4  -17.2  53.2            34.9       22.3          -4.9      6.0       85.9
-horizontal neighbours in one column pair (hmate, pt)  11264  7.0   -8.1   47.3            33.1       22.2          -8.2      6.2       75.6
-column 1/2 across the centre split (hmate, pt)        5632   12.3  -13.0  52.1            42.1       22.2          -8.2      6.2       77.9
-pass-through c0 to c1                                 256    0.8   -2.2   38.6            24.5       29.7          0.7       6.2       95.6
-pass-through c1 to c2                                 256    8.2   5.0    46.5            36.5       29.7          0.7       6.2       83.6
-pass-through c2 to c3                                 256    -0.0  -1.1   38.9            24.5       29.7          0.7       6.2       95.5
-strip launch to inner tile (bcast_a_in)               3952   8.6   -21.4  47.6            47.6       28.1          -3.0      6.5       33.4
-strip launch to outer tile (bcast_b_in, fed through)  3952   13.3  -18.8  52.7            52.7       28.1          2.5       6.5       70.7
-pt_in port to column 0                                256    -7.3  -19.8  12.3            -          -             0.7       6.2       35.2
-column 3 to pt_out port                               256    12.1  5.2    30.9            -          27.8          -         -         45.2
-tile result to res ports                              1764   14.4  -2.0   33.6            -          22.0          -         -         40.6
+vertical neighbours in a column half (vmate)          11136  11.1  -14.9  51.3            32.5       22.3          -4.9      6.0       88.5
+horizontal neighbours in one column pair (hmate, pt)  11264  8.1   -8.8   49.0            34.0       22.2          -8.2      6.2       77.7
+column 1/2 across the centre split (hmate, pt)        5632   11.3  -12.0  51.5            41.0       22.2          -8.2      6.2       76.9
+pass-through c0 to c1                                 256    2.0   -0.2   41.4            26.8       29.7          0.7       6.2       93.3
+pass-through c1 to c2                                 256    7.2   3.4    45.9            35.5       29.7          0.7       6.2       84.6
+pass-through c2 to c3                                 256    4.0   2.9    43.5            28.5       29.7          0.7       6.2       91.5
+strip launch to inner tile (bcast_a_in)               3952   15.7  -16.2  53.8            53.8       27.8          -3.0      6.5       28.1
+strip launch to outer tile (bcast_b_in, fed through)  3952   23.2  -9.4   61.9            61.9       27.8          2.5       6.5       60.9
+pt_in port to column 0                                256    -4.1  -13.9  15.6            -          -             0.7       6.2       36.4
+column 3 to pt_out port                               256    2.6   -5.3   21.9            -          27.8          -         -         33.5
+tile result to res ports                              1764   8.5   -11.4  27.9            -          22.0          -         -         28.7
 ====================================================  =====  ====  =====  ==============  =========  ============  ========  ========  ==========
 
-FF: non-common clock path of each boundary's pairs, midway, in ps. Port classes pair the tile register with the strip register nearest the strip's mean, u_launch.g_copy[1].launch_data[242]$_DFF_P_/CLK.
+FF: non-common clock path of each boundary's pairs, midway, in ps. Port classes pair the tile register with the strip register nearest the strip's mean, u_launch.g_copy[3].late_terms[25]$_DFF_P_/CLK.
 
 ====================================================  =====  ========  ================  =================  ========
 Boundary                                              Least  Greatest  Launch + capture  Divergence at      CRPR max
 ====================================================  =====  ========  ================  =================  ========
-vertical neighbours in a column half (vmate)          267.7  284.6     136.8 + 147.8     clk_half_nc0/Y     19.3
-horizontal neighbours in one column pair (hmate, pt)  310.3  354.1     177.9 + 176.2     clk_tile_east/Y    14.4
-column 1/2 across the centre split (hmate, pt)        382.9  420.9     208.2 + 212.6     clk_tile_centre/Y  10.0
-pass-through c0 to c1                                 310.3  332.9     167.3 + 165.5     clk_tile_west/Y    14.2
-pass-through c1 to c2                                 382.9  400.9     197.9 + 202.9     clk_tile_centre/Y  10.0
-pass-through c2 to c3                                 319.4  334.2     167.6 + 166.5     clk_tile_east/Y    14.4
-strip launch to inner tile (bcast_a_in)               544.8  592.5     304.6 + 287.9     clk                0.0
-strip launch to outer tile (bcast_b_in, fed through)  553.9  595.2     304.6 + 290.6     clk                0.0
-pt_in port to column 0                                550.2  562.8     277.7 + 285.0     clk                0.0
-column 3 to pt_out port                               558.0  564.8     279.8 + 285.0     clk                14.4
-tile result to res ports                              555.7  572.1     287.0 + 285.0     clk                27.7
+vertical neighbours in a column half (vmate)          267.5  284.2     145.9 + 138.3     clk_half_nc1/Y     20.1
+horizontal neighbours in one column pair (hmate, pt)  310.3  358.1     177.8 + 180.2     clk_tile_east/Y    15.0
+column 1/2 across the centre split (hmate, pt)        383.4  422.5     209.1 + 213.4     clk_tile_centre/Y  10.4
+pass-through c0 to c1                                 310.3  329.9     164.0 + 166.0     clk_tile_west/Y    14.7
+pass-through c1 to c2                                 383.4  402.5     198.8 + 203.7     clk_tile_centre/Y  10.4
+pass-through c2 to c3                                 321.2  338.1     167.6 + 170.5     clk_tile_east/Y    15.0
+strip launch to inner tile (bcast_a_in)               536.1  588.4     292.4 + 296.0     clk                0.0
+strip launch to outer tile (bcast_b_in, fed through)  543.4  590.9     292.4 + 298.5     clk                0.0
+pt_in port to column 0                                554.7  564.5     280.2 + 284.3     clk                0.0
+column 3 to pt_out port                               566.0  573.9     289.6 + 284.3     clk                10.4
+tile result to res ports                              560.1  580.0     295.7 + 284.3     clk                30.9
 ====================================================  =====  ========  ================  =================  ========
 
 
@@ -268,23 +268,23 @@ Placed cells by kind, per level and flat (the strip with 16 tiles), are given be
 ========================================================  =======  ========  =======  =========  =========  =========
 Kind                                                         Tile  Tile um2    Strip  Strip um2       Flat   Flat um2
 ========================================================  =======  ========  =======  =========  =========  =========
-registers (scan flops and latches)                          4,630   1,707.0    9,048    3,306.1     83,128   30,618.0
-clock gates                                                   204      56.5       74       20.5      3,338      924.7
-clock-tree buffers and inverters                              250      74.5      697      142.9      4,697    1,334.5
-hold repair cells (hold*)                                   1,940     127.1    8,728      659.7     39,768    2,693.9
-HB delay cells under other names                              676      43.5       13        0.8     10,829      696.3
-setup repair (rebuffer, split, clone, remap)                  751      56.5    1,551      127.0     13,567    1,031.4
-electrical repair (load_slew, max_cap, max_length, wire)      171      29.7    6,438      537.3      9,174    1,012.0
+registers (scan flops and latches)                          4,630   1,707.0    9,048    3,316.2     83,128   30,628.1
+clock gates                                                   204      56.5      416      115.2      3,680    1,019.4
+clock-tree buffers and inverters                              250      74.5      593      165.1      4,593    1,356.7
+hold repair cells (hold*)                                   1,940     127.1    3,865      278.7     34,905    2,312.9
+HB delay cells under other names                              676      43.5        2        0.1     10,818      695.5
+setup repair (rebuffer, split, clone, remap)                  751      56.5    2,157      199.8     14,173    1,104.2
+electrical repair (load_slew, max_cap, max_length, wire)      171      29.7    6,987      586.2      9,723    1,060.9
 port and feed buffers                                       1,807     152.7    2,581      223.1     31,493    2,666.3
 tie cells                                                      13       0.6    5,232      228.8      5,440      237.9
-logic                                                      19,406   2,202.4   14,529    1,237.3    325,025   36,475.6
+logic                                                      19,406   2,202.4   14,516    1,230.1    325,012   36,468.5
 tap and edge cells                                          1,252      36.5    9,535      278.0     29,567      862.2
-filler and decap cells                                    142,062   4,019.6  906,363   26,163.7  3,179,355   90,477.3
+filler and decap cells                                    142,062   4,019.6  911,118   26,303.6  3,184,110   90,617.3
 SRAM macros                                                     0       0.0        7    1,966.3          7    1,966.3
 tile instances                                                  0       0.0       16  142,580.7          0        0.0
-placed, as COMPONENTS                                     173,162   8,506.6  964,812  177,472.2  3,735,388  170,996.4
-without physical-only cells                                29,848   4,450.4   48,891    6,483.5    526,459   77,690.6
-without physical-only and tie cells                        29,835   4,449.9   43,659    6,254.6    521,019   77,452.6
+placed, as COMPONENTS                                     173,162   8,506.6  966,073  177,472.2  3,736,649  170,996.4
+without physical-only cells                                29,848   4,450.4   45,397    6,343.5    522,965   77,550.6
+without physical-only and tie cells                        29,835   4,449.9   40,165    6,114.7    517,525   77,312.7
 ========================================================  =======  ========  =======  =========  =========  =========
 
 The strip's figures leave out its 16 tiles, and macros are not counted among the cells without physical-only cells. Flat is the strip plus 16 times the tile.
@@ -323,13 +323,12 @@ A hold cell of the strip is classed alike, in this order: scan paths, then by it
 ==============  =====  ========  ===========  =======
 Class           Cells  Area um2  Also others  Touched
 ==============  =====  ========  ===========  =======
-strip to strip  3,129     225.9            0    3,145
-port to strip     399      34.7            0      399
-port to tile       66       3.8            0       66
-tile to port    3,129     257.7            0    3,129
-strip to sram      27       2.0           16       27
-scan            1,991     136.4            0    1,991
-total           8,741     660.5
+strip to strip  1,167      70.1            0    1,167
+port to strip     379      30.9            0      379
+port to tile      110       6.9            0      110
+tile to port    1,914     151.8            0    1,914
+scan              297      19.2            0      297
+total           3,867     278.9
 ==============  =====  ========  ===========  =======
 
 

@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Tile runs 20 to 26: late fields, gate copies, reset budget
-=========================================================
+==========================================================
 
 Runs tile-20 to tile-26 laid the tile out on the RTL of release 1.2, in which
 the broadcast's late fields (u and v terms, derivative mode, anisotropy limit,

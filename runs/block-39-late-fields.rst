@@ -1,11 +1,11 @@
 =========================================================
-Block runs 31 to 37: the strip's delay line and the trees
+Block runs 31 to 39: the strip's delay line and the trees
 =========================================================
 
-Runs block-31 to block-37 laid the block out again on the floorplan, pins and
+Runs block-31 to block-39 laid the block out again on the floorplan, pins and
 grid of release 1.1, with the strip's new delay line for the broadcast's late
 fields and the tiles of runs tile-21 to tile-26. Each ran from synthesis with
-4 threads (8 in detailed routing) and took about 6.5 minutes. Block-37 is the
+4 threads (8 in detailed routing) and took about 6.5 minutes. Block-39 is the
 block of release 1.2.
 
 1. What each run showed
@@ -56,7 +56,29 @@ block-37 (8f3cca6, tile-26's views)
    extraction and no step narrowed that, so none was added. Flat timing
    passed: neighbor pins at most 16.7 ps apart at SS and 10.0 ps at FF, strip
    launch registers at most 9.1 ps ahead of a tile's mean at FF, skew 65.8 ps
-   at SS and 39.4 ps at FF. Setup +30.1 ps and hold +1.5 ps in the flow.
+   at SS and 39.4 ps at FF. Setup +30.1 ps and hold +1.5 ps in the flow. The
+   census gave 50,597 hold cells flat and 3,390.1 um2, over the goals of
+   48,000 and 3,172.7 um2: 3,129 on the strip's register paths (its new delay
+   line, whose 24 stages hang on separate gates), 3,129 on the result paths to
+   the ports and 1,991 on the strip's scan paths.
+
+block-38 (not kept)
+   The strip's 74 gates copied by region as the tile's are (342 copies). The
+   strip's own tree fell from 376 to 325 ps at SS, its register paths from
+   3,129 hold cells to 1,983, but its scan paths rose from 1,991 to 3,061,
+   since the chains, stitched by place before the tree, now crossed more
+   leaves. 50,003 hold cells flat, and setup +8.8 ps in the flow.
+
+block-39 (4a9223f)
+   The gate copies, and the strip's four ``clk`` chains ordered by clock leaf
+   once the tree stands, as the tile's are (``flow/block/scan_order.tcl``;
+   each chain keeps its flops, its head and its last flop, which must not be
+   a synchronizer's first stage). Shifts between two leaves fell from 4,158
+   to 628. Setup +47.0 ps and hold +2.7 ps in the flow, flat timing and the
+   block's scan shift (``make scan-shift-block SCAN_BLOCK_LAYOUT=final``)
+   passed, and the census met every goal: 522,965 cells, 45,723 hold cells
+   and 3,008.5 um2 flat. The run in a worktree of its own and the one in the
+   main build wrote the same ``6_final.def``.
 
 2. Results
 ==========
@@ -64,23 +86,26 @@ block-37 (8f3cca6, tile-26's views)
 The figures come from each run's final report, ``make flat-timing`` and the
 census script on its layout.
 
-=============================  =========  =========  =========  =========  =========
-Figure                         block-30   block-32   block-33   block-34   block-37
-=============================  =========  =========  =========  =========  =========
-Strip registers                6,664      9,048      9,048      9,048      9,048
-Strip cells                    41,589     48,709     49,666     n/a        48,891
-Setup, flow's end              +39.5 ps   +35.0 ps   -7.6 ps    +0.6 ps    +30.1 ps
-Hold, flow's end               +2.2 ps    +1.6 ps    +2.7 ps    +2.5 ps    +1.5 ps
-Flat skew, SS / FF             80.9/34.3  n/a        108.6/49.3 52.1/29.4  65.8/39.4
-Neighbor pins, SS / FF         19.7/17.3  n/a        18.6/22.3  11.9/13.0  16.7/10.0
-Hold cells flat                96,800     n/a        51,190     48,988     50,597
-=============================  =========  =========  =========  =========  =========
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                         block-30    block-33    block-34    block-37    block-38    block-39
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+Strip registers                6,664       9,048       9,048       9,048       9,048       9,048
+Strip clock gates              74          74          74          74          416         416
+Strip cells                    41,589      49,666      n/a         48,891      48,618      45,397
+Setup, flow's end              +39.5 ps    -7.6 ps     +0.6 ps     +30.1 ps    +8.8 ps     +47.0 ps
+Hold, flow's end               +2.2 ps     +2.7 ps     +2.5 ps     +1.5 ps     +6.2 ps     +2.7 ps
+Flat skew, SS / FF             80.9/34.3   108.6/49.3  52.1/29.4   65.8/39.4   n/a         61.1/37.3
+Neighbor pins, SS / FF         19.7/17.3   18.6/22.3   11.9/13.0   16.7/10.0   n/a         16.8/7.7
+Hold cells flat                96,800      51,190      48,988      50,597      50,003      45,723
+Hold-cell area flat, um2       n/a         n/a         n/a         3,390.1     3,280.8     3,008.5
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
 
 Block-30's figures are release 1.1's (its flat timing and census). The hold
 cells of block-34 and block-37 differ mostly on the result ports (1,153 and
 3,129 in the strip): in block-37 the strip's registers sit 5 ps later against
 the tiles, and the flow reads those outputs' hold stricter than sign-off by
-the reference's clock path (specification section 7.1).
+the reference's clock path (specification section 7.1). Block-39 keeps 1,914
+there.
 
 3. The block's tile tree
 ========================
@@ -112,4 +137,4 @@ The tile tree of release 1.2 therefore keeps its levels and buffers, and the
 block's insertion fell with the tile's own: the registers of tiles and strip
 meet at 444.3 ps flat at SS (census 02: 527.6 ps).
 
-row: stage=final (release 1.2 block), wns_ps=+30.1, tns_ps=0, hold_ps=+1.5, overflow=n/a, drc=0, area_um2=6483.5
+row: stage=final (release 1.2 block), wns_ps=+47.0, tns_ps=0, hold_ps=+2.7, overflow=n/a, drc=0, area_um2=6343.5
