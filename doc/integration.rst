@@ -166,16 +166,18 @@ at FF, into the 13.5 fF (14.0 fF at FF) that the Liberty views give for
 The clock tree inside the block starts at the ``clk`` pin. The tiles of a
 column half hang on one strip buffer, and each column's half buffers stand at
 the mouth of the channel west of it, column 0's in the west edge band. The
-block's ECO measures the 16 tile clock pins on the extracted wires and puts
-buffers ahead of the early tiles until the pins are balanced, and the clock
-pins of neighbor tiles arrive at most 19.7 ps apart at either corner, against
-the specification's 20 ps bound. The strip's registers that launch to the
-tiles are reached 556.9 ps after the ``clk`` pin at SS and 326.3 ps at FF on
-average, and the tiles' clock pins 326.2 to 346.5 ps after it at SS. The skew
-over all 118,271 register clock pins of the core domain, tiles included, is
-80.9 ps at SS and 34.3 ps at FF against the specification's 100 ps. These
-figures come from the flat timing and the clock census of release 1.1. The Liberty
-views include this insertion in their arcs, which start at the clock pins.
+block's ECO measures the 16 tile clock pins on the extracted wires and puts a
+buffer ahead of an early tile only where that narrows the widest pair of
+neighbor pins at both corners. The clock pins of neighbor tiles arrive at most
+16.8 ps apart at SS and 7.7 ps at FF, against the specification's 20 ps bound.
+The strip's registers that launch to the tiles are reached 475.9 ps after the
+``clk`` pin at SS and 282.9 ps at FF on average, and the tiles' clock pins
+301.4 to 327.6 ps after it at SS. Each tile's registers sit 144.6 ps behind
+its pin at SS. The skew over all 82,895 register clock pins of the core
+domain, tiles included, is 61.1 ps at SS and 37.3 ps at FF against the
+specification's 100 ps. These figures come from the flat timing and the clock
+census of release 1.2 (census 03). The Liberty views include this insertion
+in their arcs, which start at the clock pins.
 
 6. Resets
 =========
@@ -278,14 +280,14 @@ reach the pin within the arrival plus its budget after the edge at the block's
 =======
 
 The block has 21 scan chains, given in the following table with their lengths
-in release 1.1. Every register is on a chain, the synchronizers included.
+in release 1.2. Every register is on a chain, the synchronizers included.
 
 =========  ============  ==========================================  ================
 Chains     Clock         Route                                       Flip-flops
 =========  ============  ==========================================  ================
-0 to 15    ``clk``       chains 4r to 4r + 3 through the four tiles  6,980 to 6,988,
+0 to 15    ``clk``       chains 4r to 4r + 3 through the four tiles  4,620 to 4,628,
                          of row r from west to east                  and 4 latches
-16 to 19   ``clk``       strip                                       1,623 to 1,624
+16 to 19   ``clk``       strip, ordered by clock leaf                2,219 to 2,220
 20         ``ring_clk``  ring registers                              169
 =========  ============  ==========================================  ================
 

@@ -477,12 +477,19 @@ after it leaves, and each tile's ``scan_in`` is timed against the falling
 edge. Hold between tiles in shift therefore needs no budget. After the clock
 tree the layout flow orders each chain leaf by leaf, keeping its flip-flops,
 its ``scan_in`` net and its lockup latch, so that most shifts stay under one
-leaf buffer and need no hold buffer. Both modes take the same hold budgets.
+leaf buffer and need no hold buffer. The strip's four ``clk`` chains are
+ordered the same way, each keeping its first and last flip-flop. Both modes
+take the same hold budgets.
 
 Clock gates sit behind the wrapper ``tfe_clock_gate``, whose test enable is
 ``scan_en``. The valid chain is never gated. The data registers of a stage are
 gated by the valid bit of the group being loaded into it, which is the same in
-all 16 tiles, and never by coverage. The pass-through is never gated.
+all 16 tiles, and never by coverage. The pass-through is never gated. The
+layout copies each gate once for every 24 or so nearby registers that it
+clocks, with the same clock, enable and test enable, and places each copy at
+the centre of its registers, so that registers of neighboring stages share
+their clock path down to a copy. Equivalence and sign-off's clock-gate checks
+see the copies as the RTL's gate.
 
 9. Sizes and budgets
 ====================
