@@ -238,12 +238,37 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 puts "eco: [hold_new_cells] new cells held in their regions"
 
-# Unchanged cells are locked, so that only new and resized cells move
+# Broadcast drivers far from their pins go under them, in the driver region
+set moved [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_tile_r[12]c[0-3]$} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match bcast_a_in* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} continue
+      set driver [$source getInst]
+      set box [$driver getBBox]
+      set reach [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) +
+                              abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / $dbu}]
+      if {$reach <= $eco_pin_reach} continue
+      $driver setLocation [expr {$pin_x - [[$driver getMaster] getWidth] / 2}] [$box yMin]
+      dict set moved [$driver getName] 1
+      puts [format "eco: %s moved under %s/%s, %.1f um from it" [$driver getName] [$inst getName] \
+        [[$iterm getMTerm] getName] $reach]
+    }
+  }
+}
+
+# Unchanged cells are locked, so that only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      [dict get $masters $name] eq [[$inst getMaster] getName] && ![dict exists $moved $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -61,6 +61,11 @@ set eco_hold_margin     2
 # BUFx2 kept out of this repair, sign-off read 273.6 ps there (block-30).
 set eco_slew_margin     10
 set eco_weak_buffers    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+# A broadcast driver that stands further than this from its tile pin is moved
+# under the pin. Each late_mode inverter stood 15.7 to 24.3 um away, pulled by
+# its register in the strip, and one net was routed at 24.3 um against the
+# 20 um bound (block-39); no other driver stood more than 12.2 um away.
+set eco_pin_reach       12
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
