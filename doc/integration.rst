@@ -169,12 +169,12 @@ the mouth of the channel west of it, column 0's in the west edge band. The
 block's ECO measures the 16 tile clock pins on the extracted wires and puts a
 buffer ahead of an early tile only where that narrows the widest pair of
 neighbor pins at both corners. The clock pins of neighbor tiles arrive at most
-16.8 ps apart at SS and 7.7 ps at FF, against the specification's 20 ps bound.
-The strip's registers that launch to the tiles are reached 475.9 ps after the
+16.8 ps apart at SS and 7.8 ps at FF, against the specification's 20 ps bound.
+The strip's registers that launch to the tiles are reached 475.8 ps after the
 ``clk`` pin at SS and 282.9 ps at FF on average, and the tiles' clock pins
-301.4 to 327.6 ps after it at SS. Each tile's registers sit 144.6 ps behind
+301.6 to 328.5 ps after it at SS. Each tile's registers sit 144.6 ps behind
 its pin at SS. The skew over all 82,895 register clock pins of the core
-domain, tiles included, is 61.1 ps at SS and 37.3 ps at FF against the
+domain, tiles included, is 60.7 ps at SS and 38.0 ps at FF against the
 specification's 100 ps. These figures come from the flat timing and the clock
 census of release 1.2 (census 03). The Liberty views include this insertion
 in their arcs, which start at the clock pins.

@@ -407,7 +407,7 @@ each boundary it is the capture register's late arrival less the launch
 register's early arrival less the common-path credit, which the timer gives
 with every derate in place, less the least clock-to-output. The following
 table gives these terms from census 03, on the layouts of release 1.2 (tile-26
-and block-39), with census 02's need beside them.
+and block-40), with census 02's need beside them.
 
 ==========================  ============  ============  =======  =======  =============
 Boundary                    Late less     Least clock-  Needed   Needed   Census 02,
@@ -415,7 +415,7 @@ Boundary                    Late less     Least clock-  Needed   Needed   Census
 ==========================  ============  ============  =======  =======  =============
 Vertical, column half       32.5 / 57.9   22.3 / 38.6   10.2     19.3     19.6 / 16.8
 Horizontal, column pair     34.0 / 52.9   22.2 / 40.0   11.8     12.9     20.8 / 17.1
-Columns 1 and 2             41.0 / 64.4   22.2 / 40.0   18.8     24.4     21.9 / 33.1
+Columns 1 and 2             41.7 / 65.1   22.2 / 40.0   19.5     25.1     21.9 / 33.1
 ==========================  ============  ============  =======  =======  =============
 
 The tile's tree of release 1.2 puts its registers 145 ps behind its pin at SS,
@@ -425,7 +425,7 @@ the derates open across a boundary shrank with that insertion, most across
 the centre split.
 
 The neighbor inputs keep 34 ps, which covers the boundary across the centre
-split at SS with 9.6 ps to spare for the pins' drift within the bound below. Those figures hold while the clock pins of two neighbor tiles
+split at SS with 8.9 ps to spare for the pins' drift within the bound below. Those figures hold while the clock pins of two neighbor tiles
 arrive at most 20 ps apart and a launching register is at most 10 ps ahead of
 its tile's mean (census 02: 15.3 ps and 3.7 ps). Flat timing enforces both:
 it fails when two neighbor tiles' pins arrive more than 20 ps apart at either
@@ -550,7 +550,7 @@ hold cells, 34,479 port and feed buffers (1,995 in each tile), 15,603 setup
 and 10,359 electrical repair cells, 7,216 clock buffers and 5,440 ties.
 
 Release 1.2 moved the broadcast's late fields into the strip and rebuilt both
-trees on the same outlines. Its layouts (tile-26 and block-39, census 03) came
+trees on the same outlines. Its layouts (tile-26 and block-40, census 03) came
 to the sizes of the following table.
 
 ==========================  ===============================  ===============================

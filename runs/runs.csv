@@ -58,13 +58,14 @@ tile-23,tfe_tile,bfd17ac,final (stage gates copied by region),+11.0,0,+9.9,n/a,0
 tile-24,tfe_tile,n/a,final (strip inputs 10 ps after the mean; not kept),+3.6,0,+8.6,n/a,0,4454.9,tile-26-late-fields.rst
 tile-25,tfe_tile,n/a,final (rst_n at 850 ps; not kept),+6.6,0,+0.9,n/a,0,n/a,tile-26-late-fields.rst
 tile-26,tfe_tile,142544c,final (rst_n at 800 ps; release 1.2),+5.3,0,+9.7,n/a,0,4449.9,tile-26-late-fields.rst
-block-31,sculptor_tfe,993c59b,final (strip delay line; release 1.1 tile views),-4.0,-4.0,+2.1,n/a,0,6554.0,block-39-late-fields.rst
-block-32,sculptor_tfe,cd13771,final (tile-22 views),+35.0,0,+1.6,n/a,0,6446.4,block-39-late-fields.rst
-block-33,sculptor_tfe,bfd17ac,final (tile-23 views; flat timing 3 misses),-7.6,-10.9,+2.7,n/a,0,6510.4,block-39-late-fields.rst
-block-34,sculptor_tfe,f64d93b,final (strip gates as the tiles'),+0.6,0,+2.5,n/a,0,n/a,block-39-late-fields.rst
-block-35,sculptor_tfe,n/a,final (strip after the latest tile; not kept),-544.7,-2510.5,+2.2,n/a,0,n/a,block-39-late-fields.rst
-block-36,sculptor_tfe,n/a,final (tile-25 views; flat timing 2 misses),+31.6,0,+1.2,n/a,0,n/a,block-39-late-fields.rst
-block-37,sculptor_tfe,8f3cca6,final (ECO steps by the widest neighbor pair),+30.1,0,+1.5,n/a,0,6483.5,block-39-late-fields.rst
-block-38,sculptor_tfe,n/a,final (strip gates copied by region; not kept),+8.8,0,+6.2,n/a,0,n/a,block-39-late-fields.rst
-block-39,sculptor_tfe,4a9223f,final (strip gates copied and chains by leaf; release 1.2),+47.0,0,+2.7,n/a,0,6343.5,block-39-late-fields.rst
-census-03,both,4a9223f,census of tile-26 and block-39,n/a,n/a,n/a,n/a,n/a,n/a,census-03.rst
+block-31,sculptor_tfe,993c59b,final (strip delay line; release 1.1 tile views),-4.0,-4.0,+2.1,n/a,0,6554.0,block-40-late-fields.rst
+block-32,sculptor_tfe,cd13771,final (tile-22 views),+35.0,0,+1.6,n/a,0,6446.4,block-40-late-fields.rst
+block-33,sculptor_tfe,bfd17ac,final (tile-23 views; flat timing 3 misses),-7.6,-10.9,+2.7,n/a,0,6510.4,block-40-late-fields.rst
+block-34,sculptor_tfe,f64d93b,final (strip gates as the tiles'),+0.6,0,+2.5,n/a,0,n/a,block-40-late-fields.rst
+block-35,sculptor_tfe,n/a,final (strip after the latest tile; not kept),-544.7,-2510.5,+2.2,n/a,0,n/a,block-40-late-fields.rst
+block-36,sculptor_tfe,n/a,final (tile-25 views; flat timing 2 misses),+31.6,0,+1.2,n/a,0,n/a,block-40-late-fields.rst
+block-37,sculptor_tfe,8f3cca6,final (ECO steps by the widest neighbor pair),+30.1,0,+1.5,n/a,0,6483.5,block-40-late-fields.rst
+block-38,sculptor_tfe,n/a,final (strip gates copied by region; not kept),+8.8,0,+6.2,n/a,0,n/a,block-40-late-fields.rst
+block-39,sculptor_tfe,4a9223f,final (strip gates copied and chains by leaf; one tile-pin net 24.3 um),+47.0,0,+2.7,n/a,0,6343.5,block-40-late-fields.rst
+block-40,sculptor_tfe,93f2edf,final (ECO moves far broadcast drivers; release 1.2),+45.7,0,+2.6,n/a,0,6343.5,block-40-late-fields.rst
+census-03,both,93f2edf,census of tile-26 and block-40,n/a,n/a,n/a,n/a,n/a,n/a,census-03.rst

@@ -1,11 +1,11 @@
 =========================================================
-Block runs 31 to 39: the strip's delay line and the trees
+Block runs 31 to 40: the strip's delay line and the trees
 =========================================================
 
-Runs block-31 to block-39 laid the block out again on the floorplan, pins and
+Runs block-31 to block-40 laid the block out again on the floorplan, pins and
 grid of release 1.1, with the strip's new delay line for the broadcast's late
 fields and the tiles of runs tile-21 to tile-26. Each ran from synthesis with
-4 threads (8 in detailed routing) and took about 6.5 minutes. Block-39 is the
+4 threads (8 in detailed routing) and took about 6.5 minutes. Block-40 is the
 block of release 1.2.
 
 1. What each run showed
@@ -78,7 +78,25 @@ block-39 (4a9223f)
    block's scan shift (``make scan-shift-block SCAN_BLOCK_LAYOUT=final``)
    passed, and the census met every goal: 522,965 cells, 45,723 hold cells
    and 3,008.5 um2 flat. The run in a worktree of its own and the one in the
-   main build wrote the same ``6_final.def``.
+   main build wrote the same ``6_final.def``. ``make signoff`` on a clean
+   checkout of this commit gave SIGNOFF PASS on both levels, but its own
+   check of the nets on tile pins failed: ``u_tile_r2c3/bcast_a_in[493]`` was
+   routed at 24.3 um against the 20 um bound. The net's inverter stood in the
+   driver region under the tile, 24.3 um along it from the pin, pulled by its
+   register (``u_launch.g_copy[7].late_mode``), which the floorplan leaves
+   in the strip. The late_mode inverters of five other tiles stood 15.7 to
+   18.0 um away.
+
+block-40 (93f2edf)
+   The ECO moves a broadcast driver that stands more than 12 um from its
+   tile pin under the pin before the touched nets are routed again: seven
+   drivers moved, the longest net on a tile pin is 11.0 um, and setup +45.7
+   ps and hold +2.6 ps in the flow. Two floorplans that held the launch
+   registers in the driver regions as well were tried first and not kept: with
+   all 494 registers of each tile the regions overfilled and 48 nets ran over
+   20 um (up to 54.0 um), and with only the 177 late fields' registers 56.6
+   um. Flat timing, the block's scan shift, tile cover and the census goals
+   pass on block-40, whose cells and hold cells are block-39's.
 
 2. Results
 ==========
@@ -137,4 +155,4 @@ The tile tree of release 1.2 therefore keeps its levels and buffers, and the
 block's insertion fell with the tile's own: the registers of tiles and strip
 meet at 444.3 ps flat at SS (census 02: 527.6 ps).
 
-row: stage=final (release 1.2 block), wns_ps=+47.0, tns_ps=0, hold_ps=+2.7, overflow=n/a, drc=0, area_um2=6343.5
+row: stage=final (release 1.2 block), wns_ps=+45.7, tns_ps=0, hold_ps=+2.6, overflow=n/a, drc=0, area_um2=6343.5
