@@ -11,11 +11,12 @@ M8 and M9. The core clock runs at 1.0 GHz and the register-ring clock at
 100 MHz. Ports, registers and protocols are defined in the Sculptor-TFE
 interface document and are not repeated here.
 
-Figures describe release 1.1, which was built from commit 8e0eaaa in a clean
-checkout, unless another run is named. Its layouts are those of runs tile-19
-and block-30 byte for byte. Its tile is release 1.0's, and its block has
-release 1.0's floorplan, pins and supply grid, laid out again with the flow's
-reading of the port delays brought to sign-off's.
+Figures describe release 1.2, which was built from commit 93f2edf in a clean
+checkout, unless another run is named. Its layouts are those of runs tile-26
+and block-40. Both levels keep the outlines, floorplans, pins and supply grids
+of release 1.1. The broadcast's late fields now leave the strip delayed for
+the tile stage that takes them (interface section 8.2), and the tile takes
+``rst_n`` 800 ps into the cycle.
 
 1. Characteristics
 ==================
@@ -25,19 +26,19 @@ The main figures of the block are given in the following table.
 ==================================  =========================================  ============
 Item                                Value                                      Run
 ==================================  =========================================  ============
-Block die                           441.828 x 435.780 um, 192,540 um2          release 1.1
-Tile die                            103.140 x 86.400 um, 8,911 um2             release 1.1
+Block die                           441.828 x 435.780 um, 192,540 um2          release 1.2
+Tile die                            103.140 x 86.400 um, 8,911 um2             release 1.2
 Corners                             SS 0.63 V 100 C, TT 0.70 V 25 C,
                                     FF 0.77 V 0 C
 Routing layers                      signals M1 to M7 (tiles M1 to M6),
                                     supply mesh M8 and M9
-Signal pins                         2,588                                      release 1.1
-Worst setup slack, SS               +42.8 ps (tile: +10.6 ps)                  release 1.1
-Worst hold slack, FF                +1.7 ps (tile: +9.8 ps)                    release 1.1
-Core-domain skew, flat              80.9 ps at SS, 34.3 ps at FF               release 1.1
-Power, bench workload               421.8 mW (tile: 21.26 mW)                  release 1.1
-Static IR drop                      block grid 1.27%, tile 0.356%              release 1.1
-Throughput                          1 group per cycle, 1 coefficient set       release 1.1
+Signal pins                         2,588                                      release 1.2
+Worst setup slack, SS               +55.5 ps (tile: +11.0 ps)                  release 1.2
+Worst hold slack, FF                +1.0 ps (tile: +10.3 ps)                   release 1.2
+Core-domain skew, flat              60.7 ps at SS, 38.0 ps at FF               release 1.2
+Power, bench workload               358.8 mW (tile: 16.88 mW)                  release 1.2
+Static IR drop                      block grid 1.27%, tile 0.337%              release 1.2
+Throughput                          1 group per cycle, 1 coefficient set       release 1.2
                                     per 4 cycles
 ==================================  =========================================  ============
 
@@ -131,13 +132,13 @@ The specification limits the static drop to 3% per rail and splits it between
 the levels, because their drops add: 1.5% for the block grid from the M9 pins
 to the tile pins, the strip cells and the SRAMs, and 1.5% for the tile's own
 grid. Sign-off measured 1.27% in the block grid, with each tile loaded at its
-own run's power, and 0.356% in the tile (release 1.1). The chip's drop down to
-the M9 pins is outside both shares. The two levels together take 1.63%, the
-sum of their worst points, so a chip that holds 3% from its supply to the
-cells would have 1.37% left for its grid above the block.
+own run's power, and 0.337% in the tile (release 1.2). The chip's drop down
+to the M9 pins is outside both shares. The two levels together take 1.61%,
+the sum of their worst points, so a chip that holds 3% from its supply to the
+cells would have 1.39% left for its grid above the block.
 
-The block takes 421.8 mW on the bench workload of release 1.1, with each tile
-at the 21.26 mW of its own run and the SRAMs as their Liberty view states.
+The block takes 358.8 mW on the bench workload of release 1.2, with each tile
+at the 16.88 mW of its own run and the SRAMs as their Liberty view states.
 
 5. Clocks
 =========
@@ -267,10 +268,10 @@ hand-off are written by the timer on the final layout and name the register
 nearest that mean as the ``-reference_pin`` of every port delay, so the chip
 reads them without the sign-off's helper commands. The MANIFEST gives each
 reference register with its arrival after the clock pin at SS and at FF. In
-release 1.1 the ``clk`` budgets count from
-``u_origin.s3_bias[1]$_DFF_P_/CLK``, 544.5 ps after the ``clk`` pin at SS
-and 334.6 ps at FF, and the ``ring_clk`` budgets from
-``u_ring.capture_data[28]$_DFF_P_/CLK``, 179.0 ps and 116.8 ps after the
+release 1.2 the ``clk`` budgets count from
+``u_launch.g_copy[5].launch_data[249]$_DFF_P_/CLK``, 474.2 ps after the
+``clk`` pin at SS and 292.5 ps at FF, and the ``ring_clk`` budgets from
+``u_ring.capture_data[3]$_DFF_P_/CLK``, 179.1 ps and 119.3 ps after the
 ``ring_clk`` pin. When the chip times a unit from its Liberty view, whose arcs
 start at the clock pin, each budget moves by that arrival: a ``clk`` input must
 reach the pin within the arrival plus its budget after the edge at the block's
@@ -353,6 +354,13 @@ File                               Contents
 ``MANIFEST``                       commit, notes and the SHA-256 of every file
 =================================  ===========================================================
 
+In release 1.2 the tile's LEF and timing views differ from release 1.1's. Its
+``bcast_a_in`` and ``bcast_b_in`` bits 493..317 now reach the registers of the
+tile's stages 11, 16, 22 and 24 rather than its capture register, and its
+``rst_n`` takes the reset register near the pin, which the tile's constraints
+give 800 ps of the cycle outside the tile. The block's own LEF and views are
+new with its layout. The pass-through pin order is unchanged.
+
 The MANIFEST names the commit and whether the tree was clean, and its notes say
 what the files alone do not: that the SRAMs are empty black boxes in the GDS,
 that one SPEF serves SS, TT and FF because extraction has a rules file of one
@@ -383,15 +391,15 @@ smoke SS, FF   two units instantiated from the LEF and Liberty view, ``pt_out``
 The sign-off command leaves out the following, by its own notes. The chip's
 own checks of the merged layout must cover them.
 
-* DRC ran on a sample of windows: 396 of the block's 1,980 (release 1.1) and
-  36 of the tile's 99 (release 1.1). The rules that stock blocks break too were not
-  judged, 254,154 markers in 17 rules on the block and 16,293 markers in 11
+* DRC ran on a sample of windows: 396 of the block's 1,980 and 36 of the
+  tile's 99 (release 1.2). The rules that stock blocks break too were not
+  judged, 263,357 markers in 17 rules on the block and 17,560 markers in 11
   rules on the tile.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the kit
   has no LVS deck. It took the SRAMs as their LEF pins and did not look inside
   the tile at the block level.
-* Equivalence held ``scan_en`` at 0 and rested 525 of 46,462 compare points on
-  random simulation cycles (release 1.1). The shift paths are covered by the
+* Equivalence held ``scan_en`` at 0 and rested 526 of 53,614 compare points on
+  random simulation cycles (release 1.2). The shift paths are covered by the
   project's scan-shift simulation of all 21 chains, not by a proof.
 * The SRAM has a typical-only timing view, which every corner reads with a 10%
   derate. Every figure that rests on it, such as the paths to and from the
