@@ -69,3 +69,4 @@ block-38,sculptor_tfe,n/a,final (strip gates copied by region; not kept),+8.8,0,
 block-39,sculptor_tfe,4a9223f,final (strip gates copied and chains by leaf; one tile-pin net 24.3 um),+47.0,0,+2.7,n/a,0,6343.5,block-40-late-fields.rst
 block-40,sculptor_tfe,93f2edf,final (ECO moves far broadcast drivers; release 1.2),+45.7,0,+2.6,n/a,0,6343.5,block-40-late-fields.rst
 census-03,both,93f2edf,census of tile-26 and block-40,n/a,n/a,n/a,n/a,n/a,n/a,census-03.rst
+release-1.2,both,93f2edf,release (make signoff PASS at both levels with every own check; tile and block --release PASS),+55.5,0,+1.0,n/a,0,6343.5,release-1.2.rst
