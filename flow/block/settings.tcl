@@ -49,9 +49,15 @@ set hold_margin         15
 # coupling and variation: 979 endpoints and 1,066 buffers at 5 ps in block-05,
 # which took the pass-through into column 0 from -4 to -50 ps of setup.
 # Sign-off's extraction then read one strip scan path 1.2 ps worse than the
-# ECO did (block-24: -0.1 ps at FF), so the ECO keeps 2 ps, with setup now
-# 40 ps clear.
-set eco_hold_margin     2
+# ECO did (block-24: -0.1 ps at FF), so the ECO kept 2 ps. In block-40 the
+# shift from u_launch.g_copy[4].launch_valid into late_limit[2], an ungated
+# leaf into a clock gate's leaf about 30 ps later at FF once reconvergence is
+# credited, read +16.7 ps on the tree stage's placement estimates, so that
+# stage's 15 ps repair passed it by; the ECO read +2.6 ps on the routed wires
+# and left it, and sign-off read +0.96 ps, 1.6 ps below the ECO. The ECO
+# therefore keeps 5 ps: in block-40 it read 9 endpoints between 2 and 5.5 ps,
+# all in the strip, with setup 45 ps clear.
+set eco_hold_margin     5
 # The ECO's slew repair keeps a tenth of each limit in hand, and adds no
 # buffer weaker than BUFx3. Sign-off's timer read feed_r3c2_scan_en15645/A at
 # 333 ps against the 320 ps limit at SS (block-26), where the ECO read 285 ps
