@@ -455,10 +455,15 @@ The tiles of a column half hang on one strip buffer. Each column's half
 buffers stand at the mouth of the channel west of it, column 0's in the west
 edge band, and the centre buffer stands midway between the two pair buffers.
 The router can still send one long half net up another channel, so the
-block's ECO measures the 16 pins on the extracted wires and puts buffers ahead
-of each early tile's leaf, and then ahead of the strip's tree, until the pins
-are within half a buffer of the latest and the strip's registers lead the
-tiles' by under 8 ps.
+block's ECO measures the 16 pins on the extracted wires and puts a buffer
+ahead of a tile's leaf where that narrows the widest neighbor pair over both
+corners. It then puts buffers ahead of the strip's tree while the strip's
+registers lead the tiles' by 8 ps or more at a corner and a buffer narrows
+the two means' widest gap over both corners: the tiles' channel wire takes as
+long at FF as at SS, so the strip that leads at FF trails at SS. The tile
+tree's wires take twice the spacing on M6 and M7, so that a signal routed
+late, by the ECO, cannot take the track beside them: one such neighbor over
+50 um had put a tile's pin 7 ps later at FF.
 
 8. Test and low power
 =====================

@@ -193,6 +193,8 @@ foreach name $tile_cells {
   set_dont_touch [get_nets ${name}_net]
 }
 set_net_routing -layers M6-M7 [get_nets [lmap name $tile_cells { string cat $name _net }]]
+create_ndr -name tile_clock -spacing $clock_tile_spacing
+foreach name $tile_cells { assign_ndr -ndr tile_clock -net ${name}_net }
 puts "cts: [llength $tile_cells] tile tree buffers placed"
 puts "cts: [hold_new_cells] new cells held in their regions"
 detailed_placement

@@ -167,13 +167,26 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 if {[llength $strip_first] != 1} { error "eco: the strip's tree on clk is not one cell: $strip_first" }
 set tile_clock_pins [lmap tile $tiles { [$block findInst $tile] findITerm clk }]
 set strip_steps 0
+# The strip's tree is stepped while its registers lead the tiles' by 8 ps or
+# more at a corner, and only where the step narrows the two means' widest gap
+# over both corners. The tiles' channel wire takes as long at FF as at SS, so
+# the strip trails at SS where it leads at FF: in block-42 it led by 9.9 ps at
+# FF and trailed by 14.9 ps at SS, and a step (about 20 and 12 ps) would have
+# left it 34.9 ps behind at SS, which took the flat skew at SS from 57.8 to
+# 82.2 ps and the res_* output hold in flat timing from 16.2 to 4.1 ps.
 while {$strip_steps < 4} {
   set lead 0.0
+  set leads {}
   foreach scene {slow fast} {
     lassign [clock_means $scene] strip_mean tile_mean
+    lappend leads [expr {$tile_mean - $strip_mean}]
     set lead [expr {max($lead, $tile_mean - $strip_mean)}]
   }
   if {$lead < 8} break
+  set apart [tcl::mathfunc::max {*}[lmap value $leads { expr {abs($value)} }]]
+  set after [tcl::mathfunc::max {*}[lmap value $leads delay $step { expr {abs($value - $delay)} }]]
+  puts [format "eco: the strip leads the tiles by %.1f ps at SS and %.1f ps at FF, %.1f ps apart at most after a step" {*}$leads $after]
+  if {$after >= $apart} break
   set strip_first [step_ahead $strip_first clk_balance_[incr step_count]]
   incr strip_steps
 }

@@ -31,6 +31,14 @@ set clock_max_slew      70
 # The tiles' stage gates, as their flow sizes and copies them
 set clock_gate_cell     ICGx2_ASAP7_75t_L
 set clock_gate_sinks    24
+# The tile tree's channel wires run up to 180 um on M6 and M7 beside signal
+# tracks. With the ECO's hold margin at 5 ps, its router put the scan enable
+# feed of u_tile_r0c0 on the M6 track next to that tile's clock wire for
+# 50 um (five tracks away in block-40): 3.2 fF more on the net, the pin 7 ps
+# later at FF, and the strip's launch registers 28.4 ps ahead of the tile's
+# mean against flat timing's 25 ps bound (block-41). Twice the spacing on
+# these wires keeps the next signal a track further away.
+set clock_tile_spacing  {M6:M7 *2}
 # Last strip buffer of each column half, band buffer of each outer tile, and
 # the buffer at each SRAM's clock pins
 set clock_half_buffer   BUFx16f_ASAP7_75t_L
@@ -56,7 +64,7 @@ set hold_margin         15
 # stage's 15 ps repair passed it by; the ECO read +2.6 ps on the routed wires
 # and left it, and sign-off read +0.96 ps, 1.6 ps below the ECO. The ECO
 # therefore keeps 5 ps: in block-40 it read 9 endpoints between 2 and 5.5 ps,
-# all in the strip, with setup 45 ps clear.
+# all in the strip, with setup 45 ps clear. Block-42: +4.7 ps in the flow.
 set eco_hold_margin     5
 # The ECO's slew repair keeps a tenth of each limit in hand, and adds no
 # buffer weaker than BUFx3. Sign-off's timer read feed_r3c2_scan_en15645/A at
