@@ -25,7 +25,7 @@ census_env = CENSUS_CORNER='$(1)' CENSUS_LIBS='$(KIT_LIBS_$(1)) $(SRAM_LIB)' CEN
     CENSUS_TILE_SPEF='$(CENSUS_TILE_SPEF)' CENSUS_BLOCK_SPEF='$(CENSUS_BLOCK_SPEF)' \
     CENSUS_RAW='$(CENSUS)/$(1).raw.part'
 
-$(CENSUS)/%.raw: $(CENSUS_INPUTS) $(CENSUS_SCRIPTS)/census.tcl $(CENSUS_SDC)
+$(CENSUS)/%.raw: $(CENSUS_INPUTS) $(CENSUS_SCRIPTS)/census.tcl $(CENSUS_SCRIPTS)/link.tcl $(CENSUS_SDC)
 	@mkdir -p $(CENSUS)
 	@echo "census: clock $*"
 	@start=$$(date +%s); \

@@ -89,7 +89,7 @@ flat_timing_env = FLAT_CORNER='$(1)' FLAT_LIBS='$(KIT_LIBS_$(1)) $(SRAM_LIB)' FL
     FLAT_TILE_SPEF='$(FLAT_TILE_SPEF)' FLAT_BLOCK_SPEF='$(FLAT_BLOCK_SPEF)' \
     FLAT_REPORT='$(FLAT_RUN)/$(1).rpt' FLAT_PATHS='$(FLAT_RUN)/$(1).paths.rpt' FLAT_BUDGETS='$(FLAT_BUDGETS)'
 
-$(FLAT_RUN)/stamp/timing_%: $(FLAT_INPUTS) $(FLAT_SCRIPTS)/timing.tcl $(FLAT_SDC) \
+$(FLAT_RUN)/stamp/timing_%: $(FLAT_INPUTS) $(FLAT_SCRIPTS)/timing.tcl $(FLAT_SCRIPTS)/link.tcl $(FLAT_SDC) \
                             $(FLAT_BUDGET_CONFIG) $(FLAT_BUDGET_INCLUDE) scripts/flat_check.py FORCE
 	$(call stamp,$(call flat_timing_env,$*))
 

@@ -82,7 +82,7 @@ handoff_liberty_env = $(call handoff_flat_env,$(1)) HANDOFF_SDC='$(HANDOFF_VIEW_
     HANDOFF_LIB_NAME='sculptor_tfe_$(1)' HANDOFF_LIB='$(HANDOFF_WORK)/sculptor_tfe_$(1).lib'
 
 $(HANDOFF_STAMP)/liberty_%: $(HANDOFF_FLAT) $(HANDOFF_VIEW_SDC) $(HANDOFF_SCRIPTS)/liberty.tcl \
-        $(HANDOFF_SCRIPTS)/flat.tcl FORCE
+        $(HANDOFF_SCRIPTS)/flat.tcl flow/flat/link.tcl FORCE
 	$(call stamp,$(call handoff_liberty_env,$*))
 
 $(HANDOFF_WORK)/sculptor_tfe_%.lib: $(HANDOFF_STAMP)/liberty_%
@@ -112,7 +112,7 @@ handoff_compare_env = HANDOFF_CORNER='$(call upper,$(1))' HANDOFF_COMPARE_SDC='$
     HANDOFF_REPORT='$(2)'
 
 $(HANDOFF_COMPARE)/flat_%.rpt: $(HANDOFF_FLAT) $(HANDOFF_BLOCK_OUT).func.sdc $(HANDOFF_SCRIPTS)/compare.tcl \
-        $(HANDOFF_SCRIPTS)/compare.sdc $(HANDOFF_SCRIPTS)/flat.tcl | $(HANDOFF_WORK)/sculptor_tfe_ff.lib
+        $(HANDOFF_SCRIPTS)/compare.sdc $(HANDOFF_SCRIPTS)/flat.tcl flow/flat/link.tcl | $(HANDOFF_WORK)/sculptor_tfe_ff.lib
 	@mkdir -p $(@D)
 	@$(call handoff_compare_env,$*,$@.part) $(call handoff_flat_env,$*) HANDOFF_SIDE=flat \
 	     HANDOFF_BLOCK_SDC='$(HANDOFF_BLOCK_OUT).func.sdc' \

@@ -21,26 +21,9 @@ foreach lib $::env(CENSUS_LIBS) {
   read_liberty $lib
 }
 
-read_verilog $::env(CENSUS_TILE_NETLIST)
-read_verilog $::env(CENSUS_BLOCK_NETLIST)
-if {![link_design -hier -no_black_boxes sculptor_tfe]} {
-  error "link_design: sculptor_tfe did not link"
-}
-
-set tiles {}
-foreach row {0 1 2 3} {
-  foreach col {0 1 2 3} {
-    if {[get_property [get_cells u_tile_r${row}c${col}] ref_name] ne "tfe_tile"} {
-      error "u_tile_r${row}c${col} is no tfe_tile"
-    }
-    lappend tiles u_tile_r${row}c${col}
-  }
-}
-
-read_spef $::env(CENSUS_BLOCK_SPEF)
-foreach tile $tiles {
-  read_spef -path $tile $::env(CENSUS_TILE_SPEF)
-}
+source [file join [file dirname [info script]] link.tcl]
+set tiles [link_flat $::env(CENSUS_TILE_NETLIST) $::env(CENSUS_BLOCK_NETLIST) \
+             $::env(CENSUS_BLOCK_SPEF) $::env(CENSUS_TILE_SPEF)]
 
 # ------------------------------------------------------------------------------
 # Constraints

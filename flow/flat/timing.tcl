@@ -15,7 +15,7 @@ proc ps {seconds} {
 }
 
 # ------------------------------------------------------------------------------
-# Libraries and netlists
+# Libraries, netlists and parasitics
 # ------------------------------------------------------------------------------
 
 # One corner a session, so that no view takes another corner's delays
@@ -23,33 +23,9 @@ foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
 
-read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_BLOCK_NETLIST)
-if {![link_design -hier -no_black_boxes sculptor_tfe]} {
-  error "link_design: sculptor_tfe did not link"
-}
-
-# Strip buffers beside the tiles are named u_tile_r0c0_14627 and so on, so
-# the tiles are named one by one.
-set tiles {}
-foreach row {0 1 2 3} {
-  foreach col {0 1 2 3} {
-    set tile [get_cells u_tile_r${row}c${col}]
-    if {[get_property $tile ref_name] ne "tfe_tile"} {
-      error "u_tile_r${row}c${col} is no tfe_tile"
-    }
-    lappend tiles $tile
-  }
-}
-
-# ------------------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------------------
-
-read_spef $::env(FLAT_BLOCK_SPEF)
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-}
+source [file join [file dirname [info script]] link.tcl]
+set tiles [lmap name [link_flat $::env(FLAT_TILE_NETLIST) $::env(FLAT_BLOCK_NETLIST) \
+                        $::env(FLAT_BLOCK_SPEF) $::env(FLAT_TILE_SPEF)] { get_cells $name }]
 
 # ------------------------------------------------------------------------------
 # Constraints
