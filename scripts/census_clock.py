@@ -298,7 +298,7 @@ def class_rows(corner, found):
         if not chosen and key not in clock_to_output:
             continue
         differences, derated, credited, lengths = [], [], [], []
-        for launch, capture in chosen:
+        for launch, capture in sorted(chosen):
             if location(launch) == "port":
                 difference = corner.mid(capture) - reference
                 hold_view = corner.times(capture)[1] - reference
