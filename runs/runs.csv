@@ -70,3 +70,5 @@ block-39,sculptor_tfe,4a9223f,final (strip gates copied and chains by leaf; one 
 block-40,sculptor_tfe,93f2edf,final (ECO moves far broadcast drivers; release 1.2),+45.7,0,+2.6,n/a,0,6343.5,block-40-late-fields.rst
 census-03,both,93f2edf,census of tile-26 and block-40,n/a,n/a,n/a,n/a,n/a,n/a,census-03.rst
 release-1.2,both,93f2edf,release (make signoff PASS at both levels with every own check; tile and block --release PASS),+55.5,0,+1.0,n/a,0,6343.5,release-1.2.rst
+block-41,sculptor_tfe,45ed843,final (ECO hold margin 5 ps; flat timing failed the strip lead at FF),+46.1,0,+5.2,n/a,0,6347.0,block-41-42-hold-margin.rst
+block-42,sculptor_tfe,f95a784,final (tile tree at twice the spacing; strip stepped only where the gap narrows),+49.6,0,+4.7,n/a,0,6342.4,block-41-42-hold-margin.rst
