@@ -11,10 +11,11 @@ M8 and M9. The core clock runs at 1.0 GHz and the register-ring clock at
 100 MHz. Ports, registers and protocols are defined in the Sculptor-TFE
 interface document and are not repeated here.
 
-Figures describe release 1.2, which was built from commit 93f2edf in a clean
-checkout, unless another run is named. Its layouts are those of runs tile-26
-and block-40. Both levels keep the outlines, floorplans, pins and supply grids
-of release 1.1. The broadcast's late fields now leave the strip delayed for
+Figures describe release 1.2.1, which was built from commit f95a784 in a
+clean checkout, unless another run is named. Its layouts are those of runs
+tile-26 and block-42; release 1.2.1 changes only the block's layout flow, and
+its tile is release 1.2's. Both levels keep the outlines, floorplans, pins and
+supply grids of release 1.1. The broadcast's late fields now leave the strip delayed for
 the tile stage that takes them (interface section 8.2), and the tile takes
 ``rst_n`` 800 ps into the cycle.
 
@@ -23,24 +24,24 @@ the tile stage that takes them (interface section 8.2), and the tile takes
 
 The main figures of the block are given in the following table.
 
-==================================  =========================================  ============
+==================================  =========================================  =============
 Item                                Value                                      Run
-==================================  =========================================  ============
-Block die                           441.828 x 435.780 um, 192,540 um2          release 1.2
-Tile die                            103.140 x 86.400 um, 8,911 um2             release 1.2
+==================================  =========================================  =============
+Block die                           441.828 x 435.780 um, 192,540 um2          release 1.2.1
+Tile die                            103.140 x 86.400 um, 8,911 um2             release 1.2.1
 Corners                             SS 0.63 V 100 C, TT 0.70 V 25 C,
                                     FF 0.77 V 0 C
 Routing layers                      signals M1 to M7 (tiles M1 to M6),
                                     supply mesh M8 and M9
-Signal pins                         2,588                                      release 1.2
-Worst setup slack, SS               +55.5 ps (tile: +11.0 ps)                  release 1.2
-Worst hold slack, FF                +1.0 ps (tile: +10.3 ps)                   release 1.2
-Core-domain skew, flat              60.7 ps at SS, 38.0 ps at FF               release 1.2
-Power, bench workload               358.8 mW (tile: 16.88 mW)                  release 1.2
-Static IR drop                      block grid 1.27%, tile 0.337%              release 1.2
-Throughput                          1 group per cycle, 1 coefficient set       release 1.2
+Signal pins                         2,588                                      release 1.2.1
+Worst setup slack, SS               +59.9 ps (tile: +11.0 ps)                  release 1.2.1
+Worst hold slack, FF                +3.2 ps (tile: +10.3 ps)                   release 1.2.1
+Core-domain skew, flat              57.8 ps at SS, 33.7 ps at FF               release 1.2.1
+Power, bench workload               358.8 mW (tile: 16.88 mW)                  release 1.2.1
+Static IR drop                      block grid 1.27%, tile 0.337%              release 1.2.1
+Throughput                          1 group per cycle, 1 coefficient set       release 1.2.1
                                     per 4 cycles
-==================================  =========================================  ============
+==================================  =========================================  =============
 
 2. Placement and orientation
 ============================
@@ -132,12 +133,12 @@ The specification limits the static drop to 3% per rail and splits it between
 the levels, because their drops add: 1.5% for the block grid from the M9 pins
 to the tile pins, the strip cells and the SRAMs, and 1.5% for the tile's own
 grid. Sign-off measured 1.27% in the block grid, with each tile loaded at its
-own run's power, and 0.337% in the tile (release 1.2). The chip's drop down
+own run's power, and 0.337% in the tile (release 1.2.1). The chip's drop down
 to the M9 pins is outside both shares. The two levels together take 1.61%,
 the sum of their worst points, so a chip that holds 3% from its supply to the
 cells would have 1.39% left for its grid above the block.
 
-The block takes 358.8 mW on the bench workload of release 1.2, with each tile
+The block takes 358.8 mW on the bench workload of release 1.2.1, with each tile
 at the 16.88 mW of its own run and the SRAMs as their Liberty view states.
 
 5. Clocks
@@ -167,17 +168,20 @@ at FF, into the 13.5 fF (14.0 fF at FF) that the Liberty views give for
 The clock tree inside the block starts at the ``clk`` pin. The tiles of a
 column half hang on one strip buffer, and each column's half buffers stand at
 the mouth of the channel west of it, column 0's in the west edge band. The
-block's ECO measures the 16 tile clock pins on the extracted wires and puts a
-buffer ahead of an early tile only where that narrows the widest pair of
-neighbor pins at both corners. The clock pins of neighbor tiles arrive at most
-16.8 ps apart at SS and 7.8 ps at FF, against the specification's 20 ps bound.
-The strip's registers that launch to the tiles are reached 475.8 ps after the
-``clk`` pin at SS and 282.9 ps at FF on average, and the tiles' clock pins
-301.6 to 328.5 ps after it at SS. Each tile's registers sit 144.6 ps behind
-its pin at SS. The skew over all 82,895 register clock pins of the core
-domain, tiles included, is 60.7 ps at SS and 38.0 ps at FF against the
-specification's 100 ps. These figures come from the flat timing and the clock
-census of release 1.2 (census 03). The Liberty views include this insertion
+wires of this tree take twice the spacing on M6 and M7, so that no signal runs
+on the track beside them. The block's ECO measures the 16 tile clock pins on
+the extracted wires and puts a buffer ahead of an early tile only where that
+narrows the widest pair of neighbor pins at both corners, and one ahead of the
+strip's tree only where that narrows the gap between the strip's and the
+tiles' mean at both corners. The clock pins of neighbor tiles arrive at most
+16.7 ps apart at SS and 10.3 ps at FF, against the specification's 20 ps
+bound. The strip's registers that launch to the tiles are reached 471.3 ps
+after the ``clk`` pin at SS and 279.3 ps at FF on average, and the tiles'
+clock pins 296.9 to 327.6 ps after it at SS. Each tile's registers sit
+144.6 ps behind its pin at SS. The skew over all 82,895 register clock pins of
+the core domain, tiles included, is 57.8 ps at SS and 33.7 ps at FF against
+the specification's 100 ps. These figures come from the flat timing and the
+clock census of release 1.2.1 (census 04). The Liberty views include this insertion
 in their arcs, which start at the clock pins.
 
 6. Resets
@@ -268,10 +272,10 @@ hand-off are written by the timer on the final layout and name the register
 nearest that mean as the ``-reference_pin`` of every port delay, so the chip
 reads them without the sign-off's helper commands. The MANIFEST gives each
 reference register with its arrival after the clock pin at SS and at FF. In
-release 1.2 the ``clk`` budgets count from
-``u_launch.g_copy[5].launch_data[249]$_DFF_P_/CLK``, 474.2 ps after the
-``clk`` pin at SS and 292.5 ps at FF, and the ``ring_clk`` budgets from
-``u_ring.capture_data[3]$_DFF_P_/CLK``, 179.1 ps and 119.3 ps after the
+release 1.2.1 the ``clk`` budgets count from
+``u_launch.g_copy[7].launch_data[150]$_DFF_P_/CLK``, 468.0 ps after the
+``clk`` pin at SS and 288.3 ps at FF, and the ``ring_clk`` budgets from
+``u_ring.capture_data[3]$_DFF_P_/CLK``, 179.2 ps and 119.5 ps after the
 ``ring_clk`` pin. When the chip times a unit from its Liberty view, whose arcs
 start at the clock pin, each budget moves by that arrival: a ``clk`` input must
 reach the pin within the arrival plus its budget after the edge at the block's
@@ -281,7 +285,7 @@ reach the pin within the arrival plus its budget after the edge at the block's
 =======
 
 The block has 21 scan chains, given in the following table with their lengths
-in release 1.2. Every register is on a chain, the synchronizers included.
+in release 1.2.1. Every register is on a chain, the synchronizers included.
 
 =========  ============  ==========================================  ================
 Chains     Clock         Route                                       Flip-flops
@@ -359,7 +363,9 @@ In release 1.2 the tile's LEF and timing views differ from release 1.1's. Its
 tile's stages 11, 16, 22 and 24 rather than its capture register, and its
 ``rst_n`` takes the reset register near the pin, which the tile's constraints
 give 800 ps of the cycle outside the tile. The block's own LEF and views are
-new with its layout. The pass-through pin order is unchanged.
+new with its layout. The pass-through pin order is unchanged. Release 1.2.1
+keeps release 1.2's tile and its views, and the block's LEF; the block's
+layout, netlist, parasitics, constraints and timing views are new.
 
 The MANIFEST names the commit and whether the tree was clean, and its notes say
 what the files alone do not: that the SRAMs are empty black boxes in the GDS,
@@ -392,14 +398,14 @@ The sign-off command leaves out the following, by its own notes. The chip's
 own checks of the merged layout must cover them.
 
 * DRC ran on a sample of windows: 396 of the block's 1,980 and 36 of the
-  tile's 99 (release 1.2). The rules that stock blocks break too were not
-  judged, 263,357 markers in 17 rules on the block and 17,560 markers in 11
+  tile's 99 (release 1.2.1). The rules that stock blocks break too were not
+  judged, 263,002 markers in 17 rules on the block and 17,560 markers in 11
   rules on the tile.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the kit
   has no LVS deck. It took the SRAMs as their LEF pins and did not look inside
   the tile at the block level.
 * Equivalence held ``scan_en`` at 0 and rested 526 of 53,614 compare points on
-  random simulation cycles (release 1.2). The shift paths are covered by the
+  random simulation cycles (release 1.2.1). The shift paths are covered by the
   project's scan-shift simulation of all 21 chains, not by a proof.
 * The SRAM has a typical-only timing view, which every corner reads with a 10%
   derate. Every figure that rests on it, such as the paths to and from the

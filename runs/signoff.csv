@@ -1,19 +1,19 @@
 name,figure,value
 sculptor_tfe,bench_groups_per_cycle,1
 sculptor_tfe,bench_sets_per_cycle,0.25
-sculptor_tfe,cell_area_um2,6343.54
+sculptor_tfe,cell_area_um2,6342.43
 sculptor_tfe,core_area_um2,192540
 sculptor_tfe,die_area_um2,192540
 sculptor_tfe,excepted_endpoints,144
 sculptor_tfe,exceptions,16
-sculptor_tfe,hold_slack_ns,0.000956
+sculptor_tfe,hold_slack_ns,0.003216
 sculptor_tfe,max_delays_ns,11
 sculptor_tfe,period_ns,1
-sculptor_tfe,power_mw,358.797
-sculptor_tfe,setup_slack_ns,0.055451
+sculptor_tfe,power_mw,358.808
+sculptor_tfe,setup_slack_ns,0.059866
 sculptor_tfe,synth_cells,23691
 sculptor_tfe,timed_endpoints,66842
-sculptor_tfe,wire_length_um,735038
+sculptor_tfe,wire_length_um,735157
 tfe_tile,bench_groups_per_cycle,1
 tfe_tile,bench_sets_per_cycle,0.25
 tfe_tile,cell_area_um2,4450.44
