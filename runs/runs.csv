@@ -73,3 +73,4 @@ release-1.2,both,93f2edf,release (make signoff PASS at both levels with every ow
 block-41,sculptor_tfe,45ed843,final (ECO hold margin 5 ps; flat timing failed the strip lead at FF),+46.1,0,+5.2,n/a,0,6347.0,block-41-42-hold-margin.rst
 block-42,sculptor_tfe,f95a784,final (tile tree at twice the spacing; strip stepped only where the gap narrows),+49.6,0,+4.7,n/a,0,6342.4,block-41-42-hold-margin.rst
 census-04,both,f95a784,census of tile-26 and block-42,n/a,n/a,n/a,n/a,n/a,n/a,census-04.rst
+release-1.2.1,both,f95a784,release (make signoff PASS at both levels with every own check; block --release PASS; tile of release 1.2),+59.9,0,+3.2,n/a,0,6342.4,release-1.2.1.rst
