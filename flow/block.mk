@@ -107,7 +107,7 @@ $(BLOCK)/1_synth.v: $(BLOCK_STAMP)/1_synth
 # Layout stages
 # -----------------------------------------------------------------------------
 BLOCK_FLOORPLAN := $(addprefix $(BLOCK_SCRIPTS)/,read.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
-BLOCK_COMMON    := $(BLOCK_SCRIPTS)/load.tcl $(BLOCK_SCRIPTS)/settings.tcl $(BLOCK_SCRIPTS)/ports.tcl flow/ports.tcl $(BLOCK_SDC) $(BLOCK_TILE_LEF)
+BLOCK_COMMON    := $(BLOCK_SCRIPTS)/load.tcl $(BLOCK_SCRIPTS)/settings.tcl $(BLOCK_SCRIPTS)/ports.tcl flow/ports.tcl flow/stage.tcl $(BLOCK_SDC) $(BLOCK_TILE_LEF)
 BLOCK_TREE      := $(BLOCK_SCRIPTS)/regions.tcl $(BLOCK_SCRIPTS)/report.tcl $(BLOCK_SCRIPTS)/means.tcl $(BLOCK_TILE_LIB_FF) \
                    constraints/sculptor_tfe.scan_shift.sdc
 

@@ -5,21 +5,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 
-# Pins of each signal net: cell, master and place of every one
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-                         [$inst getOrient] [[$iterm getMTerm] getName]]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
 
 # ------------------------------------------------------------------------------
 # Repair on extracted wires

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] .. stage.tcl]
 
 # From the clock tree on, hold is repaired at the fast corner, so those
 # stages read both corners. The SRAM has a typical view only, taken in both.
@@ -41,19 +42,3 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(KIT_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# extract_parasitics annotates the first corner only, and the fast one was
-# then timed without wires: a tile clock pin at 58 ps for 290, and the ECO put
-# 1,138 hold buffers on 129 endpoints. The wires go through a SPEF to both.
-proc extract_corners {} {
-  extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
-  if {[info exists ::env(KIT_LIBS_FAST)]} {
-    write_spef $::env(STAGE_OUT).spef
-    read_spef -corner slow $::env(STAGE_OUT).spef
-    read_spef -corner fast $::env(STAGE_OUT).spef
-  }
-}
-
-proc write_stage {} {
-  write_db  $::env(STAGE_OUT).odb
-  write_def $::env(STAGE_OUT).def
-}

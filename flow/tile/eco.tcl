@@ -6,24 +6,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
 
-# Pins of each signal net: cell, master and place of every one
-proc net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set entries {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend entries [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-                                 [$inst getOrient] [[$iterm getMTerm] getName]]
-        }
-        dict set pins [$net getName] [lsort $entries]
-    }
-    return $pins
-}
-
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. ports.tcl]
+source [file join [file dirname [info script]] .. stage.tcl]
 
 # From the clock tree on, hold is repaired at the fast corner, so those
 # stages read both corners.
@@ -41,18 +42,3 @@ proc repair_setup {} {
     unset_dont_touch $port_nets
 }
 
-# extract_parasitics annotates the first corner only, so the wires reach the
-# fast corner through a SPEF, as they do in sign-off.
-proc extract_corners {} {
-    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
-    if {[info exists ::env(KIT_LIBS_FAST)]} {
-        write_spef $::env(STAGE_OUT).spef
-        read_spef -corner slow $::env(STAGE_OUT).spef
-        read_spef -corner fast $::env(STAGE_OUT).spef
-    }
-}
-
-proc write_stage {} {
-    write_db  $::env(STAGE_OUT).odb
-    write_def $::env(STAGE_OUT).def
-}

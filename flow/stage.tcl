@@ -1,0 +1,39 @@
+# ==============================================================================
+# stage.tcl : stage helpers of the tile and block flows
+# ==============================================================================
+# Sourced by each level's load.tcl.
+
+# extract_parasitics annotates the first corner only, and the fast one was
+# then timed without wires: a tile clock pin at 58 ps for 290, and the block's
+# ECO put 1,138 hold buffers on 129 endpoints. The wires reach both corners
+# through a SPEF, as they do in sign-off.
+proc extract_corners {} {
+  extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
+  if {[info exists ::env(KIT_LIBS_FAST)]} {
+    write_spef $::env(STAGE_OUT).spef
+    read_spef -corner slow $::env(STAGE_OUT).spef
+    read_spef -corner fast $::env(STAGE_OUT).spef
+  }
+}
+
+proc write_stage {} {
+  write_db  $::env(STAGE_OUT).odb
+  write_def $::env(STAGE_OUT).def
+}
+
+# Pins of each signal net: cell, master and place of every one. An ECO
+# compares them before and after its edits to find the nets to route again.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+                         [$inst getOrient] [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
