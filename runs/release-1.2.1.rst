@@ -257,3 +257,14 @@ Static drop, block grid            1.27%               1.27%
   levels, output setup at FF reads about 40 ps more loosely in the flow than
   in sign-off, the extraction gap on the strip's worst path, and the SRAM row
   trial.
+
+7. After the release
+====================
+
+Commit fc30191 moved the stage helpers that the tile's and the block's flows
+each held (extraction to both corners, the stage database, an ECO's pins of
+each net) into one script, ``flow/stage.tcl``. Both levels were run again
+from the floorplan in the working tree, and their final DEF, GDS and
+netlists and the tile's LEF and Liberty views came out byte for byte as in
+the release (``sha256sum -c`` against the files of block-42 and tile-26). No
+sign-off was run on it, since the layouts are the release's.
