@@ -37,3 +37,39 @@ proc net_pins {block} {
   }
   return $pins
 }
+
+# Cells whose master is unchanged and that were not moved on purpose are
+# locked, so that the legalizer moves only new, resized and moved cells.
+# Returns how many stayed in place.
+proc place_changed_cells {block masters {moved {}}} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName] && ![dict exists $moved $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $locked]
+}
+
+# A net is touched when a pin joined or left it, or a cell on it was moved,
+# resized or turned. Its wires go, and the router draws it again. Returns how
+# many nets were touched.
+proc unroute_touched_nets {block before} {
+  set touched 0
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  return $touched
+}
