@@ -261,10 +261,12 @@ Static drop, block grid            1.27%               1.27%
 7. After the release
 ====================
 
-Commit fc30191 moved the stage helpers that the tile's and the block's flows
-each held (extraction to both corners, the stage database, an ECO's pins of
-each net) into one script, ``flow/stage.tcl``. Both levels were run again
-from the floorplan in the working tree, and their final DEF, GDS and
-netlists and the tile's LEF and Liberty views came out byte for byte as in
-the release (``sha256sum -c`` against the files of block-42 and tile-26). No
-sign-off was run on it, since the layouts are the release's.
+Commits fc30191 and ca1b039 moved the stage helpers that the tile's and the
+block's flows each held (extraction to both corners, the stage database, an
+ECO's pins of each net, its locking of unchanged cells around legalization
+and its unrouting of the touched nets) into one script, ``flow/stage.tcl``.
+After each, both levels were run again from the floorplan in the working
+tree, and their final DEF, GDS and netlists and the tile's LEF and Liberty
+views came out byte for byte as in the release (``sha256sum -c`` against the
+files of block-42 and tile-26). No sign-off was run on them, since the
+layouts are the release's.
