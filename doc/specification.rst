@@ -248,9 +248,10 @@ LOD bias and clamps        28      24           n + 30          stages 0 to 23
 Before the change the tile held each late field from its capture register
 (stage 0) to its stage-s register, s + 1 registers a bit. The stage-s
 register stays, and the s registers ahead of it, 2,360 in each tile, are
-the strip's delay line. The tile keeps the outline of release 1.1, which was
-sized at 58% for the tile that still held them, so that the block's
-floorplan stands. Its cells then take about 43% of the core. The reciprocal-to-footprint chain is the
+the strip's delay line. Releases 1.2 and 1.2.1 kept the outline of release
+1.1, which was sized at 58% for the tile that still held them, so that the
+block's floorplan stood; their cells took 47% of the core. Release 1.3 sizes
+the tile and the block anew for the smaller tile (sections 6 and 9). The reciprocal-to-footprint chain is the
 deepest arithmetic, and its wide multiplies are spread over two stages each.
 The quad-mate exchange takes one cycle from the register that holds u and v,
 across the channel, through the 25-bit subtraction into the mate's capture
@@ -296,6 +297,16 @@ B-edge output is placed one track from the input that it drives. The two nets of
 such a pair swap columns in the channel, so one routes on M3/M4 and the other on
 M5/M6.
 
+From release 1.3 the core is 91.26 x 75.6 um (1,690 sites by 280 rows), the
+die 93.42 x 77.76 um with 1.08 um of margin on each side, and the cells at the
+floorplan take 58% of the core (section 9). The 701 B-edge pairs are spread
+evenly over the core's width, 0.130 um a pair, which is 2.7 M5 tracks of
+0.048 um: every pair keeps its two tracks, the input's and one free track
+beside it for the jog of the crossing net, and the pin wall of 67.3 um stays
+well inside the edge. Edge A repeats edge B's columns. Edges W and E hold 260
+lanes on M4 (the pass-through, the horizontal mate ports and the scan
+chains), 0.29 um apart over the core's height.
+
 6.2 Block
 ---------
 
@@ -310,12 +321,23 @@ few rows along the die edges hold the port buffers, the outer tiles' clock
 buffers and the ties of the outer tiles' unused inputs. No top-level signal
 route runs over a tile, and a check on the routed block shows it.
 
-The channels are 7.02 um (26 rows) wide and the edge bands 2.97 um (11 rows),
-so four tiles of 103.14 x 86.40 um give an outline of 441.83 x 435.78 um. The
+The row channels are 7.02 um (26 rows) wide and the edge bands 2.97 um
+(11 rows). Across, the tiles stand on a pitch that is a multiple of 0.576 um,
+the common pitch of M3, M5 and M7, so that each tile sees the block's
+vertical tracks where its abstract has them: at least the tile's width and a
+channel of 7.02 um, rounded up. With the tile of release 1.3 (93.42 x
+77.76 um) the pitch is 100.8 um, the column channels 7.38 um and the west
+and east bands 3.456 um, so the outline is 402.73 x 401.22 um (161,584 um2),
+square within 0.4%. The four tiles of a row take 400 um across and the four
+tile rows with the strip band 401 um down, which is what set the tile's
+aspect. Up to release 1.2.1 four tiles of 103.14 x 86.40 um gave an outline
+of 441.83 x 435.78 um. The
 strip band is 70.2 um (260 rows) high, and routing sets that height, not its
 cells, which fill about a sixth of its rows. Some 2,000 nets cross the middle
 third of the strip, where the seven SRAMs leave only M6 running east to west
-over them, and the rows above and below the SRAMs carry that traffic. At 167
+over them, and the rows above and below the SRAMs carry that traffic. From
+release 1.3 the middle third is 134.2 um wide, a slot of 19.2 um for each
+SRAM of 8.36 um, where it was 147.3 um. At 167
 rows the strip overflowed in global routing beside the SRAMs, and at 215 rows
 detailed routing left 2,620 violations there.
 
@@ -496,6 +518,43 @@ the centre of its registers, so that registers of neighboring stages share
 their clock path down to a copy. Equivalence and sign-off's clock-gate checks
 see the copies as the RTL's gate.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later metal-only change, from release
+1.3. A group holds the kinds that a small logic change needs: two inverters
+(INVx1), two NAND2x1, two NOR2x1, one AO22x1, which stands in for a 2:1 mux
+since the kit has none, one BUFx2 and one scan flip-flop (SDFHx1), with one
+TIELOx1 that ties every input of the group low. The ten cells take 1.05 um2
+and stand side by side in one row, 3.9 um long. The gates' outputs are open,
+and the gates, the tie and its net are kept from every repair (dont-touch).
+
+The spare flip-flop is a scan flip-flop like any other: its clock is ``clk``
+behind no gate, its scan enable ``scan_en``, only its D is tied, and it is
+created before the chains are stitched, so that the stitch takes it into the
+chain of its band, the clock tree clocks it and every check of the chains
+counts it. A metal-only change that uses it takes its D from the tie and
+keeps its chain.
+
+The groups stand on a grid over each level's logic, fixed before the
+timing-driven placement, so that the logic places around them:
+
+==========  =====================  ===========  ==========  ========
+Level       Grid                   Groups       Cells       Area
+==========  =====================  ===========  ==========  ========
+Tile        6 x 5 over the core    30           300         31.5 um2
+Strip       15 x 3 over the band   45           450         47.2 um2
+==========  =====================  ===========  ==========  ========
+
+A grid point stands at the centre of its cell of the grid. In the strip the
+three rows of points stand at a quarter, half and three quarters of the
+band's height, clear of the broadcast driver rows along its edges, and a
+point that falls on an SRAM or its keep-out moves to the nearest free row.
+The spares are about 1% of each level's placed cells (29,848 in the tile and
+45,397 in the strip in release 1.2, census 03). All spare cells are named
+``spare_<column>_<row>_<kind>``, and the census counts them as a class of
+their own.
+
 9. Sizes and budgets
 ====================
 
@@ -572,3 +631,25 @@ The strip's 5,232 ties hold the outer tiles' unused ``bcast_a_in`` pins low
 (3,952), the mate inputs at the array's ends (768), the SRAMs' write masks
 (448) and the position straps (64). No broadcast bit is constant, so none of
 them stands for a register that a tile is sent.
+
+Release 1.3 sizes the tile for its release 1.2 netlist. At the floorplan the
+netlist holds 3,966 um2 of cells, each flip-flop counted at the area of its
+scan twin, and the tile's 30 spare groups add 31.5 um2 (section 8), so 58%
+asks for a core of 6,892 um2. The block is square when four tiles across and
+three column channels match four tile rows, two row channels, the strip band
+and the edge bands down: 4 w + 30 um against 4 h + 90.2 um, so the tile's
+die is about 15 um wider than high. A core of 91.26 x 75.6 um (6,899 um2) is
+the nearest on the site and row grid, at 57.9%. The floorplan stage computes
+the figure and stops outside 57.5% to 58.5%; the floorplan check reads it
+again. Where a later netlist changes the cell area, the core is derived anew
+in the same way.
+
+==========================  ===============================  ===============================
+Item                        Release 1.2.1                    Release 1.3 (planned)
+==========================  ===============================  ===============================
+Tile core                   100.98 x 84.24 um, 8,507 um2     91.26 x 75.6 um, 6,899 um2
+Tile die                    103.14 x 86.40 um, 8,911 um2     93.42 x 77.76 um, 7,264 um2
+Starting utilization        46.6%                            57.9%, spares included
+Column channels             7.452 um                         7.38 um
+Block die                   441.83 x 435.78 um, 192,540 um2  402.73 x 401.22 um, 161,584 um2
+==========================  ===============================  ===============================

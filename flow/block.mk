@@ -127,7 +127,7 @@ endef
 
 $(eval $(call block_step,2_floorplan,floorplan.tcl,1_synth.v,$(BLOCK_FLOORPLAN)))
 $(eval $(call block_step,3_1_gplace,gplace.tcl,2_floorplan.odb))
-$(eval $(call block_step,3_2_stitch,stitch.tcl,3_1_gplace.odb))
+$(eval $(call block_step,3_2_stitch,stitch.tcl,3_1_gplace.odb,flow/spares.tcl))
 $(eval $(call block_step,3_3_place,place.tcl,3_2_stitch.odb,$(BLOCK_SCRIPTS)/regions.tcl $(BLOCK_SCRIPTS)/report.tcl))
 $(eval $(call block_step,4_1_cts,cts.tcl,3_3_place.odb,$(BLOCK_TREE) $(BLOCK_SCRIPTS)/scan_order.tcl flow/tile/clock_gates.tcl,$(block_tree_env)))
 $(eval $(call block_step,5_1_grt,groute.tcl,4_1_cts.odb,$(BLOCK_TREE),$(block_tree_env)))

@@ -38,7 +38,7 @@ tile_tree_env = KIT_LIBS_FAST='$(KIT_LIBS_FF)' CLOCK_TREE_BUILT=1
 # Routed stages extract their wires with the platform's rules
 tile_route_env = $(tile_tree_env) KIT_RCX_RULES='$(KIT_DIR)/rcx_patterns.rules'
 
-TILE_COMMON := $(TILE_SCRIPTS)/load.tcl $(TILE_SCRIPTS)/settings.tcl flow/ports.tcl flow/stage.tcl $(TILE_SDC)
+TILE_COMMON := $(TILE_SCRIPTS)/load.tcl $(TILE_SCRIPTS)/settings.tcl flow/ports.tcl flow/stage.tcl flow/spares.tcl $(TILE_SDC)
 
 # -----------------------------------------------------------------------------
 # Synthesis

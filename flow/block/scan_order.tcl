@@ -107,7 +107,7 @@ set removed 0
 while 1 {
   set unloaded {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set out [[$inst findITerm Y] getNet]
     if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} { lappend unloaded $inst }
   }

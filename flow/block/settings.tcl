@@ -12,6 +12,14 @@ set scan_port_buffer   BUFx2_ASAP7_75t_L
 set scan_stripe_height 4.32
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Three rows of groups at a quarter, half and three quarters of the strip's
+# height, clear of the broadcast driver rows along its edges
+set spare_columns      15
+set spare_rows         3
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 # The strip's rows are a fifth full, but at 0.55 the logic gathered round the

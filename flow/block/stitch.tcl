@@ -68,6 +68,20 @@ if {[llength $broken]} {
 puts "stitch: chains 0 to 15 run through their tile rows"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Created ahead of the chains, so that each spare flip-flop joins the clk
+# chain of its band like any other
+source [file join [file dirname [info script]] .. spares.tcl]
+set strip_box [lindex [$strip getBoundaries] 0]
+set margin    [expr {([$strip_box yMax] - [$strip_box yMin]) / 8}]
+set spares [place_spare_groups $block \
+  [list [$strip_box xMin] [expr {[$strip_box yMin] + $margin}] [$strip_box xMax] [expr {[$strip_box yMax] - $margin}]] \
+  $spare_columns $spare_rows [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet] $strip]
+puts "stitch: [llength $spares] spare cells in [expr {$spare_columns * $spare_rows}] groups"
+
+# ------------------------------------------------------------------------------
 # Strip flip-flops by clock
 # ------------------------------------------------------------------------------
 
@@ -223,7 +237,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match TIE* $master] && ![string match BUF* $master]} continue
+    if {(![string match TIE* $master] && ![string match BUF* $master]) || [$inst isDoNotTouch]} continue
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isSpecial] || ![$iterm isOutputSignal]} continue

@@ -63,10 +63,23 @@ if {$core_w < $pin_wall || abs($core_w / $site_w - round($core_w / $site_w)) > 1
 set die_w [expr {$core_w + 2 * $tile_margin}]
 set die_h [expr {$core_h + 2 * $tile_margin}]
 
-puts [format "Tile outline: %.0f um2 of cells (%d flops as scan), B-edge pin wall %.1f um" \
-          $cell_area $flops $pin_wall]
-puts [format "Tile outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-          $core_w $core_h $die_w $die_h [expr {100 * $cell_area / ($core_w * $core_h)}]]
+# -----------------------------------------------------------------------------
+# Starting utilization
+# -----------------------------------------------------------------------------
+# The spare groups come in with the chains, after the first placement, and
+# are counted here.
+source [file join [file dirname [info script]] .. spares.tcl]
+set spare_area  [expr {$spare_columns * $spare_rows * [spare_group_area]}]
+set utilization [expr {100 * ($cell_area + $spare_area) / ($core_w * $core_h)}]
+
+puts [format "Tile outline: %.0f um2 of cells (%d flops as scan), %.1f um2 of spares, B-edge pin wall %.1f um" \
+          $cell_area $flops $spare_area $pin_wall]
+puts [format "Tile outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+          $core_w $core_h $die_w $die_h $utilization]
+lassign $utilization_band low high
+if {$utilization < $low || $utilization > $high} {
+    error [format "tile utilization %.2f%% is outside %s%% to %s%%" $utilization $low $high]
+}
 
 initialize_floorplan -site $::env(KIT_SITE) \
     -die_area  [list 0 0 $die_w $die_h] \

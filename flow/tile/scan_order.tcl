@@ -165,7 +165,7 @@ set removed 0
 while 1 {
     set unloaded {}
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             continue
         }
         set out [[$inst findITerm Y] getNet]

@@ -5,11 +5,11 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The core of release 1.1 stands, so that the block's floorplan does too. It
-# was sized at 58% utilization with an aspect of 1.2 for the tile that still
-# carried the broadcast's late fields.
-set tile_core_w      100.98
-set tile_core_h      84.24
+# Sized at 58% with the spares, and about 15 um wider than high, so that the
+# block comes out square
+set tile_core_w      91.26
+set tile_core_h      75.6
+set utilization_band {57.5 58.5}
 # Die margin around the core. The supply straps end at the core, so the pin
 # tracks at the die edges stay free.
 set tile_margin      1.08
@@ -94,6 +94,12 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 # Each flavor fills beside its own cells, so the implant layers stay whole
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
                 FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+set spare_columns    6
+set spare_rows       5
 
 # -----------------------------------------------------------------------------
 # Scan chains

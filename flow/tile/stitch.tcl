@@ -33,6 +33,16 @@ proc output_net {block inst pin} {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Created ahead of the chains, so that each spare flop joins the chain of its
+# band like any other flop
+source [file join [file dirname [info script]] .. spares.tcl]
+set spares [place_spare_groups $block [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
+                $spare_columns $spare_rows $clock_net [[$block findBTerm scan_en] getNet]]
+puts "Spare cells: [llength $spares] in [expr {$spare_columns * $spare_rows}] groups"
+
+# -----------------------------------------------------------------------------
 # Chains by band
 # -----------------------------------------------------------------------------
 # Chain k runs through the k-th horizontal band of flops, from scan_in[k] on
@@ -120,7 +130,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # Tie cells left without a load go
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
     }
     set used 0
