@@ -291,17 +291,17 @@ feed-through and input, the results between the two tiles of a column half and
 the vertical mate ports, about 1,400 pins, on M3 and M5. Edges W and E carry the
 horizontal mate ports, the pass-through and the scan chains.
 
-Inner and outer tiles of one column half meet B to B, the outer one mirrored
-about x (MX). A pin therefore faces the same pin of its neighbor, and every
+Inner and outer tiles of one column half meet B to B, one mirrored about x
+(MX) against the other. A pin therefore faces the same pin of its neighbor, and every
 B-edge output is placed one track from the input that it drives. The two nets of
 such a pair swap columns in the channel, so one routes on M3/M4 and the other on
 M5/M6.
 
-From release 1.3 the core is 91.26 x 75.6 um (1,690 sites by 280 rows), the
-die 93.42 x 77.76 um with 1.08 um of margin on each side, and the cells at the
-floorplan take 58% of the core (section 9). The 701 B-edge pairs are spread
-evenly over the core's width, 0.130 um a pair, which is 2.7 M5 tracks of
-0.048 um: every pair keeps its two tracks, the input's and one free track
+From release 1.3 the core is 91.044 x 75.6 um (1,686 sites by 280 rows),
+the die 93.204 x 77.76 um with 1.08 um of margin on each side, and the cells
+at the floorplan take 58% of the core (section 9). The 701 B-edge pairs are
+spread evenly over the core's width, 0.130 um a pair, which is 2.7 M5 tracks
+of 0.048 um: every pair keeps its two tracks, the input's and one free track
 beside it for the jog of the crossing net, and the pin wall of 67.3 um stays
 well inside the edge. Edge A repeats edge B's columns. Edges W and E hold 260
 lanes on M4 (the pass-through, the horizontal mate ports and the scan
@@ -322,21 +322,21 @@ buffers and the ties of the outer tiles' unused inputs. No top-level signal
 route runs over a tile, and a check on the routed block shows it.
 
 The row channels are 7.02 um (26 rows) wide and the edge bands 2.97 um
-(11 rows). Across, the tiles stand on a pitch that is a multiple of 0.576 um,
-the common pitch of M3, M5 and M7, so that each tile sees the block's
-vertical tracks where its abstract has them: at least the tile's width and a
-channel of 7.02 um, rounded up. With the tile of release 1.3 (93.42 x
-77.76 um) the pitch is 100.8 um, the column channels 7.38 um and the west
-and east bands 3.456 um, so the outline is 402.73 x 401.22 um (161,584 um2),
-square within 0.4%. The four tiles of a row take 400 um across and the four
-tile rows with the strip band 401 um down, which is what set the tile's
-aspect. Up to release 1.2.1 four tiles of 103.14 x 86.40 um gave an outline
+(11 rows). Across, the tiles stand on a pitch that is a multiple of 1.728 um, which
+is a multiple of both the common pitch of M3, M5 and M7 (0.576 um) and the
+site, so that each tile sees the block's vertical tracks where its abstract
+has them and stands on the site grid. The pitch is the tile's width and a
+channel of 7.02 um, rounded up. With the tile of release 1.3 (93.204 x
+77.76 um) the pitch is 100.224 um, the column channels 7.02 um and the west
+and east bands 3.456 um, so the outline is 400.79 x 401.22 um (160,804 um2),
+square within 0.11%. That the block's width and height come out alike is
+what set the tile's aspect. Up to release 1.2.1 four tiles of 103.14 x 86.40 um gave an outline
 of 441.83 x 435.78 um. The
 strip band is 70.2 um (260 rows) high, and routing sets that height, not its
-cells, which fill about a sixth of its rows. Some 2,000 nets cross the middle
+cells, which fill about a fifth of its rows. Some 2,000 nets cross the middle
 third of the strip, where the seven SRAMs leave only M6 running east to west
 over them, and the rows above and below the SRAMs carry that traffic. From
-release 1.3 the middle third is 134.2 um wide, a slot of 19.2 um for each
+release 1.3 the middle third is 133.6 um wide, a slot of 19.08 um for each
 SRAM of 8.36 um, where it was 147.3 um. At 167
 rows the strip overflowed in global routing beside the SRAMs, and at 215 rows
 detailed routing left 2,620 violations there.
@@ -525,8 +525,9 @@ Both levels carry spare cells for a later metal-only change, from release
 1.3. A group holds the kinds that a small logic change needs: two inverters
 (INVx1), two NAND2x1, two NOR2x1, one AO22x1, which stands in for a 2:1 mux
 since the kit has none, one BUFx2 and one scan flip-flop (SDFHx1), with one
-TIELOx1 that ties every input of the group low. The ten cells take 1.05 um2
-and stand side by side in one row, 3.9 um long. The gates' outputs are open,
+TIELOx1. The ten cells take 1.05 um2
+and stand side by side in one row, 3.9 um long. The tie drives every gate
+input and the flip-flop's D. The gates' outputs are open,
 and the gates, the tie and its net are kept from every repair (dont-touch).
 
 The spare flip-flop is a scan flip-flop like any other: its clock is ``clk``
@@ -537,7 +538,8 @@ counts it. A metal-only change that uses it takes its D from the tie and
 keeps its chain.
 
 The groups stand on a grid over each level's logic, fixed before the
-timing-driven placement, so that the logic places around them:
+timing-driven placement, so that the logic places around them, as the
+following table gives.
 
 ==========  =====================  ===========  ==========  ========
 Level       Grid                   Groups       Cells       Area
@@ -548,11 +550,14 @@ Strip       15 x 3 over the band   45           450         47.2 um2
 
 A grid point stands at the centre of its cell of the grid. In the strip the
 three rows of points stand at a quarter, half and three quarters of the
-band's height, clear of the broadcast driver rows along its edges, and a
-point that falls on an SRAM or its keep-out moves to the nearest free row.
+band's height, clear of the broadcast driver rows along its edges. A group
+takes the nearest stretch of row, counted in both directions, that no fixed
+cell or earlier group covers, so a point that falls on an SRAM or its
+keep-out moves into the gap beside it.
 The spares are about 1% of each level's placed cells (29,848 in the tile and
 45,397 in the strip in release 1.2, census 03). All spare cells are named
-``spare_<column>_<row>_<kind>``, and the census counts them as a class of
+``spare_<column>_<row>_<kind>``, where the kind carries an index where a
+group has two (``inv0``, ``inv1``), and the census counts them as a class of
 their own.
 
 9. Sizes and budgets
@@ -564,7 +569,7 @@ first synthesis of each level.
 ================  ==========================================================
 Item              Planned
 ================  ==========================================================
-Tile              28,000 cells, about 7,000 registers, about 8,200 um2 at 58%
+Tile              28,000 cells, about 7,000 registers, about 8,150 um2 at 58%
 Strip logic       19,000 cells, with about 4,000 broadcast launch registers
 Block             about 465,000 cells, 7 SRAMs, 16 tiles
 SLVT share        at most 35% of all cells, counted flat; LVT is the base
@@ -572,8 +577,8 @@ Static IR drop    3% per rail, 1.5% in the tile and 1.5% in the block grid
 ================  ==========================================================
 
 The planned tile area followed from about 7,000 scan flip-flops at 0.36 um2 and
-21,000 other cells at about 0.105 um2, 4,760 um2 of cells, which at 58% gives
-8,200 um2. The IR-drop limit is shared between the levels because their drops
+21,000 other cells at about 0.105 um2, 4,725 um2 of cells, which at 58% gives
+about 8,150 um2. The IR-drop limit is shared between the levels because their drops
 add. Each SRAM is counted at 3 mW.
 
 The first synthesis of each level moved the sizes as the following table shows
@@ -583,14 +588,15 @@ The first synthesis of each level moved the sizes as the following table shows
 Item                        Planned              First synthesis and floorplan
 ==========================  ===================  ===============================
 Tile cells                  28,000               29,671 (6,986 registers)
-Tile cell area with scan    4,760 um2            4,925 um2
+Tile cell area with scan    4,725 um2            4,925 um2
 Tile core                   about 99 x 83 um     105.4 x 88.0 um
 Strip cells                 19,000               18,898 (6,664 registers)
 Block die                   about 423 x 397 um   458.35 x 425.79 um
 ==========================  ===================  ===============================
 
-The tile core holds the cells at 58%, with no allowance: the hold buffers, the
-tree and repair fill the rest. The B edge holds 701 pin pairs in 67.3 um,
+The first floorplan kept an allowance of 9% for scan, and its core held the
+cells at 53%. From tile-19 on, the tile core holds the cells at 58%, with no
+allowance, and the hold buffers, the tree and repair fill the rest. The B edge holds 701 pin pairs in 67.3 um,
 so the cell area, not the pin wall, sets the tile's width. The block die follows
 from four tiles and three channels across, and from four tile rows, the strip
 band and the edge bands down.
@@ -601,7 +607,7 @@ the following table.
 ==========================  ===================  ===============================
 Item                        Planned              Closed layouts
 ==========================  ===================  ===============================
-Tile die                    about 8,200 um2      103.14 x 86.40 um, 8,911 um2
+Tile die                    about 8,150 um2      103.14 x 86.40 um, 8,911 um2
 Tile placed cells           28,000               37,934, with 5,691 hold cells
 Strip placed cells          19,000               39,837, with 3,916 hold cells
 Block die                   about 423 x 397 um   441.83 x 435.78 um, 192,540 um2
@@ -637,9 +643,10 @@ netlist holds 3,966 um2 of cells, each flip-flop counted at the area of its
 scan twin, and the tile's 30 spare groups add 31.5 um2 (section 8), so 58%
 asks for a core of 6,892 um2. The block is square when four tiles across and
 three column channels match four tile rows, two row channels, the strip band
-and the edge bands down: 4 w + 30 um against 4 h + 90.2 um, so the tile's
-die is about 15 um wider than high. A core of 91.26 x 75.6 um (6,899 um2) is
-the nearest on the site and row grid, at 57.9%. The floorplan stage computes
+and the edge bands down: 4 w + 28 um against 4 h + 90.2 um, so the tile's
+die is about 15 um wider than high. A core of 91.044 x 75.6 um (6,883 um2)
+is the nearest on the row grid whose die with a 7.02 um channel gives a
+pitch on the 1.728 um grid, at 58.1%. The floorplan stage computes
 the figure and stops outside 57.5% to 58.5%; the floorplan check reads it
 again. Where a later netlist changes the cell area, the core is derived anew
 in the same way.
@@ -647,9 +654,9 @@ in the same way.
 ==========================  ===============================  ===============================
 Item                        Release 1.2.1                    Release 1.3 (planned)
 ==========================  ===============================  ===============================
-Tile core                   100.98 x 84.24 um, 8,507 um2     91.26 x 75.6 um, 6,899 um2
-Tile die                    103.14 x 86.40 um, 8,911 um2     93.42 x 77.76 um, 7,264 um2
-Starting utilization        46.6%                            57.9%, spares included
-Column channels             7.452 um                         7.38 um
-Block die                   441.83 x 435.78 um, 192,540 um2  402.73 x 401.22 um, 161,584 um2
+Tile core                   100.98 x 84.24 um, 8,507 um2     91.044 x 75.6 um, 6,883 um2
+Tile die                    103.14 x 86.40 um, 8,911 um2     93.204 x 77.76 um, 7,248 um2
+Starting utilization        46.6%                            58.1%, spares included
+Column channels             7.452 um                         7.02 um
+Block die                   441.83 x 435.78 um, 192,540 um2  400.79 x 401.22 um, 160,804 um2
 ==========================  ===============================  ===============================

@@ -18,16 +18,16 @@ set row_h   [expr {double([$site getHeight]) / $dbu}]
 # ------------------------------------------------------------------------------
 
 # Sizes in rows, so that every band edge falls on a row boundary. The x pitch
-# of the tiles is a multiple of 0.576 um, the common pitch of M3, M5 and M7, so
-# that every tile sees the block's vertical tracks where its own abstract has
-# them. At 167 rows (45 um) the strip overflowed in global routing beside the
+# of the tiles is a multiple of 1.728 um, of the common pitch of M3, M5 and M7
+# (0.576 um) and of the site, so that every tile sees the block's vertical
+# tracks where its own abstract has them and stands on the site grid. At 167 rows (45 um) the strip overflowed in global routing beside the
 # SRAMs, where only M6 runs east to west over them and some 2,000 nets cross
 # the middle third, and at 215 rows detailed routing left 2,620 violations
 # there. The rows above and below the SRAMs carry that traffic.
 set band_rows    11
 set channel_rows 26
 set strip_rows   260
-set x_grid       0.576
+set x_grid       1.728
 
 set tile        [[ord::get_db] findMaster tfe_tile]
 set tile_w      [expr {double([$tile getWidth]) / $dbu}]

@@ -7,7 +7,7 @@
 # -----------------------------------------------------------------------------
 # Sized at 58% with the spares, and about 15 um wider than high, so that the
 # block comes out square
-set tile_core_w      91.26
+set tile_core_w      91.044
 set tile_core_h      75.6
 set utilization_band {57.5 58.5}
 # Die margin around the core. The supply straps end at the core, so the pin
