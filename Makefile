@@ -55,6 +55,7 @@ include flow/tile.mk
 -include flow/handoff.mk
 -include flow/proofs.mk
 -include flow/repeat.mk
+-include flow/floorplan_check.mk
 
 .PHONY: all test
 all: $(ALL_TARGETS)
@@ -78,7 +79,7 @@ SIGNOFF_PARTS := signoff-tile signoff-block flat-timing net-length-block tile-co
 
 # Each of the project's checks is also run on faulty inputs, where it must fail
 CHECKS_BAD_PARTS := checks-bad-inputs flat-timing-bad scan-shift-block-bad net-length-block-bad tile-cover-block-bad \
-                    census-goals-bad
+                    census-goals-bad floorplan-check-bad
 
 # An own check that fails stays open, not failed, while tb/pending lists it
 # under its own name with the figure and the cause.
