@@ -298,3 +298,82 @@ model. Its findings are given in the following table.
      - None. The locked bench follows the model's copy edge, and the change
        keeps each group's settings from edge n on.
      - bench:ring_traffic
+
+The floorplan of release 1.3 (specification sections 6, 8 and 9: the tile at
+58% starting utilization, the block around it and the spare cells) was
+reviewed in the same way before its first layout run. The reviewer worked the
+spare cells against the scan, chain and constraint checks, the B edge's 1,402
+pins on the narrower tile, the row channel's crossing nets, the strip's
+routing across a narrower middle third, the tile tree's channel wires and the
+neighbor clock bounds, the power grid, and the hold budgets of section 7.2.
+Its findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The same netlist in a core 23% smaller draws 1.23 times the current
+       per unit area, so a tile drop above 1.22% of the rail with the old
+       straps would break the tile's 1.5% share. The plan gave no drop of
+       release 1.2.
+     - moderate
+     - The grid keeps its straps (M5 and M6 at 5.4 um in the tile), and the
+       static drop of each level is read again on the release 1.3 layouts.
+     - sign-off ``ir`` of both levels, release 1.3 record
+   * - P2
+     - The two clock bounds of section 7.2 (20 ps between neighbor pins,
+       10 ps launch lead) allow 11 ps more than census 02 measured, so the
+       need across the centre split at SS could reach 36.1 ps against the
+       34 ps budget while both bounds hold.
+     - moderate
+     - None in the plan. The bounds only keep the budget's basis in view.
+       Flat timing also times the hold of every boundary on the real
+       registers at both corners, so a need over the budget fails there.
+       Census 05 measures the table again on the new trees.
+     - ``make flat-timing``, census 05
+   * - P3
+     - Three strip grid points fall on SRAMs, and a rule of "the nearest
+       free row" would stack the displaced groups on one spot.
+     - minor
+     - A group takes the nearest stretch of row, counted in both directions,
+       that no fixed cell or earlier group covers, so displaced groups move
+       into the gaps between SRAMs. Every group is fixed before placement,
+       and the placement check fails on any overlap.
+     - block ``3_2_stitch`` log, ``check_placement`` in ``3_3_place``
+   * - P4
+     - The names ``spare_<column>_<row>_<kind>`` repeat for the two cells of
+       a kind, and the tie was said to tie every input, the flop's clock
+       and scan pins too.
+     - minor
+     - The kind carries an index (``inv0``, ``inv1``). Section 8 says that
+       the tie drives every gate input and the flop's D.
+     - section 8, census 05
+   * - P5
+     - A tile pitch of 100.8 um is 1,866.67 sites, so columns 1 and 2 stood
+       off the site grid.
+     - minor
+     - The pitch is a multiple of 1.728 um, of both the 0.576 um track pitch
+       and the site. The core is 91.044 um (1,686 sites) wide, so the pitch
+       is 100.224 um and the column channels 7.02 um.
+     - block floorplan log
+   * - P6
+     - Figures in sections 6 and 9 did not add up: the row width, the SRAM
+       slot, the strip's row share, the first floorplan's utilization, the
+       planned cell area, and which tile of a column half is mirrored.
+     - minor
+     - Corrected in sections 6 and 9.
+     - sections 6 and 9
+   * - P7
+     - Spare cells serve no function of the design, where the requirements
+       ask that every cell serve it.
+     - minor
+     - Kept. A production floorplan carries about 1% spares so that a
+       metal-only change can follow the release. They are counted as a class
+       of their own, so every other count keeps to the function.
+     - census 05

@@ -353,6 +353,13 @@ North  results and credits of pipes ``n0`` and ``n1``, ``cred_open``
 South  results and credits of pipes ``s0`` and ``s1``
 =====  ===================================================================
 
+The tiles' resets reach them through a tree laid out like the tile clock
+tree: a root at the reset synchronizer's output, one buffer for the western
+and one for the eastern pair of columns, and one for each column half at the
+mouth of the channel west of its column, which drives the feed buffers at the
+pins of that half's inner and outer tile. The strip's own loads of the reset
+are buffered by the flow.
+
 Tiles route signals on M1 to M6 and the block on M1 to M7. M8 and M9 carry power.
 
 7. Timing budgets
@@ -485,7 +492,8 @@ the two means' widest gap over both corners: the tiles' channel wire takes as
 long at FF as at SS, so the strip that leads at FF trails at SS. The tile
 tree's wires take twice the spacing on M6 and M7, so that a signal routed
 late, by the ECO, cannot take the track beside them: one such neighbor over
-50 um had put a tile's pin 7 ps later at FF.
+50 um had put a tile's pin 7 ps later at FF. From release 1.3 the strip's own
+tree nets take the same rule.
 
 8. Test and low power
 =====================
@@ -505,8 +513,12 @@ edge. Hold between tiles in shift therefore needs no budget. After the clock
 tree the layout flow orders each chain leaf by leaf, keeping its flip-flops,
 its ``scan_in`` net and its lockup latch, so that most shifts stay under one
 leaf buffer and need no hold buffer. The strip's four ``clk`` chains are
-ordered the same way, each keeping its first and last flip-flop. Both modes
-take the same hold budgets.
+ordered the same way, each keeping its head and its last flip-flop, and each
+visits its leaves behind a clock gate first and its ungated leaves after
+them. A gated leaf takes its edge about 30 ps after an ungated one at FF, so
+a shift from an ungated leaf into a gated one is the thinnest hold of the
+strip, and the order leaves one such shift at most, into a gated last
+flip-flop. Both modes take the same hold budgets.
 
 Clock gates sit behind the wrapper ``tfe_clock_gate``, whose test enable is
 ``scan_en``. The valid chain is never gated. The data registers of a stage are

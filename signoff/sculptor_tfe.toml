@@ -118,3 +118,12 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[goal]]
 figure = "power_mw"
 max = 380
+
+# -----------------------------------------------------------------------------
+# Goals of release 1.3
+# -----------------------------------------------------------------------------
+# Outline around the tile of release 1.3, near-square (release 1.2.1:
+# 192,540 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 166000

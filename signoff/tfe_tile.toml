@@ -137,3 +137,12 @@ reason = "coarse y derivatives come from column 0 of the quad, which a tile with
 [[goal]]
 figure = "power_mw"
 max = 18.5
+
+# -----------------------------------------------------------------------------
+# Goals of release 1.3
+# -----------------------------------------------------------------------------
+# Outline at 58% starting utilization with the spare cells (release 1.2.1:
+# 8,911 um2 at 47%)
+[[goal]]
+figure = "die_area_um2"
+max = 7350

@@ -193,8 +193,8 @@ foreach name $tile_cells {
   set_dont_touch [get_nets ${name}_net]
 }
 set_net_routing -layers M6-M7 [get_nets [lmap name $tile_cells { string cat $name _net }]]
-create_ndr -name tile_clock -spacing $clock_tile_spacing
-foreach name $tile_cells { assign_ndr -ndr tile_clock -net ${name}_net }
+create_ndr -name clock_spacing -spacing $clock_spacing
+foreach name $tile_cells { assign_ndr -ndr clock_spacing -net ${name}_net }
 puts "cts: [llength $tile_cells] tile tree buffers placed"
 puts "cts: [hold_new_cells] new cells held in their regions"
 detailed_placement
@@ -389,6 +389,39 @@ foreach {read write} $sram_clock_pins {
   puts [format "cts: %s clock pins at %.1f ps, strip registers at %.1f ps" $name \
     [pin_arrival $name/rclk] $strip_mean]
 }
+
+# ------------------------------------------------------------------------------
+# Strip clock nets
+# ------------------------------------------------------------------------------
+
+# The strip's trees take the tile tree's spacing on M6 and M7 as well. Without
+# it the strip's mean arrival moved by 5 to 6 ps between two routings of one
+# placement (block-41 and block-42), from the signals routed beside its wires.
+set strip_clock_nets {}
+set queue [list $clock_net [[$block findBTerm ring_clk] getNet]]
+array unset seen
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[info exists seen([$net getName])]} continue
+  set seen([$net getName]) 1
+  if {[$net getNonDefaultRule] eq "NULL"} { lappend strip_clock_nets [$net getName] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} { lappend queue $output }
+  }
+}
+foreach name $strip_clock_nets { assign_ndr -ndr clock_spacing -net $name }
+puts "cts: [llength $strip_clock_nets] strip clock nets take the clock spacing rule"
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree

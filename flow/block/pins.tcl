@@ -72,4 +72,29 @@ set_io_pin_constraint -pin_names [port_names {res_s1_*}] -region bottom:$quad1_s
 set_io_pin_constraint -pin_names [port_names {cred_n0 cred_n1 cred_open}] -region top:$middle_span
 set_io_pin_constraint -pin_names [port_names {cred_s0 cred_s1}] -region bottom:$middle_span
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# ------------------------------------------------------------------------------
+# Slots beside the edge bands' M7 stubs
+# ------------------------------------------------------------------------------
+
+# The grid leaves short M7 supply stubs in the north and south edge bands that
+# stop short of the die edge, so the pin placer takes the M7 slots beside
+# them and the router then runs the pin's wire 8 nm from the stub (seven
+# spacing violations in block-43). Slots within 0.2 um of such a stub stay
+# free.
+set dbu_pins [[ord::get_db_block] getDbUnitsPerMicron]
+set die_pins [[ord::get_db_block] getDieArea]
+set excludes {}
+foreach name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"} continue
+      set span "[format %.3f [expr {double([$box xMin]) / $dbu_pins - 0.2}]]-[format %.3f [expr {double([$box xMax]) / $dbu_pins + 0.2}]]"
+      if {[$box yMin] - [$die_pins yMin] < 2 * $dbu_pins} { lappend excludes -exclude bottom:$span }
+      if {[$die_pins yMax] - [$box yMax] < 2 * $dbu_pins} { lappend excludes -exclude top:$span }
+    }
+  }
+}
+puts "pins: [expr {[llength $excludes] / 2}] edge slots kept free beside M7 stubs"
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
+           {*}$excludes

@@ -155,6 +155,90 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Tile reset tree
+# ------------------------------------------------------------------------------
+
+# The tiles' reset feeds hang on a tree of their own, laid out as the tile
+# clock tree is: a root at the reset's source, one buffer for the western and
+# one for the eastern pair of columns, and a buffer for each column half at
+# the mouth of the channel west of its column, which drives the half's two
+# feeds. Left to the repairs, the net to the north-east outer tile once took a
+# 67 fF wire from a BUFx3 and a chain of 20 one-load buffers in the strip in
+# front of it, 39 ps short at placement and 34 ps after the ECO (block-43),
+# where another placement of the same netlist had met it by 168 ps.
+proc reset_source {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { return $net }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc reset_buffer {name x y input} {
+  global block dbu site_w row_h strip
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::reset_tree_buffer] $name]
+  $inst setLocation [expr {round(floor($x / $site_w) * $site_w * $dbu)}] [expr {round(floor($y / $row_h) * $row_h * $dbu)}]
+  $inst setPlacementStatus PLACED
+  $strip addInst $inst
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $output
+  lappend ::reset_tree $inst $output
+  return $output
+}
+
+# insert_buffer numbered the feeds' names
+set reset_tree {}
+set row_h [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set source ""
+foreach inst [$block getInsts] {
+  if {![regexp {^feed_r([0-3])c([0-3])_rst_n\d*$} [$inst getName] - row column]} continue
+  set reset_feed(r${row}c$column) $inst
+  set feed_source [reset_source [[$inst findITerm A] getNet]]
+  if {$source eq ""} { set source $feed_source }
+  if {$feed_source ne $source} { error "place: [$inst getName] is not fed from [$source getName]" }
+}
+set source_box [[$source getFirstOutput] getBBox]
+set strip_mid  [expr {double($strip_y0 + $strip_y1) / 2 / $dbu}]
+set root [reset_buffer reset_tile_root [expr {double([$source_box xMin]) / $dbu}] \
+            [expr {double([$source_box yMin]) / $dbu}] $source]
+
+set mouth {}
+for {set column 0} {$column < 4} {incr column} {
+  set x0 [expr {double([[[$block findInst u_tile_r1c$column] getBBox] xMin]) / $dbu}]
+  set left [expr {$column == 0 ? double([$die xMin]) / $dbu
+                               : double([[[$block findInst u_tile_r1c[expr {$column - 1}]] getBBox] xMax]) / $dbu}]
+  lappend mouth [expr {max(($left + $x0) / 2, double([$die xMin]) / $dbu + 2 * $site_w)}]
+}
+set reset_feeds 0
+foreach {side columns} {west {0 1} east {2 3}} {
+  set x [expr {([lindex $mouth [lindex $columns 0]] + [lindex $mouth [lindex $columns 1]]) / 2}]
+  set pair [reset_buffer reset_tile_$side $x $strip_mid $root]
+  foreach column $columns {
+    foreach {half inner outer y} [list n 1 0 [expr {double($strip_y1) / $dbu - 3 * $row_h}] \
+                                       s 2 3 [expr {double($strip_y0) / $dbu + 2 * $row_h}]] {
+      set net [reset_buffer reset_half_${half}c$column [lindex $mouth $column] $y $pair]
+      foreach row [list $inner $outer] {
+        set feed $reset_feed(r${row}c$column)
+        $feed setDoNotTouch 0
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+        $feed setDoNotTouch 1
+        incr reset_feeds
+      }
+    }
+  }
+}
+if {$reset_feeds != 16} { error "place: $reset_feeds tile reset feeds on the tree, 16 expected" }
+foreach {inst net} $reset_tree {
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+puts "place: tile reset tree from [$source getName] to $reset_feeds feeds"
+
 # The timing-driven pass moves cells after the first repair, so slew and load
 # are repaired again on the final positions.
 estimate_parasitics -placement

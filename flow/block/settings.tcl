@@ -26,6 +26,8 @@ set spare_rows         3
 # SRAMs, and 2,087 nets had to cross the SRAM row, where only M6 runs east
 # to west. A lower target spreads the logic along the strip.
 set place_density     0.35
+# Buffers of the tiles' reset tree
+set reset_tree_buffer BUFx8_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -45,8 +47,9 @@ set clock_gate_sinks    24
 # 50 um (five tracks away in block-40): 3.2 fF more on the net, the pin 7 ps
 # later at FF, and the strip's launch registers 28.4 ps ahead of the tile's
 # mean against flat timing's 25 ps bound (block-41). Twice the spacing on
-# these wires keeps the next signal a track further away.
-set clock_tile_spacing  {M6:M7 *2}
+# these wires keeps the next signal a track further away. The strip's own
+# tree takes the same rule.
+set clock_spacing       {M6:M7 *2}
 # Last strip buffer of each column half, band buffer of each outer tile, and
 # the buffer at each SRAM's clock pins
 set clock_half_buffer   BUFx16f_ASAP7_75t_L
