@@ -78,15 +78,20 @@ $(CHECKS)/tile_reset_%.vcd: $(TILE_RTL) $(CHECKS_TB)/tfe_tile_reset_tb.sv
 	 if [ $$status -ne 0 ] || ! grep -q "^RESET DUMP DONE$$" $(CHECKS)/tile_reset_$*.log; then \
 	     cat $(CHECKS)/tile_reset_$*.log; rm -f $@; echo "CHECK FAIL: tile reset dump"; exit 1; fi
 
-CHECKS_SCAN_MAP := $(CHECKS)/tfe_tile_scan_chains_pkg.sv $(CHECKS)/tfe_tile_scan_map.sv
+# Spare flops join the chains with no register of the RTL, and are known
+# only by their name and their D on their group's tie.
+CHECKS_MAP_DEF  ?= $(CHECKS_TILE_PLACE).def
+CHECKS_MAP_DIR  ?= $(CHECKS)
+CHECKS_SCAN_MAP := $(CHECKS_MAP_DIR)/tfe_tile_scan_chains_pkg.sv $(CHECKS_MAP_DIR)/tfe_tile_scan_map.sv
 
-$(CHECKS_SCAN_MAP) &: $(CHECKS_TILE_PLACE).def $(CHECKS)/tile_reset_low.vcd $(CHECKS)/tile_reset_free.vcd scripts/scan_map.py
-	@python3 scripts/scan_map.py --def $(CHECKS_TILE_PLACE).def \
+$(CHECKS_SCAN_MAP) &: $(CHECKS_MAP_DEF) $(CHECKS)/tile_reset_low.vcd $(CHECKS)/tile_reset_free.vcd scripts/scan_map.py
+	@mkdir -p $(CHECKS_MAP_DIR)
+	@python3 scripts/scan_map.py --def $(CHECKS_MAP_DEF) \
 	    --vcd-reset $(CHECKS)/tile_reset_low.vcd --vcd-free $(CHECKS)/tile_reset_free.vcd \
 	    --vcd-dut tfe_tile_reset_tb.dut --chains 4 --dut tfe_tile_scan_tb.dut \
 	    --package tfe_tile_scan_chains_pkg --module tfe_tile_scan_map \
-	    --package-out $(CHECKS)/tfe_tile_scan_chains_pkg.sv --module-out $(CHECKS)/tfe_tile_scan_map.sv \
-	    --report $(CHECKS)/scan_map.rpt | grep -v "^  reset"
+	    --package-out $(CHECKS_MAP_DIR)/tfe_tile_scan_chains_pkg.sv --module-out $(CHECKS_MAP_DIR)/tfe_tile_scan_map.sv \
+	    --report $(CHECKS_MAP_DIR)/scan_map.rpt | grep -v "^  reset"
 
 .PHONY: scan-shift-tile
 scan-shift-tile: $(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_MAP)
@@ -122,7 +127,9 @@ bench-tile-quad:
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each check runs again on faulty copies of its input and must fail on each.
-# The runs overwrite the checks' own logs.
+# The runs overwrite the checks' own logs. Of the spare copies, the netlist
+# ties a spare flop's D high, and the DEFs move its D to a register's D net
+# or give a register a spare flop's name, which the chain map must refuse.
 CHECKS_BAD    := $(CHECKS)/bad
 BAD_BLOCK_RTL  = $(subst rtl/strip/tfe_credits.sv,$(CHECKS_BAD)/tfe_credits.sv,$(FOURSTATE_RTL))
 
@@ -130,7 +137,12 @@ BAD_BLOCK_RTL  = $(subst rtl/strip/tfe_credits.sv,$(CHECKS_BAD)/tfe_credits.sv,$
 expect_fail = if $(MAKE) --no-print-directory $(2) > $(CHECKS_BAD)/$(1).log 2>&1; then \
         echo "CHECK FAIL: the checks passed $(1)"; missed=1; \
     else echo "$(1) fails:"; \
-        { grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [A-Za-z ,]+: chain|ERROR edge [0-9]+:|checked [0-9]+ groups|BENCH FAIL: [0-9]+ errors)" $(CHECKS_BAD)/$(1).log || true; } | head -3 | sed 's/^/    /'; fi
+        { grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [A-Za-z ,]+: chain|scan_map: |ERROR edge [0-9]+:|checked [0-9]+ groups|BENCH FAIL: [0-9]+ errors)" $(CHECKS_BAD)/$(1).log || true; } | head -3 | sed 's/^/    /'; fi
+
+# $(call expect_reason,name,line) after expect_fail, for a check that could
+# also stop on another fault
+expect_reason = if ! grep -qE "$(2)" $(CHECKS_BAD)/$(1).log; then \
+        echo "CHECK FAIL: the checks stopped on $(1) for another reason, see $(CHECKS_BAD)/$(1).log"; missed=1; fi
 
 # The tile copy takes the LOD bias and clamps at stage 23, one edge before
 # the strip launches them. The quad bench must stop there on its own verdict,
@@ -159,7 +171,8 @@ bench-tile-quad-bad: $(TILE_QUAD_BAD_TILE)
 .PHONY: checks-bad-inputs
 checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_copies.py $(TILE_QUAD_BAD_TILE)
 	@python3 scripts/bad_copies.py --credits-rtl rtl/strip/tfe_credits.sv --netlist $(CHECKS_TILE_PLACE).sim.v \
-	    --map $(CHECKS)/tfe_tile_scan_map.sv --out $(CHECKS_BAD)
+	    --def $(CHECKS_TILE_PLACE).def --map $(CHECKS)/tfe_tile_scan_map.sv --out $(CHECKS_BAD)
+	@rm -rf $(CHECKS_BAD)/spare_live $(CHECKS_BAD)/spare_renamed
 	@missed=0; \
 	 $(call expect_fail,block_credit_reset,fourstate-block FOURSTATE_RTL='$(BAD_BLOCK_RTL)'); \
 	 $(call expect_fail,tile_no_reset,fourstate-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_no_reset.v); \
@@ -167,6 +180,15 @@ checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_cop
 	 $(call expect_fail,tile_crossed,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_crossed.v); \
 	 $(call expect_fail,tile_short,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_short.v); \
 	 $(call expect_fail,tile_extra_reset,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_extra_reset.v); \
+	 $(call expect_reason,tile_extra_reset,^scan: reset where the RTL has none: chain); \
+	 $(call expect_fail,tile_spare_high,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_spare_high.v); \
+	 $(call expect_reason,tile_spare_high,^scan: capture with reset, spare: chain); \
+	 $(call expect_fail,tile_spare_live,scan-shift-tile CHECKS_MAP_DEF=$(CHECKS_BAD)/tfe_tile_spare_live.def \
+	     CHECKS_MAP_DIR=$(CHECKS_BAD)/spare_live); \
+	 $(call expect_reason,tile_spare_live,^scan_map: spare_[0-9]+_[0-9]+_flop is named as a spare flop, but its D net); \
+	 $(call expect_fail,tile_spare_renamed,scan-shift-tile CHECKS_MAP_DEF=$(CHECKS_BAD)/tfe_tile_spare_renamed.def \
+	     CHECKS_MAP_DIR=$(CHECKS_BAD)/spare_renamed); \
+	 $(call expect_reason,tile_spare_renamed,^scan_map: spare_[0-9]+_[0-9]+_flop is named as a spare flop, but its D net); \
 	 $(tile_quad_bad); \
 	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: every bad input fails its check"
 

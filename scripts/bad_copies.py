@@ -42,6 +42,11 @@ def connect(netlist, name, pin, net):
     return netlist[:start] + statement + netlist[end:]
 
 
+# DEF escapes the brackets of instance names
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def write(path, text):
     with open(path, "w") as out:
         out.write(text)
@@ -52,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--credits-rtl", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--map", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -87,14 +93,45 @@ def main():
     crossed = connect(crossed, second, "SI", pin_net(netlist, first, "SI"))
     write(os.path.join(args.out, "tfe_tile_crossed.v"), crossed)
 
-    # A flop without a reset in the RTL takes its data from rst_n_q
-    reset_taker = names[(0, 10)]
+    # A flop without a reset in the RTL takes its data from rst_n_q. It is one
+    # behind no clock gate, since a closed gate would hide the fault.
+    registers = [name for (chain, _), name in sorted(names.items()) if chain == 0 and not name.startswith("spare_")]
+    ungated = [name for name in registers[10:] if pin_net(netlist, name, "CLK") == "clk"]
+    if not ungated:
+        sys.exit("bad_copies: no flop of chain 0 on clk behind no clock gate")
+    reset_taker = ungated[0]
     write(os.path.join(args.out, "tfe_tile_extra_reset.v"),
           connect(netlist, reset_taker, "D", pin_net(netlist, "rst_n_q$_DFF_P_", "QN")))
 
     # Chain 2 skips one flop, so it is one flop short
     skipped, after = names[(2, 500)], names[(2, 501)]
     write(os.path.join(args.out, "tfe_tile_short.v"), connect(netlist, after, "SI", pin_net(netlist, skipped, "SI")))
+
+    # A spare flop's D tied high, which its capture must show
+    spares = sorted(name for name in names.values() if re.match(r"^spare_\d+_\d+_flop$", name))
+    if not spares:
+        sys.exit(f"bad_copies: no spare flop in {args.map}")
+    spare = spares[0]
+    write(os.path.join(args.out, "tfe_tile_spare_high.v"), connect(netlist, spare, "D", "1'b1"))
+
+    # Layout DEF: the spare flop's D moves from its tie to the D net of a
+    # register, and another register is renamed as a spare flop
+    layout = open(args.def_file).read()
+    spare_pin = f" ( {spare} D )"
+    register_pin = f"( {def_name(reset_taker)} D )"
+    if layout.count(spare_pin) != 1 or layout.count(register_pin) != 1:
+        sys.exit(f"bad_copies: no single D pin of {spare} and {reset_taker} in {args.def_file}")
+    live = layout.replace(spare_pin, "").replace(register_pin, register_pin + spare_pin)
+    write(os.path.join(args.out, "tfe_tile_spare_live.def"), live)
+
+    groups = {int(re.match(r"^spare_(\d+)_", name).group(1)) for name in spares}
+    renamed_name = f"spare_{max(groups) + 1}_0_flop"
+    renamed = registers[11]
+    pattern = re.compile(r"(?<=\s)" + re.escape(def_name(renamed)) + r"(?=\s)")
+    renamed_layout, count = pattern.subn(renamed_name, layout)
+    if count < 3:
+        sys.exit(f"bad_copies: only {count} uses of {renamed} in {args.def_file}")
+    write(os.path.join(args.out, "tfe_tile_spare_renamed.def"), renamed_layout)
 
 
 if __name__ == "__main__":

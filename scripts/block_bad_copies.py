@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from bad_copies import connect, instance_span, pin_net, read_names, write  # noqa: E402
+from bad_copies import connect, def_name, instance_span, pin_net, read_names, write  # noqa: E402
 
 
 def fail(message):
@@ -36,11 +36,6 @@ def cut_tile_input(netlist, tile, lane, lanes=4):
     bits[lanes - 1 - lane] = "1'b0"
     statement = statement[:found.start(1)] + ", ".join(bits) + statement[found.end(1):]
     return netlist[:start] + statement + netlist[end:]
-
-
-# DEF escapes the brackets of instance names
-def def_name(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def main():

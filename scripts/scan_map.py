@@ -13,6 +13,11 @@ SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP    = re.compile(r"^DLL")
 BUFFER    = re.compile(r"^(BUF|HB)")
 INVERTER  = re.compile(r"^INV")
+TIE_LOW   = re.compile(r"^TIELO")
+
+# Spare cell names of flow/spares.tcl
+SPARE_FLOP = re.compile(r"^spare_(\d+)_(\d+)_flop$")
+SPARE_TIE  = re.compile(r"^spare_(\d+)_(\d+)_tie$")
 
 
 def read_def(path):
@@ -139,6 +144,51 @@ def trace_chain(chain, masters, pins, nets):
             sys.exit(f"scan_map: chain {chain}: {inst} has no QN net")
 
 
+# -----------------------------------------------------------------------------
+# Spare flops
+# -----------------------------------------------------------------------------
+# A spare flop has no RTL register. It is taken as one only by its name and
+# by its D on the net of its own group's tie, which reaches no cell outside
+# the group, so that a register renamed spare_* or a spare whose D was taken
+# for logic is refused. Returns why a flop named as a spare is not one.
+def spare_fault(inst, masters, pins, nets):
+    group = inst[:-len("flop")]
+    net = pins.get((inst, "D"))
+    if net is None:
+        return "its D is open"
+    members = nets.get(net, [])
+    ties = [m for m, pin in members if m == group + "tie" and pin == "L" and TIE_LOW.match(masters[m])]
+    if len(ties) != 1:
+        return f"its D net {net} is not driven by the tie {group}tie"
+    strangers = [f"port {pin}" if m == "PIN" else f"{m} {pin}" for m, pin in members
+                 if m == "PIN" or not m.startswith(group)]
+    if strangers:
+        return f"its D net {net} also reaches {strangers[0]}"
+    return None
+
+
+# Chain positions of the spare flops, one for each spare group's tie
+def spare_positions(level, chains, masters, pins, nets):
+    spares = []
+    for chain, order in enumerate(chains):
+        for position, inst in enumerate(order):
+            if not SPARE_FLOP.match(inst):
+                continue
+            fault = spare_fault(inst, masters, pins, nets)
+            if fault:
+                sys.exit(f"{level}: {inst} is named as a spare flop, but {fault}")
+            spares.append((chain, position, inst))
+    groups = {inst[:-len("tie")] for inst in masters if SPARE_TIE.match(inst)}
+    found = {inst[:-len("flop")] for _, _, inst in spares}
+    if found != groups:
+        lost = sorted(groups - found) or sorted(found - groups)
+        sys.exit(f"{level}: {len(groups)} spare groups, {len(found)} spare flops on the chains, "
+                 f"such as {lost[0]}")
+    if not spares:
+        sys.exit(f"{level}: no spare flop on the chains")
+    return spares
+
+
 # =============================================================================
 # RTL reset dump
 # =============================================================================
@@ -220,7 +270,7 @@ def verilog_name(def_name):
     return "\\" + name + " "
 
 
-def write_map(package_path, module_path, package, module, dut, chains, resets):
+def write_map(package_path, module_path, package, module, dut, chains, resets, spares):
     length_max = max(len(order) for order, _ in chains)
     banner = "// Written by scripts/scan_map.py from the tile layout and its RTL reset dumps"
 
@@ -236,6 +286,10 @@ def write_map(package_path, module_path, package, module, dut, chains, resets):
                           ("bit RESET_VALUE", [r[2] for r in resets]),
                           ("bit RESET_DIRECT", [r[3] for r in resets])):
         lines.append(f"  localparam {field} [RESET_FLOPS] = '{{{', '.join(str(v) for v in values)}}};")
+    lines.append(f"  localparam int SPARE_FLOPS = {len(spares)};")
+    for field, values in (("int SPARE_CHAIN", [s[0] for s in spares]),
+                          ("int SPARE_POSITION", [s[1] for s in spares])):
+        lines.append(f"  localparam {field} [SPARE_FLOPS] = '{{{', '.join(str(v) for v in values)}}};")
     lines.append("endpackage")
     with open(package_path, "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -330,6 +384,10 @@ def main():
     if stray:
         sys.exit(f"scan_map: {len(stray)} scan enables not driven from scan_en, such as {stray[0]}")
 
+    spares = spare_positions("scan_map", [[inst for inst, _ in order] for order, _ in chains],
+                             masters, pins, nets)
+    spare_names = {inst for _, _, inst in spares}
+
     # Reset registers of the RTL, by flop name: known after the reset's edges
     # and either unknown or of another value without the reset
     times = [args.first_edge_ps, args.second_edge_ps]
@@ -339,6 +397,8 @@ def main():
     unmapped = []
     for chain, (order, _) in enumerate(chains):
         for position, (inst, _) in enumerate(order):
+            if inst in spare_names:
+                continue
             reset_bits = [rtl_bit(inst, variables, snapshot) for snapshot in reset_dump]
             free_bits = [rtl_bit(inst, free_variables, snapshot) for snapshot in free_dump]
             if None in reset_bits or None in free_bits:
@@ -352,7 +412,7 @@ def main():
 
     if not resets:
         sys.exit("scan_map: no flop is set by the RTL's reset")
-    write_map(args.package_out, args.module_out, args.package, args.module, args.dut, chains, resets)
+    write_map(args.package_out, args.module_out, args.package, args.module, args.dut, chains, resets, spares)
 
     with open(args.report, "w") as report:
         for chain, (order, latch) in enumerate(chains):
@@ -360,6 +420,8 @@ def main():
             last = order[-1][0].replace("\\", "")
             report.write(f"chain {chain}: {len(order)} flops, lockup {latch}, first {first}, last {last}\n")
         report.write(f"scan flops: {len(on_chain)}\n")
+        by_chain = [sum(1 for spare_chain, _, _ in spares if spare_chain == chain) for chain in range(len(chains))]
+        report.write(f"spare flops: {len(spares)}, by chain {', '.join(str(count) for count in by_chain)}\n")
         report.write(f"reset flops: {len(resets)}, {sum(r[3] for r in resets)} set at the first edge\n")
         for chain, position, value, direct in resets:
             name = chains[chain][0][position][0].replace("\\", "")

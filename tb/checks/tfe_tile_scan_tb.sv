@@ -9,9 +9,9 @@ module tfe_tile_scan_tb;
   // ---------------------------------------------------------------------------
   // Chains
   // ---------------------------------------------------------------------------
-  // The package holds the chains as the layout stitched them and the flops
-  // that the RTL's reset sets. The map gives a view of each flop's QN, D and
-  // CLK pins by chain position.
+  // The package holds the chains as the layout stitched them, the flops that
+  // the RTL's reset sets and the spare flops. The map gives a view of each
+  // flop's QN, D and CLK pins by chain position.
   import tfe_tile_scan_chains_pkg::*;
 
   tfe_tile_scan_map map ();
@@ -241,7 +241,8 @@ module tfe_tile_scan_tb;
   // The load gives every flop a random QN, but the flops that rst_n sets
   // directly take their reset value, so that the capture cycle sees the
   // internal reset asserted, as it is from the second edge of a reset. Without
-  // the reset they take the other value and rst_n stays high.
+  // the reset they take the other value and rst_n stays high. The spare flops
+  // load QN 0, so that only a capture of their tied-low D turns them to 1.
   task automatic load_capture(input bit reset_active, input logic [LENGTH_MAX-1:0] state [CHAINS],
                               output logic [LENGTH_MAX-1:0] captured [CHAINS]);
     logic [LENGTH_MAX-1:0] loaded [CHAINS];
@@ -257,6 +258,8 @@ module tfe_tile_scan_tb;
     for (int flop = 0; flop < RESET_FLOPS; flop++)
       if (RESET_DIRECT[flop])
         loaded[RESET_CHAIN[flop]][RESET_POSITION[flop]] = reset_active ? reset_state[flop] : !reset_state[flop];
+    for (int flop = 0; flop < SPARE_FLOPS; flop++)
+      loaded[SPARE_CHAIN[flop]][SPARE_POSITION[flop]] = 1'b0;
 
     // Load: position p of a chain holds bit LENGTH_MAX - 1 - p of the stream
     for (int t = 0; t < LENGTH_MAX; t++) begin
@@ -308,9 +311,29 @@ module tfe_tile_scan_tb;
     end
     $display("scan: %s: %0d of %0d reset flops hold their reset value, %0d flops changed",
              step, reset_taken, RESET_FLOPS, changed);
+    spare_check(step, captured);
     if (changed <= RESET_FLOPS)
       fail($sformatf("%s changed no more flops than the reset flops", step));
   endtask
+
+  // Spare flops: QN 1 from the tied D, with or without the reset
+  function automatic void spare_check(string step, logic [LENGTH_MAX-1:0] captured [CHAINS]);
+    int held;
+
+    held = 0;
+    for (int flop = 0; flop < SPARE_FLOPS; flop++) begin
+      int chain;
+      int position;
+
+      chain    = SPARE_CHAIN[flop];
+      position = SPARE_POSITION[flop];
+      if (captured[chain][position] === 1'b1)
+        held++;
+      else
+        report_flop({step, ", spare"}, chain, position, 1'b1, captured[chain][position]);
+    end
+    $display("scan: %s: %0d of %0d spare flops at QN 1 from their tied D", step, held, SPARE_FLOPS);
+  endfunction
 
   // Unload: read j returns position L - 1 - j, inverted j times
   task automatic unload_check(input logic [LENGTH_MAX-1:0] captured [CHAINS]);
