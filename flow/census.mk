@@ -56,7 +56,8 @@ census-cells: $(CENSUS_TILE_FINAL).v $(CENSUS_BLOCK_FINAL).v $(CENSUS_TILE_FINAL
 # Goals of release 1.2
 # -----------------------------------------------------------------------------
 # Flat placed cells, hold cells, and their area at most half of census 02's
-# 6,345.5 um2
+# 6,345.5 um2. The placed cells take in the spare cells, which are never
+# hold cells.
 CENSUS_GOALS ?= flat_cells=580000 flat_hold_cells=48000 flat_hold_um2=3172.7
 
 census_goals = python3 scripts/census_cells.py --tile-netlist $(CENSUS_TILE_FINAL).v \

@@ -27,6 +27,7 @@ KINDS = [
     ("electrical", "electrical repair (load_slew, max_cap, max_length, wire)"),
     ("port", "port and feed buffers"),
     ("tie", "tie cells"),
+    ("spare", "spare cells for metal-only changes"),
     ("logic", "logic"),
     ("tap", "tap and edge cells"),
     ("filler", "filler and decap cells"),
@@ -44,6 +45,7 @@ HOLD_MASTER = re.compile(r"^HB[1-4]xp67_")
 REGISTER_MASTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 LATCH_MASTER = re.compile(r"^(DHL|DLL)")
 BUFFER_MASTER = re.compile(r"^(BUF|INV)")
+SPARE_NAME = re.compile(r"^(spare_\d+_\d+_)(tie|inv\d|nand\d|nor\d|ao22\d|buf\d|flop)$")
 
 
 class CensusError(Exception):
@@ -428,9 +430,42 @@ def clock_names(module, tree):
             "named_not_traced": len(named - tree)}
 
 
-def kind_of(name, master, lef, tree, gates):
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# A cell named as a spare counts as one only while it stands as placed: the
+# tie's net stays inside its group, a gate takes every input from the tie and
+# drives nothing, and the flop takes its D from the tie. A spare that a change
+# has taken into the logic, or a cell of the design under a spare's name,
+# keeps the kind of its master.
+def spare_cells(graph):
+    spares = set()
+    in_use = set()
+    for name, (master, _) in graph.module.instances.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        group, role = match.groups()
+        tie = ("cell", group + "tie", "L")
+        tied = {pin for pin, net in graph.inputs[name] if graph.driver.get(net) == tie}
+        if role == "tie":
+            loads = [end for _, net in graph.outputs[name] for end in graph.loads.get(net, [])]
+            spare = master.startswith("TIELO") and all(kind == "cell" and load.startswith(group)
+                                                       for kind, load, _ in loads)
+        elif role == "flop":
+            spare = REGISTER_MASTER.match(master) is not None and "D" in tied
+        else:
+            driven = [end for _, net in graph.outputs[name] for end in graph.loads.get(net, [])]
+            spare = bool(tied) and len(tied) == len(graph.inputs[name]) and not driven
+        (spares if spare else in_use).add(name)
+    return spares, in_use
+
+
+def kind_of(name, master, lef, tree, gates, spares):
     if master == TILE_MASTER:
         return "tile"
+    if name in spares:
+        return "spare"
     cls = lef.cls if lef else ""
     if cls.startswith("BLOCK"):
         return "sram"
@@ -459,12 +494,12 @@ def kind_of(name, master, lef, tree, gates):
     return "logic"
 
 
-def census(level, components, module, lef, tile_area, tree, gates):
+def census(level, components, module, lef, tile_area, tree, gates, spares):
     rows = {kind: [0, 0.0] for kind, _ in KINDS}
     kinds = {}
     netlist = module.instances
     for name, master in components.items():
-        kind = kind_of(name, master, lef.get(master), tree, gates)
+        kind = kind_of(name, master, lef.get(master), tree, gates, spares)
         if kind == "tile":
             area = tile_area
         elif master in lef:
@@ -488,6 +523,17 @@ def census(level, components, module, lef, tile_area, tree, gates):
 # -----------------------------------------------------------------------------
 # Path classes of the hold cells
 # -----------------------------------------------------------------------------
+# Paths run through a spare cell as through any cell of its master
+def function_of(kind, master):
+    if kind != "spare":
+        return kind
+    if REGISTER_MASTER.match(master):
+        return "register"
+    if master.startswith("TIE"):
+        return "tie"
+    return "logic"
+
+
 class Cones:
     """Start and end points behind and ahead of every net, through logic."""
 
@@ -508,7 +554,7 @@ class Cones:
         if kind == "port":
             return frozenset({"port:" + port_group(name)}), []
         master = self.graph.module.instances[name][0]
-        cell = self.kinds[name]
+        cell = function_of(self.kinds[name], master)
         if cell == "tile":
             return frozenset({"tile:" + port_group(pin)}), []
         if cell == "sram":
@@ -526,7 +572,7 @@ class Cones:
         if kind == "port":
             return frozenset({"port:" + port_group(name)}), []
         master = self.graph.module.instances[name][0]
-        cell = self.kinds[name]
+        cell = function_of(self.kinds[name], master)
         if cell == "tile":
             return frozenset({"tile:" + port_group(pin)}), []
         if cell == "sram":
@@ -726,6 +772,24 @@ def write_rst(path, result):
         "masters, and repair and port buffers by the names that repair gives them. The rest is "
         "logic from synthesis.")
     text.append("")
+    text.append(
+        "Spare cells are the groups that the layout places for a later metal-only change, each "
+        "a TIELOx1, two INVx1, two NAND2x1, two NOR2x1, an AO22x1, a BUFx2 and an SDFHx1, named "
+        "spare_<column>_<row>_<kind>. A cell so named is a spare while it stands as placed: the "
+        "tie's net stays inside its group, a gate takes every input from the tie and drives "
+        "nothing, and the flip-flop, clocked and in its scan chain, takes its D from the tie. "
+        "Spares are a class of their own and in no other, so a spare buffer or inverter is never "
+        "a hold, repair or port buffer and a spare flip-flop never a register of the design. "
+        "They count among the placed cells but not among the logic cells. Path classes run "
+        "through a spare as through any cell of its master.")
+    text.append("")
+    in_use = [(level, levels[level]["spare_in_use"]["count"]) for level in ("tile", "strip")]
+    if any(count for _, count in in_use):
+        text.append("Cells named as spares but in use, counted by their masters: "
+                    + ", ".join(f"{count} in the {level}" for level, count in in_use) + ".")
+    else:
+        text.append("Every cell named as a spare stands as placed in both levels.")
+    text.append("")
     for level in ("tile", "strip"):
         check = levels[level]["clock_tree_names"]
         if check["traced_not_named"] == check["named_not_traced"] == 0:
@@ -748,8 +812,12 @@ def write_rst(path, result):
             continue
         rows.append([label, number(tile["count"]), area(tile["area_um2"]), number(strip["count"]),
                      area(strip["area_um2"]), number(flat["count"]), area(flat["area_um2"])])
+        if kind == "spare":
+            rows.append(["  of which spare scan flops"] + [value for level in ("tile", "strip", "flat")
+                                                           for value in (number(levels[level]["spare_flop"]["count"]),
+                                                                         area(levels[level]["spare_flop"]["area_um2"]))])
     for key, label in (("placed", "placed, as COMPONENTS"), ("cells", "without physical-only cells"),
-                       ("logic_cells", "without physical-only and tie cells")):
+                       ("logic_cells", "without physical-only, tie and spare cells")):
         rows.append([label] + [value for level in ("tile", "strip", "flat")
                                for value in (number(levels[level][key]["count"]),
                                              area(levels[level][key]["area_um2"]))])
@@ -797,7 +865,7 @@ def level_summary(rows):
         return {"count": sum(rows[kind][0] for kind, _ in KINDS if kind not in excluded),
                 "area_um2": round(sum(rows[kind][1] for kind, _ in KINDS if kind not in excluded), 3)}
     return {"kinds": kinds, "placed": total(set()), "cells": total(PHYSICAL | MACROS),
-            "logic_cells": total(PHYSICAL | MACROS | {"tie"})}
+            "logic_cells": total(PHYSICAL | MACROS | {"tie", "spare"})}
 
 
 def hold_summary(rows, shared, touched, order):
@@ -837,7 +905,8 @@ def run(arguments):
     tile_graph = Graph(arguments.tile_netlist, tile, lef, {})
     clock_ports = [bit for bit, end in tile_graph.driver.items() if end[0] == "port" and bit.endswith("clk")]
     tree, gates = clock_cells(tile_graph, clock_ports)
-    tile_rows, tile_kinds = census("tile", tile_components, tile, lef, tile_area, tree, gates)
+    tile_spares = spare_cells(tile_graph)
+    tile_rows, tile_kinds = census("tile", tile_components, tile, lef, tile_area, tree, gates, tile_spares[0])
     tile_clock = clock_names(tile, tree)
 
     # Block
@@ -858,7 +927,8 @@ def run(arguments):
     block_graph = Graph(arguments.block_netlist, block, lef, tile_ports)
     clock_ports = [bit for bit, end in block_graph.driver.items() if end[0] == "port" and bit.endswith("clk")]
     tree, gates = clock_cells(block_graph, clock_ports)
-    strip_rows, strip_kinds = census("strip", block_components, block, lef, tile_area, tree, gates)
+    strip_spares = spare_cells(block_graph)
+    strip_rows, strip_kinds = census("strip", block_components, block, lef, tile_area, tree, gates, strip_spares[0])
     strip_clock = clock_names(block, tree)
 
     # Totals
@@ -894,6 +964,18 @@ def run(arguments):
     result["levels"]["tile"]["components"] = tile_declared
     result["levels"]["strip"]["components"] = block_declared
     result["levels"]["flat"]["components"] = flat_declared
+    flat_spares = {"flop": [0, 0.0], "in_use": [0, 0.0]}
+    for level, (spares, in_use), components, copies in (("tile", tile_spares, tile_components, TILES),
+                                                         ("strip", strip_spares, block_components, 1)):
+        flops = [name for name in spares if name.endswith("_flop")]
+        summary = {"flop": [len(flops), sum(lef[components[name]].area for name in flops)],
+                   "in_use": [len(in_use), sum(lef[components[name]].area for name in in_use)]}
+        for key, (count, cell_area) in summary.items():
+            result["levels"][level][f"spare_{key}"] = {"count": count, "area_um2": round(cell_area, 3)}
+            flat_spares[key][0] += copies * count
+            flat_spares[key][1] += copies * cell_area
+    for key, (count, cell_area) in flat_spares.items():
+        result["levels"]["flat"][f"spare_{key}"] = {"count": count, "area_um2": round(cell_area, 3)}
     for level, (rows, shared, touched, details), order, source in (
             ("tile", tile_hold, TILE_CLASSES, tile_rows), ("strip", strip_hold, STRIP_CLASSES, strip_rows)):
         counted = sum(count for count, _ in rows.values())
@@ -944,12 +1026,13 @@ def main():
     write_rst(os.path.join(arguments.out, "cells.rst"), result)
 
     levels = result["levels"]
-    print(f"{'level':8s} {'placed':>9s} {'cells':>9s} {'hold':>7s} {'cell um2':>11s}")
+    print(f"{'level':8s} {'placed':>9s} {'cells':>9s} {'hold':>7s} {'cell um2':>11s} {'spare':>7s} {'spare um2':>10s}")
     for level in ("tile", "strip", "flat"):
         data = levels[level]
         hold = data["kinds"]["hold"]["count"] + data["kinds"]["delay"]["count"]
+        spare = data["kinds"]["spare"]
         print(f"{level:8s} {data['placed']['count']:9d} {data['cells']['count']:9d} {hold:7d} "
-              f"{data['cells']['area_um2']:11.1f}")
+              f"{data['cells']['area_um2']:11.1f} {spare['count']:7d} {spare['area_um2']:10.1f}")
     for level in ("tile", "strip"):
         classes = levels[level]["hold_classes"]
         print(f"{level} hold classes: " + ", ".join(f"{name} {entry['count']}"
