@@ -102,8 +102,9 @@ scan-shift-block: $(SCAN_BLOCK_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_BLOCK_MAP)
 # The check runs again on faulty copies and must fail on each, for the fault
 # given: two strip flops traded, a tile lane cut at its hop from the west,
 # the core reset synchronizer's first stage taken out of its chain or cut
-# from rst_n, and a DEF whose ring chain ends on the ring reset
-# synchronizer's first stage.
+# from rst_n, a DEF whose ring chain ends on the ring reset synchronizer's
+# first stage, a strip spare flop's D tied high, and a DEF where that D is
+# on a register's D net, which the chain map must refuse as a spare.
 SCAN_BLOCK_BAD := $(SCAN_BLOCK_DIR)/bad
 
 # The faulty runs read a snapshot of the good inputs, so that a layout
@@ -137,5 +138,9 @@ scan-shift-block-bad: $(SCAN_BLOCK_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_BLOCK_DE
 	 $(call scan_expect_fail,sync_pin_lost,^scan: capture. synchronizer: chain [0-9]+ position [0-9]+ .u_core_reset_sync.stage1,SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/sync_pin_lost.v); \
 	 $(call scan_expect_fail,sync_at_end,^fault: chain 20 ends on the synchronizer first stage,\
 	     SCAN_BLOCK_DEF=$(SCAN_BLOCK_BAD)/sync_at_end.def SCAN_BLOCK_MAP_DIR=$(SCAN_BLOCK_BAD)/sync_at_end); \
+	 $(call scan_expect_fail,spare_high,^scan: capture. spare: chain 1[6-9] position [0-9]+ .spare_[0-9]+_[0-9]+_flop,\
+	     SCAN_BLOCK_NETLIST=$(SCAN_BLOCK_BAD)/spare_high.v); \
+	 $(call scan_expect_fail,spare_live,^fault: strip: spare_[0-9]+_[0-9]+_flop is named as a spare flop. but its D net,\
+	     SCAN_BLOCK_DEF=$(SCAN_BLOCK_BAD)/spare_live.def SCAN_BLOCK_MAP_DIR=$(SCAN_BLOCK_BAD)/spare_live); \
 	 echo "scan shift block bad inputs: $$(( $$(date +%s) - start )) s"; \
 	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: every bad input fails the block scan shift"

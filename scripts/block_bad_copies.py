@@ -100,6 +100,23 @@ def main():
         fail(f"only {count} uses of the two names in {args.def_file}")
     write(os.path.join(args.out, "sync_at_end.def"), layout)
 
+    # Strip spare flop: its D tied high in the netlist, and in the DEF moved
+    # from its tie to the D net of a strip register
+    spares = sorted(name for name in names.values() if re.match(r"^spare_\d+_\d+_flop$", name))
+    if not spares:
+        fail("no strip spare flop in the map")
+    spare = spares[0]
+    write(os.path.join(args.out, "spare_high.v"), connect(netlist, spare, "D", "1'b1"))
+
+    registers = [name for name in chain_of(names, args.swap_chain) if not name.startswith("spare_")]
+    layout = open(args.def_file).read()
+    spare_pin = f" ( {spare} D )"
+    register_pin = f"( {def_name(registers[10])} D )"
+    if layout.count(spare_pin) != 1 or layout.count(register_pin) != 1:
+        fail(f"no single D pin of {spare} and {registers[10]} in {args.def_file}")
+    write(os.path.join(args.out, "spare_live.def"),
+          layout.replace(spare_pin, "").replace(register_pin, register_pin + spare_pin))
+
 
 if __name__ == "__main__":
     main()

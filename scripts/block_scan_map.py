@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_map import cell_kind, read_def, trace_chain, verilog_name  # noqa: E402
+from scan_map import cell_kind, read_def, spare_positions, trace_chain, verilog_name  # noqa: E402
 
 TILE_MASTER = "tfe_tile"
 ROWS        = 4
@@ -154,7 +154,7 @@ def vector(bits):
     return f"{len(bits)}'h{value:x}" if bits else "1'b0"
 
 
-def write_map(package_path, module_path, package, module, dut, chains, syncs, length_max):
+def write_map(package_path, module_path, package, module, dut, chains, syncs, spares, length_max):
     banner = "// Written by scripts/block_scan_map.py from the block and tile layouts"
     lines = [banner, f"package {package};"]
     lines.append(f"  localparam int CHAINS     = {len(chains)};")
@@ -170,6 +170,9 @@ def write_map(package_path, module_path, package, module, dut, chains, syncs, le
     for field, index in (("int SYNC_CHAIN", 0), ("int SYNC_POSITION", 1), ("bit SYNC_FIRST", 2),
                          ("bit SYNC_FROM_PIN", 3)):
         lines.append(f"  localparam {field} [SYNC_FLOPS] = '{{{', '.join(str(int(s[index])) for s in syncs)}}};")
+    lines.append(f"  localparam int SPARE_FLOPS = {len(spares)};")
+    for field, index in (("int SPARE_CHAIN", 0), ("int SPARE_POSITION", 1)):
+        lines.append(f"  localparam {field} [SPARE_FLOPS] = '{{{', '.join(str(s[index]) for s in spares)}}};")
     lines.append("endpackage")
     with open(package_path, "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -227,6 +230,9 @@ def main():
     tile_on_chain = [flop for order, _ in tile_chains for flop, _ in order]
     if set(tile_on_chain) != tile_flops or len(tile_on_chain) != len(tile_flops):
         fail(f"tile: {len(tile_flops)} scan flops, {len(tile_on_chain)} on its lanes")
+    tile_spares, tile_faults = spare_positions([[flop for flop, _ in order] for order, _ in tile_chains],
+                                               tile_masters, tile_pins, tile_nets)
+    tile_spare_names = {flop for _, _, flop in tile_spares}
 
     masters, pins, nets = read_def(args.block_def)
     tiles = sorted(inst for inst, master in masters.items() if master == TILE_MASTER)
@@ -272,6 +278,18 @@ def main():
             if clock != wanted:
                 faults.append(f"chain {chain}: {len(flops)} flops on clock {clock}, such as {plain(flops[0])}")
 
+    # Spare flops of the strip and of every tile lane
+    faults += [f"tile: {fault}" for fault in tile_faults]
+    strip_names = [[p["name"] if p["tile"] is None else "" for p in entry["positions"]] for entry in chains]
+    strip_spares, strip_faults = spare_positions(strip_names, masters, pins, nets)
+    faults += [f"strip: {fault}" for fault in strip_faults]
+    spares = [(chain, position) for chain, position, _ in strip_spares]
+    for chain, entry in enumerate(chains):
+        for position, p in enumerate(entry["positions"]):
+            if p["tile"] is not None and p["name"] in tile_spare_names:
+                spares.append((chain, position))
+    spares.sort()
+
     # Synchronizers: both stages on the chains, no chain ending on a first stage
     syncs = []
     for chain, entry in enumerate(chains):
@@ -301,6 +319,9 @@ def main():
             report.write(f"tile lane {lane}: {len(order)} flops, lockup {plain(latch)}\n")
         report.write(f"scan flops: {sum(len(e['positions']) for e in chains)}, "
                      f"{len(on_chain)} in the strip and {len(tile_on_chain)} in each of {len(tiles)} tiles\n")
+        by_chain = [sum(1 for chain, _ in spares if chain == index) for index in range(chain_count)]
+        report.write(f"spare flops: {len(spares)}, {len(strip_spares)} in the strip and {len(tile_spares)} "
+                     f"in each tile, by chain {', '.join(str(count) for count in by_chain)}\n")
         for chain, position, first, p, pin in syncs:
             source = f", from port {pin}" if pin else ""
             report.write(f"synchronizer {'first' if first else 'second'} stage {plain(p['name'])}: "
@@ -312,7 +333,7 @@ def main():
         fail(f"{len(faults)} faults in the chains")
 
     write_map(args.package_out, args.module_out, args.package, args.module, args.dut,
-              chains, [(c, p, f, pin is not None) for c, p, f, _, pin in syncs], length_max)
+              chains, [(c, p, f, pin is not None) for c, p, f, _, pin in syncs], spares, length_max)
 
 
 if __name__ == "__main__":

@@ -167,26 +167,28 @@ def spare_fault(inst, masters, pins, nets):
     return None
 
 
-# Chain positions of the spare flops, one for each spare group's tie
-def spare_positions(level, chains, masters, pins, nets):
+# Chain positions of the spare flops, one for each spare group's tie, and
+# the faults found. Chains list the flop names of each chain by position.
+def spare_positions(chains, masters, pins, nets):
     spares = []
+    faults = []
     for chain, order in enumerate(chains):
         for position, inst in enumerate(order):
             if not SPARE_FLOP.match(inst):
                 continue
             fault = spare_fault(inst, masters, pins, nets)
             if fault:
-                sys.exit(f"{level}: {inst} is named as a spare flop, but {fault}")
-            spares.append((chain, position, inst))
+                faults.append(f"{inst} is named as a spare flop, but {fault}")
+            else:
+                spares.append((chain, position, inst))
     groups = {inst[:-len("tie")] for inst in masters if SPARE_TIE.match(inst)}
     found = {inst[:-len("flop")] for _, _, inst in spares}
-    if found != groups:
+    if not faults and found != groups:
         lost = sorted(groups - found) or sorted(found - groups)
-        sys.exit(f"{level}: {len(groups)} spare groups, {len(found)} spare flops on the chains, "
-                 f"such as {lost[0]}")
-    if not spares:
-        sys.exit(f"{level}: no spare flop on the chains")
-    return spares
+        faults.append(f"{len(groups)} spare groups, {len(found)} spare flops on the chains, such as {lost[0]}")
+    if not spares and not faults:
+        faults.append("no spare flop on the chains")
+    return spares, faults
 
 
 # =============================================================================
@@ -384,8 +386,9 @@ def main():
     if stray:
         sys.exit(f"scan_map: {len(stray)} scan enables not driven from scan_en, such as {stray[0]}")
 
-    spares = spare_positions("scan_map", [[inst for inst, _ in order] for order, _ in chains],
-                             masters, pins, nets)
+    spares, faults = spare_positions([[inst for inst, _ in order] for order, _ in chains], masters, pins, nets)
+    if faults:
+        sys.exit("\n".join(f"scan_map: {fault}" for fault in faults))
     spare_names = {inst for _, _, inst in spares}
 
     # Reset registers of the RTL, by flop name: known after the reset's edges

@@ -11,7 +11,8 @@ module tfe_block_scan_tb;
   // ---------------------------------------------------------------------------
   // The package holds the 21 chains as the layouts stitched them, tile lanes
   // included, with the inverters on their links and the positions of the
-  // reset and toggle synchronizers. The map gives each position's QN.
+  // reset and toggle synchronizers and of the spare flops. The map gives
+  // each position's QN.
   import tfe_block_scan_chains_pkg::*;
 
   tfe_block_scan_map map ();
@@ -308,13 +309,15 @@ module tfe_block_scan_tb;
   // reset pins must leave that state alone until the capture edge, since no
   // register has an asynchronous clear. At the edge each synchronizer takes
   // its D like any flop, the first stages of the two reset synchronizers the
-  // low pin. The unload then runs for the longest chain that holds a
-  // synchronizer, and every bit that reaches scan_out must be the captured
-  // one.
+  // low pin, and each spare flop its tied-low D, so that its QN reads 1. The
+  // unload then runs until every synchronizer and spare flop has reached
+  // scan_out, and every bit that reaches scan_out must be the captured one.
   task automatic capture_check();
     logic [LENGTH_MAX-1:0] captured [CHAINS];
     logic [SYNC_FLOPS-1:0] data_before;
     logic [CHAINS-1:0]     unloaded [];
+    int                    spares_held;
+    int                    spares_turned;
     int                    moved;
     int                    changed;
     int                    unload;
@@ -362,6 +365,26 @@ module tfe_block_scan_tb;
         report_flop("capture, synchronizer", chain, position, expected, captured[chain][position]);
       unload = CHAIN_LENGTH[chain] > unload ? CHAIN_LENGTH[chain] : unload;
     end
+
+    spares_held   = 0;
+    spares_turned = 0;
+    for (int flop = 0; flop < SPARE_FLOPS; flop++) begin
+      int chain;
+      int position;
+
+      chain    = SPARE_CHAIN[flop];
+      position = SPARE_POSITION[flop];
+      if (captured[chain][position] === 1'b1)
+        spares_held++;
+      else
+        report_flop("capture, spare", chain, position, 1'b1, captured[chain][position]);
+      spares_turned += shifted[chain][position] === 1'b0 && captured[chain][position] === 1'b1;
+      unload = CHAIN_LENGTH[chain] - position > unload ? CHAIN_LENGTH[chain] - position : unload;
+    end
+    $display("scan: capture, spare flops: %0d of %0d at QN 1 from their tied D, %0d of them from QN 0",
+             spares_held, SPARE_FLOPS, spares_turned);
+    if (spares_turned == 0)
+      fail("the capture edge turned no spare flop from QN 0");
 
     // Read j returns position L - 1 - j, through every inverter after it
     unloaded = new[unload];
