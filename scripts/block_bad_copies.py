@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from bad_copies import connect, instance_span, pin_net, read_names, write  # noqa: E402
+from bad_copies import connect, def_name, instance_span, pin_net, read_names, write  # noqa: E402
 
 
 def fail(message):
@@ -36,11 +36,6 @@ def cut_tile_input(netlist, tile, lane, lanes=4):
     bits[lanes - 1 - lane] = "1'b0"
     statement = statement[:found.start(1)] + ", ".join(bits) + statement[found.end(1):]
     return netlist[:start] + statement + netlist[end:]
-
-
-# DEF escapes the brackets of instance names
-def def_name(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def main():
@@ -104,6 +99,23 @@ def main():
     if count < 4:
         fail(f"only {count} uses of the two names in {args.def_file}")
     write(os.path.join(args.out, "sync_at_end.def"), layout)
+
+    # Strip spare flop: its D tied high in the netlist, and in the DEF moved
+    # from its tie to the D net of a strip register
+    spares = sorted(name for name in names.values() if re.match(r"^spare_\d+_\d+_flop$", name))
+    if not spares:
+        fail("no strip spare flop in the map")
+    spare = spares[0]
+    write(os.path.join(args.out, "spare_high.v"), connect(netlist, spare, "D", "1'b1"))
+
+    registers = [name for name in chain_of(names, args.swap_chain) if not name.startswith("spare_")]
+    layout = open(args.def_file).read()
+    spare_pin = f" ( {spare} D )"
+    register_pin = f"( {def_name(registers[10])} D )"
+    if layout.count(spare_pin) != 1 or layout.count(register_pin) != 1:
+        fail(f"no single D pin of {spare} and {registers[10]} in {args.def_file}")
+    write(os.path.join(args.out, "spare_live.def"),
+          layout.replace(spare_pin, "").replace(register_pin, register_pin + spare_pin))
 
 
 if __name__ == "__main__":
