@@ -73,3 +73,33 @@ proc unroute_touched_nets {block before} {
   }
   return $touched
 }
+
+# Hold cells that earlier stages put in on estimated wires and that the routed
+# wires no longer need go, one at a time and most slack first: a cell goes
+# where the hold slack at its output, less the most that a cell of its master
+# delays at FF, still keeps the margin. Port buffers stay. Returns how many
+# went.
+proc recover_hold_cells {block margin} {
+  set most_delay {HB1xp67 14 HB2xp67 21 HB3xp67 27 HB4xp67 34}
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(HB[1-4]xp67)_} $master - kind] || [$inst isDoNotTouch]} continue
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]]} { set at_port 1 }
+    }
+    if {$at_port} continue
+    lappend candidates [list [get_property [get_pins [$inst getName]/Y] slack_min] [$inst getName] $kind]
+  }
+  set removed 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate - name kind
+    set slack [get_property [get_pins $name/Y] slack_min]
+    if {$slack - [dict get $most_delay $kind] < $margin} continue
+    remove_buffers $name
+    incr removed
+  }
+  return $removed
+}

@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+puts "ECO: [recover_hold_cells $block $hold_margin] hold cells no longer needed on the routed wires"
 repair_design
 repair_setup
 unset_dont_use $hold_cells
