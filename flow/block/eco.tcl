@@ -34,9 +34,15 @@ global_route -start_incremental
 # each pair of neighbor pins to 20 ps at SS and at FF, and the outer tiles'
 # channel wire takes as long at both corners while the inner tiles' buffers
 # do not, so one corner alone cannot judge a step. A buffer goes ahead of a
-# leaf only where it narrows the widest neighbor pair over both corners, one
-# at a time. Stepping every pin that was 8 ps early at SS took two neighbors
-# 23 ps apart at SS, and one pair 22 ps apart at FF.
+# leaf only where it narrows the neighbor pairs over both corners, one at a
+# time. Stepping every pin that was 8 ps early at SS took two neighbors 23 ps
+# apart at SS, and one pair 22 ps apart at FF. A step is judged by the sum of
+# squares of every pair's gap above 10 ps and must not widen the widest pair.
+# Judged by the widest pair alone, no step was taken in block-45, where six
+# column halves had their inner tile 20 to 23 ps after the outer one at SS,
+# since a step closes one pair and the next stays as wide. A step of a single
+# outer tile then widened the pair with its row neighbor, so a step may also
+# take a whole tile row, one buffer ahead of each of its four leaves.
 source [file join [file dirname [info script]] means.tcl]
 
 proc step_ahead {cell name} {
@@ -77,6 +83,26 @@ proc widest_pair {arrivals} {
   return $widest
 }
 
+# Sum of squares of the neighbor gaps above 10 ps over both corners
+proc pair_excess {arrivals} {
+  set excess 0.0
+  foreach row {0 1 2 3} {
+    foreach column {0 1 2 3} {
+      set tile u_tile_r${row}c$column
+      set neighbors {}
+      if {$row in {0 2}} { lappend neighbors u_tile_r[expr {$row + 1}]c$column }
+      if {$column < 3} { lappend neighbors u_tile_r${row}c[expr {$column + 1}] }
+      foreach other $neighbors {
+        foreach corner {0 1} {
+          set gap [expr {abs([lindex [dict get $arrivals $tile] $corner] - [lindex [dict get $arrivals $other] $corner])}]
+          set excess [expr {$excess + max(0.0, $gap - 10.0) ** 2}]
+        }
+      }
+    }
+  }
+  return $excess
+}
+
 proc tile_arrivals {tiles} {
   set arrivals [dict create]
   foreach tile $tiles {
@@ -105,29 +131,67 @@ puts [format "eco: neighbor pins at most %.1f ps apart before the steps" [widest
 foreach tile $tiles {
   set leaf($tile) [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $tile/clk]] -filter "direction == output"]]]
 }
+
+# A move steps the cells in front of a set of tiles: one tile's leaf, the
+# four leaves of a tile row, a column half's buffer, or a column pair's
+# buffer (block-49: columns 2 and 3 came 18 to 23 ps after columns 0 and 1
+# at SS, with the eastern pair's net 20 um longer than the western one's).
+# head() is the cell in front of which a node's next step goes.
+set moves {}
+foreach tile $tiles {
+  set head($tile) $leaf($tile)
+  lappend moves [list [list $tile] [list $tile]]
+}
+foreach row {0 1 2 3} {
+  set members [lmap column {0 1 2 3} { string cat u_tile_r $row c $column }]
+  lappend moves [list $members $members]
+}
+foreach column {0 1 2 3} {
+  foreach {half inner outer} {n 1 0 s 2 3} {
+    set head(clk_half_${half}c$column) clk_half_${half}c$column
+    lappend moves [list [list clk_half_${half}c$column] [list u_tile_r${inner}c$column u_tile_r${outer}c$column]]
+  }
+}
+foreach {side columns} {west {0 1} east {2 3}} {
+  set head(clk_tile_$side) clk_tile_$side
+  set members {}
+  foreach column $columns {
+    foreach row {0 1 2 3} { lappend members u_tile_r${row}c$column }
+  }
+  lappend moves [list [list clk_tile_$side] $members]
+}
 for {set round 0} {$round < 16} {incr round} {
   set widest [widest_pair $arrivals]
+  set excess [pair_excess $arrivals]
   set chosen ""
-  foreach tile $tiles {
-    lassign [dict get $arrivals $tile] slow fast
-    set trial [dict replace $arrivals $tile [list [expr {$slow + [lindex $step 0]}] [expr {$fast + [lindex $step 1]}]]]
-    set narrowed [widest_pair $trial]
-    if {$narrowed < $widest - 0.5} {
-      set widest  $narrowed
-      set chosen  $tile
+  foreach move $moves {
+    lassign $move nodes members
+    set trial $arrivals
+    foreach tile $members {
+      lassign [dict get $trial $tile] slow fast
+      dict set trial $tile [list [expr {$slow + [lindex $step 0]}] [expr {$fast + [lindex $step 1]}]]
+    }
+    set trial_excess [pair_excess $trial]
+    if {[widest_pair $trial] <= $widest + 0.01 && $trial_excess < $excess - 1.0} {
+      set excess $trial_excess
+      set chosen $move
     }
   }
   if {$chosen eq ""} break
-  set before_step [dict get $arrivals $chosen]
-  set leaf($chosen) [step_ahead $leaf($chosen) clk_balance_[incr step_count]]
+  lassign $chosen nodes members
+  set first [lindex $members 0]
+  set before_step [dict get $arrivals $first]
+  foreach node $nodes {
+    set head($node) [step_ahead $head($node) clk_balance_[incr step_count]]
+  }
   set arrivals [tile_arrivals $tiles]
   if {!$measured} {
-    set step [lmap now [dict get $arrivals $chosen] was $before_step { expr {$now - $was} }]
+    set step [lmap now [dict get $arrivals $first] was $before_step { expr {$now - $was} }]
     set measured 1
     puts [format "eco: a step adds %.1f ps at SS and %.1f ps at FF" {*}$step]
   }
-  puts [format "eco: a buffer ahead of %s's leaf, neighbor pins now at most %.1f ps apart" \
-    $chosen [widest_pair $arrivals]]
+  puts [format "eco: a buffer ahead of %s, neighbor pins now at most %.1f ps apart" \
+    [join $nodes ", "] [widest_pair $arrivals]]
 }
 
 # The clk port feeds the tile tree's root and the strip's tree, each maybe

@@ -156,6 +156,82 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Strip ports on the north and south edges
+# ------------------------------------------------------------------------------
+
+# The credit ports stand over the centre channel, and their nets run the
+# channel's length to the strip. Repairs put their buffers along the wire,
+# and legalization moved them all to the channel's ends, where they stood in
+# a row: cred_n1 reached u_credits.grp_ready through 14 buffers, 481 ps for
+# 240 um, and missed setup by 6 ps at the ECO (block-48). Each such port gets
+# a buffer of its own at the channel's mouth in the strip, and the channel
+# wire between it and the port buffer is held.
+proc strip_side {inst} {
+  global strip_y0 strip_y1
+  set y [[$inst getBBox] yMin]
+  expr {$y >= $strip_y0 && $y <= $strip_y1}
+}
+
+# Whether a net reaches a cell in the strip other than a buffer, through
+# the buffers that the first repair put on it
+proc strip_end {net from} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $from} continue
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[string match BUF* [$master getName]] && ![$inst isDoNotTouch]} {
+        set output [expr {[$iterm isInputSignal] ? "Y" : "A"}]
+        set next [list [[$inst findITerm $output] getNet] $inst]
+      } elseif {[strip_side $inst]} {
+        return 1
+      }
+    }
+    if {$next eq ""} { return 0 }
+    lassign $next net from
+  }
+  return 0
+}
+
+set channel_x [expr {double([[[$block findInst u_tile_r1c1] getBBox] xMax] + [[[$block findInst u_tile_r1c2] getBBox] xMin]) / 2 / $dbu}]
+set mouth_feeds 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
+  set pin_y [[$bterm getBBox] yMin]
+  if {$pin_y > [$die yMin] && [[$bterm getBBox] yMax] < [$die yMax]} continue
+  set port_buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set inner [[$port_buffer findITerm Y] getNet]
+    set loads [lmap iterm [$inner getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  } else {
+    set inner [[$port_buffer findITerm A] getNet]
+    set loads [list [$port_buffer findITerm A]]
+  }
+  if {![strip_end $inner $port_buffer]} continue
+  set north [expr {$pin_y > ([$die yMin] + [$die yMax]) / 2}]
+  set y [expr {$north ? double($strip_y1) / $dbu - 3 * $row_h : double($strip_y0) / $dbu + 2 * $row_h}]
+  set name mouth_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set buffer [insert_buffer -buffer_cell $feed_buffer \
+                            -load_pins [get_pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]] \
+                            -location [list [expr {floor($channel_x / $site_w) * $site_w}] [expr {floor($y / $row_h) * $row_h}]] \
+                            -buffer_name $name -net_name ${name}_net]
+  set buffer [$block findInst [get_full_name $buffer]]
+  $strip addInst $buffer
+  set_dont_touch [get_cells [$buffer getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set_dont_touch [get_nets [$inner getName]]
+  } else {
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  }
+  incr mouth_feeds
+}
+puts "place: $mouth_feeds north and south strip ports buffered at the centre channel's mouth"
+
+# ------------------------------------------------------------------------------
 # Tile reset tree
 # ------------------------------------------------------------------------------
 
@@ -165,7 +241,7 @@ foreach inst [$block getInsts] {
 # the mouth of the channel west of its column, which drives the half's two
 # feeds. Left to the repairs, the net to the north-east outer tile once took a
 # 67 fF wire from a BUFx3 and a chain of 20 one-load buffers in the strip in
-# front of it, 39 ps short at placement and 34 ps after the ECO (block-43),
+# front of it, 39 ps short at placement and 34 ps after the ECO (block-44),
 # where another placement of the same netlist had met it by 168 ps.
 proc reset_source {net} {
   while 1 {
@@ -179,7 +255,7 @@ proc reset_source {net} {
 
 proc reset_buffer {name x y input} {
   global block dbu site_w row_h strip
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::reset_tree_buffer] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::feed_buffer] $name]
   $inst setLocation [expr {round(floor($x / $site_w) * $site_w * $dbu)}] [expr {round(floor($y / $row_h) * $row_h * $dbu)}]
   $inst setPlacementStatus PLACED
   $strip addInst $inst

@@ -26,8 +26,9 @@ set spare_rows         3
 # SRAMs, and 2,087 nets had to cross the SRAM row, where only M6 runs east
 # to west. A lower target spreads the logic along the strip.
 set place_density     0.35
-# Buffers of the tiles' reset tree
-set reset_tree_buffer BUFx8_ASAP7_75t_L
+# Buffers of the tiles' reset tree and at the strip ends of the credit
+# ports' channel wires
+set feed_buffer       BUFx8_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Clock tree
