@@ -19,7 +19,7 @@ define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.608 -pitch 10.800 -offset 7.400
 add_pdn_stripe -grid block -layer M8 -width 1.600 -spacing 1.600 -pitch 10.800 -offset 2.000
