@@ -74,4 +74,4 @@ block-41,sculptor_tfe,45ed843,final (ECO hold margin 5 ps; flat timing failed th
 block-42,sculptor_tfe,f95a784,final (tile tree at twice the spacing; strip stepped only where the gap narrows),+49.6,0,+4.7,n/a,0,6342.4,block-41-42-hold-margin.rst
 census-04,both,f95a784,census of tile-26 and block-42,n/a,n/a,n/a,n/a,n/a,n/a,census-04.rst
 release-1.2.1,both,f95a784,release (make signoff PASS at both levels with every own check; block --release PASS; tile of release 1.2),+59.9,0,+3.2,n/a,0,6342.4,release-1.2.1.rst
-block-51,sculptor_tfe,(this commit),final (strip M5 straps at 2.7 um; sign-off ir alone PASS 1.11%),+73.7,0,+4.7,1,0,n/a,block-51-strip-grid.rst
+block-51,sculptor_tfe,3ec8c32,final (strip M5 straps at 2.7 um; sign-off ir alone PASS 1.11%),+73.7,0,+4.7,1,0,n/a,block-51-strip-grid.rst
