@@ -486,10 +486,14 @@ edge band, and the centre buffer stands midway between the two pair buffers.
 The router can still send one long half net up another channel, so the
 block's ECO measures the 16 pins on the extracted wires and puts a buffer
 ahead of a tile's leaf where that narrows the widest neighbor pair over both
-corners. It then puts buffers ahead of the strip's tree while the strip's
-registers lead the tiles' by 8 ps or more at a corner and a buffer narrows
-the two means' widest gap over both corners: the tiles' channel wire takes as
-long at FF as at SS, so the strip that leads at FF trails at SS. The tile
+corners. It then puts buffers ahead of the strip's tree while the earliest
+strip register that launches into a tile leads that tile's mean by 20 ps or
+more at a corner, and only where a buffer narrows the worst of those leads
+and of the strip mean's trail behind the tiles' mean over both corners: the
+tiles' channel wire takes as long at FF as at SS, so the strip that leads at
+FF trails at SS. Until run block-52 the ECO judged the strip's steps by the
+two means alone, which passed by a single tile's lead of 26 to 27 ps once
+the tiles had been stepped (block-51). The tile
 tree's wires take twice the spacing on M6 and M7, so that a signal routed
 late, by the ECO, cannot take the track beside them: one such neighbor over
 50 um had put a tile's pin 7 ps later at FF. From release 1.3 the strip's own

@@ -216,30 +216,78 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 if {[llength $strip_first] != 1} { error "eco: the strip's tree on clk is not one cell: $strip_first" }
 set tile_clock_pins [lmap tile $tiles { [$block findInst $tile] findITerm clk }]
 set strip_steps 0
-# The strip's tree is stepped while its registers lead the tiles' by 8 ps or
-# more at a corner, and only where the step narrows the two means' widest gap
-# over both corners. The tiles' channel wire takes as long at FF as at SS, so
-# the strip trails at SS where it leads at FF: in block-42 it led by 9.9 ps at
-# FF and trailed by 14.9 ps at SS, and a step (about 20 and 12 ps) would have
-# left it 34.9 ps behind at SS, which took the flat skew at SS from 57.8 to
+# A tile times its strip inputs with no hold budget, so flat timing bounds
+# how far the earliest strip register that launches into a tile leads that
+# tile's mean, 25 ps at each corner (specification, section 7.2). The tiles'
+# steps above move tiles away from the strip: in block-51 a step ahead of
+# column 0's north half and one ahead of tile row 3 closed the neighbor
+# pairs from 32.1 to 20.3 ps, and flat timing then
+# read the strip's launch 26.1 ps ahead of u_tile_r1c0 at SS and 27.2 ps
+# ahead of u_tile_r3c3 at FF, while the two trees' means stood 1.4 and 9.8 ps
+# apart, under the 8 ps lead on which the means alone would have stepped the
+# strip. The strip's tree is therefore stepped while a tile's launch lead is
+# 20 ps or more at a corner (this extraction read block-51's leads 5.7 and
+# 7.5 ps above flat timing's), and only where the step narrows the worst of
+# the tiles' launch leads and the strip mean's trail behind the tiles' mean
+# over both corners. The trail stands in the same sum because the tiles'
+# channel wire takes as long at FF as at SS, so the strip that leads at FF
+# trails at SS: in block-42 a step (about 20 and 12 ps) would have left the
+# strip 34.9 ps behind at SS, which took the flat skew at SS from 57.8 to
 # 82.2 ps and the res_* output hold in flat timing from 16.2 to 4.1 ps.
-while {$strip_steps < 4} {
-  set lead 0.0
-  set leads {}
-  foreach scene {slow fast} {
-    lassign [clock_means $scene] strip_mean tile_mean
-    lappend leads [expr {$tile_mean - $strip_mean}]
-    set lead [expr {max($lead, $tile_mean - $strip_mean)}]
+set lead_target 20.0
+set strip_step {20 12}
+# The strip registers behind each tile's input pins, as flat timing takes
+# them: every net on a tile pin but the clock and the scan enable
+set launch_pins [dict create]
+foreach tile $tiles {
+  set inputs [get_pins -quiet $tile/* -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -regexp [lmap pin $inputs { get_full_name $pin }] {/(clk|scan_en)$}]
+  set pins {}
+  foreach cell [get_fanin -to [get_pins $inputs] -startpoints_only -only_cells -flat] {
+    set name [get_full_name $cell]
+    if {[string match u_tile_* $name]} continue
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin]} { lappend pins [get_full_name $clock_pin] }
   }
-  if {$lead < 8} break
-  set apart [tcl::mathfunc::max {*}[lmap value $leads { expr {abs($value)} }]]
-  set after [tcl::mathfunc::max {*}[lmap value $leads delay $step { expr {abs($value - $delay)} }]]
-  puts [format "eco: the strip leads the tiles by %.1f ps at SS and %.1f ps at FF, %.1f ps apart at most after a step" {*}$leads $after]
-  if {$after >= $apart} break
+  if {![llength $pins]} { error "eco: no strip register launches into $tile" }
+  dict set launch_pins $tile $pins
+}
+proc launch_leads {scene} {
+  global tiles launch_pins
+  set insertion [tile_insertion $scene]
+  array set arrival {}
+  set leads {}
+  foreach tile $tiles {
+    set earliest 1e9
+    foreach pin [dict get $launch_pins $tile] {
+      if {![info exists arrival($pin)]} { set arrival($pin) [pin_arrival $pin $scene] }
+      set earliest [expr {min($earliest, $arrival($pin))}]
+    }
+    lappend leads [expr {[pin_arrival $tile/clk $scene] + $insertion - $earliest}]
+  }
+  tcl::mathfunc::max {*}$leads
+}
+while {1} {
+  set leads {}
+  set trails {}
+  foreach scene {slow fast} {
+    lappend leads [launch_leads $scene]
+    lassign [clock_means $scene] strip_mean tile_mean
+    lappend trails [expr {$strip_mean - $tile_mean}]
+  }
+  set lead [tcl::mathfunc::max {*}$leads]
+  puts [format "eco: the strip's launch leads a tile by %.1f ps at SS and %.1f ps at FF at most, its mean trails the tiles' by %.1f and %.1f ps" \
+    {*}$leads {*}$trails]
+  if {$lead < $lead_target || $strip_steps >= 4} break
+  set now   [tcl::mathfunc::max {*}$leads {*}$trails]
+  set after [tcl::mathfunc::max {*}[lmap value $leads delay $strip_step { expr {$value - $delay} }] \
+                                   {*}[lmap value $trails delay $strip_step { expr {$value + $delay} }]]
+  puts [format "eco: a step ahead of the strip tree would leave %.1f ps at most, against %.1f ps now" $after $now]
+  if {$after >= $now} break
   set strip_first [step_ahead $strip_first clk_balance_[incr step_count]]
   incr strip_steps
 }
-puts [format "eco: %d buffers ahead of the strip tree, whose registers lead the tiles' by %.1f ps at most" $strip_steps $lead]
+puts [format "eco: %d buffers ahead of the strip tree, whose launch leads a tile by %.1f ps at most" $strip_steps $lead]
 foreach tile $tiles {
   puts [format "eco: %s clock pin at %.1f ps" $tile [pin_arrival $tile/clk]]
 }
