@@ -74,4 +74,17 @@ block-41,sculptor_tfe,45ed843,final (ECO hold margin 5 ps; flat timing failed th
 block-42,sculptor_tfe,f95a784,final (tile tree at twice the spacing; strip stepped only where the gap narrows),+49.6,0,+4.7,n/a,0,6342.4,block-41-42-hold-margin.rst
 census-04,both,f95a784,census of tile-26 and block-42,n/a,n/a,n/a,n/a,n/a,n/a,census-04.rst
 release-1.2.1,both,f95a784,release (make signoff PASS at both levels with every own check; block --release PASS; tile of release 1.2),+59.9,0,+3.2,n/a,0,6342.4,release-1.2.1.rst
-block-51,sculptor_tfe,3ec8c32,final (strip M5 straps at 2.7 um; sign-off ir alone PASS 1.11%),+73.7,0,+4.7,1,0,n/a,block-51-strip-grid.rst
+tile-27,tfe_tile,1c9c35a,final (core 91.26 x 75.6 um at 57.94%; spares; sign-off stopped: pitch off the 1.728 um grid),+16.5,n/a,+9.6,n/a,0,n/a,tile-27-29-outline.rst
+tile-28,tfe_tile,00bcf6a,final (core 91.044 x 75.6 um at 58.08%; 3016 hold cells),+11.7,n/a,+10.6,n/a,0,n/a,tile-27-29-outline.rst
+tile-29,tfe_tile,afdcc3c,final (ECO recovers unneeded hold cells; release 1.3),+9.0,0,+11.0,1,0,4473.1,tile-27-29-outline.rst
+block-43,sculptor_tfe,n/a,final (first on the 1.3 outline; 7 M7 spacing violations at north/south pins),+41.2,n/a,+1.7,n/a,7,n/a,block-43-50-outline.rst
+block-44,sculptor_tfe,n/a,final (r0c3 reset behind 20 buffers; not kept),-34.1,n/a,n/a,n/a,n/a,n/a,block-43-50-outline.rst
+block-45,sculptor_tfe,n/a,final (reset tree; chains gated first; neighbor pins 23.1 ps),+46.8,n/a,+5.9,n/a,n/a,n/a,block-43-50-outline.rst
+block-46,sculptor_tfe,n/a,final (ECO step trial; neighbor pins 22.1 ps; not kept),n/a,n/a,n/a,n/a,n/a,n/a,block-43-50-outline.rst
+block-47,sculptor_tfe,n/a,final (ECO step trial; neighbor pins 19.7 ps; not kept),n/a,n/a,n/a,n/a,n/a,n/a,block-43-50-outline.rst
+block-48,sculptor_tfe,n/a,ECO (cred_n1 to grp_ready behind 14 buffers; not kept),-6.1,n/a,n/a,n/a,n/a,n/a,block-43-50-outline.rst
+block-49,sculptor_tfe,n/a,final (credit buffers at the centre mouth; neighbor pins 22.7 ps),+61.1,n/a,+3.1,n/a,n/a,n/a,block-43-50-outline.rst
+block-50,sculptor_tfe,088f467,final (ECO steps by the sum of squared neighbor gaps; sign-off ir VDD 1.513%),+61.0,0,+3.1,n/a,0,6265.4,block-43-50-outline.rst
+block-51,sculptor_tfe,3ec8c32,final (strip M5 straps at 2.7 um; sign-off PASS at 8b8c4bc; flat timing strip lead 26.1/27.2 ps),+73.7,0,+4.7,1,0,6288.3,block-51-strip-grid.rst
+block-52,sculptor_tfe,7a30f37,final (ECO steps the strip by each tile's launch lead; flat timing passes),+70.8,0,+4.5,n/a,0,6304.4,block-52-strip-lead.rst
+census-05,both,7a30f37,census of tile-29 and block-52,n/a,n/a,n/a,n/a,n/a,n/a,census-05.rst
