@@ -11,12 +11,13 @@ M8 and M9. The core clock runs at 1.0 GHz and the register-ring clock at
 100 MHz. Ports, registers and protocols are defined in the Sculptor-TFE
 interface document and are not repeated here.
 
-Figures describe release 1.2.1, which was built from commit f95a784 in a
+Figures describe release 1.3, which was built from commit 13e0d0b in a
 clean checkout, unless another run is named. Its layouts are those of runs
-tile-26 and block-42; release 1.2.1 changes only the block's layout flow, and
-its tile is release 1.2's. Both levels keep the outlines, floorplans, pins and
-supply grids of release 1.1. The broadcast's late fields now leave the strip delayed for
-the tile stage that takes them (interface section 8.2), and the tile takes
+tile-29 and block-52. Release 1.3 gives the tile the outline that 58%
+starting utilization asks for, floorplans the block around it, and places
+spare cells in both levels; the RTL, the ports and the protocols are those of
+release 1.2.1. The broadcast's late fields leave the strip delayed for the
+tile stage that takes them (interface section 8.2), and the tile takes
 ``rst_n`` 800 ps into the cycle.
 
 1. Characteristics
@@ -27,19 +28,20 @@ The main figures of the block are given in the following table.
 ==================================  =========================================  =============
 Item                                Value                                      Run
 ==================================  =========================================  =============
-Block die                           441.828 x 435.780 um, 192,540 um2          release 1.2.1
-Tile die                            103.140 x 86.400 um, 8,911 um2             release 1.2.1
+Block die                           400.788 x 401.220 um, 160,804 um2          release 1.3
+Tile die                            93.204 x 77.760 um, 7,247.5 um2            release 1.3
 Corners                             SS 0.63 V 100 C, TT 0.70 V 25 C,
                                     FF 0.77 V 0 C
 Routing layers                      signals M1 to M7 (tiles M1 to M6),
                                     supply mesh M8 and M9
-Signal pins                         2,588                                      release 1.2.1
-Worst setup slack, SS               +59.9 ps (tile: +11.0 ps)                  release 1.2.1
-Worst hold slack, FF                +3.2 ps (tile: +10.3 ps)                   release 1.2.1
-Core-domain skew, flat              57.8 ps at SS, 33.7 ps at FF               release 1.2.1
-Power, bench workload               358.8 mW (tile: 16.88 mW)                  release 1.2.1
-Static IR drop                      block grid 1.27%, tile 0.337%              release 1.2.1
-Throughput                          1 group per cycle, 1 coefficient set       release 1.2.1
+Signal pins                         2,588                                      release 1.3
+Worst setup slack, SS               +69.2 ps (tile: +8.1 ps)                   release 1.3
+Worst hold slack, FF                +2.9 ps (tile: +11.0 ps)                   release 1.3
+Core-domain skew, flat              80.8 ps at SS, 49.1 ps at FF               release 1.3
+Power, bench workload               360.1 mW (tile: 16.96 mW)                  release 1.3
+Static IR drop                      block grid 1.22%, tile 0.455%              release 1.3
+Spare cells                         5,250 in 525 groups (section 2.1)          release 1.3
+Throughput                          1 group per cycle, 1 coefficient set       release 1.3
                                     per 4 cycles
 ==================================  =========================================  =============
 
@@ -54,21 +56,46 @@ routes no signal across the block and connects to it only at its pins.
 
 The tiles stand in four rows of four between thin edge bands (3.456 um on the
 west and east, 2.94 um on the north and 2.976 um on the south edge), as the
-following table gives for release 1.1. Columns start at x = 3.456, 114.048,
-224.640 and 335.232 um, with channels of 7.452 um between them.
+following table gives for release 1.3. Columns start at x = 3.456, 103.680,
+203.904 and 304.128 um, a pitch of 100.224 um on the 1.728 um grid on which
+the site and the M3, M5 and M7 tracks repeat, with channels of 7.02 um
+between them. The channels between rows 0 and 1 and between rows 2 and 3 are
+7.032 um high.
 
 ===========  ===========  ==================  =================  ==================
 Row          Orientation  y (um)              Tile edge A faces  Pass-through bits
 ===========  ===========  ==================  =================  ==================
-0 (north)    MX           346.440 - 432.840   north die edge     63 .. 0
-1            R0           253.008 - 339.408   strip              127 .. 64
-strip band                182.808 - 253.008                      
-2            MX           96.408 - 182.808    strip              191 .. 128
-3 (south)    R0           2.976 - 89.376      south die edge     255 .. 192
+0 (north)    MX           320.520 - 398.280   north die edge     63 .. 0
+1            R0           235.728 - 313.488   strip              127 .. 64
+strip band                165.528 - 235.728                      
+2            MX           87.768 - 165.528    strip              191 .. 128
+3 (south)    R0           2.976 - 80.736      south die edge     255 .. 192
 ===========  ===========  ==================  =================  ==================
 
 The strip band holds the strip logic, the broadcast drivers along both long
 edges and the seven SRAMs in its middle third.
+
+2.1 Spare cells
+---------------
+
+Both levels hold spare cells for a later metal-only change. A group is a
+``TIELOx1``, two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AO22x1``, a
+``BUFx2`` and an ``SDFHx1``, named ``spare_<column>_<row>_<kind>``: the tie
+holds every gate input low and the gates drive nothing, and the flip-flop,
+clocked by ``clk`` and stitched into its scan chain like any other, takes
+its D from the tie. A change rewires a spare's inputs and output in metal and
+leaves its place. The groups stand fixed on a grid (release 1.3):
+
+* each tile, 30 groups in six columns at x = 6.7, 21.87, 37.04, 52.22,
+  67.39 and 82.57 um and five rows at y = 8.37, 23.49, 38.61, 53.73 and
+  68.85 um, in the tile's own coordinates as laid out in R0;
+* the strip, 45 groups in 15 columns about 26.7 um apart from x = 11.39 um
+  and three rows at y = 183.06, 200.61 and 218.16 um of the block; the
+  groups of columns 5 to 9, which would fall on the SRAMs, stand beside them,
+  between x = 139.27 and 257.74 um.
+
+In all, 5,250 spare cells (551.1 um2), of which 525 flip-flops, 30 in each
+tile on its chains and 45 in the strip on chains 17 and 18.
 
 3. Pins
 =======
@@ -77,24 +104,24 @@ edges and the seven SRAMs in its middle third.
 ---------------
 
 The signal pins sit on the edges and layers given in the following table, with
-their positions along the edge in release 1.1. The LEF gives every pin exactly.
+their positions along the edge in release 1.3. The LEF gives every pin exactly.
 
 =====  ======  ====  ===================================================================
 Edge   Layers  Pins  Ports, position along the edge (um)
 =====  ======  ====  ===================================================================
-West   M4, M6  370   ``pt_in`` (4.2 to 431.5), group input from the rasterizer
-                     (212.8 to 227.7), ``clk`` (225.0), ``rst_n`` (226.5),
-                     ring input and ``ring_id`` (221.3 to 226.1), ``ring_clk``
-                     (224.1), ``ring_rst_n`` (223.1), ``scan_en`` (216.5),
-                     ``scan_in`` (14.6 to 421.2)
-East   M4, M6  449   ``pt_out`` (4.2 to 431.5), coefficient writes from primitive
-                     setup (210.3 to 221.8), ring output (221.2 to 226.4),
-                     ``scan_out`` (14.6 to 421.2)
-North  M5, M7  885   pipe ``n0`` results (4.6 to 131.0), pipe ``n1`` results (225.8
-                     to 352.1), ``cred_n0``, ``cred_n1`` and ``cred_open`` (197.2
-                     to 197.3)
-South  M5, M7  884   pipe ``s0`` results (4.6 to 131.0), pipe ``s1`` results (225.8
-                     to 352.1), ``cred_s0`` and ``cred_s1`` (197.2 to 197.3)
+West   M4, M6  370   ``pt_in`` (4.1 to 397.1), group input from the rasterizer
+                     (181.0 to 214.4), ``clk`` (210.3), ``rst_n`` (213.9),
+                     ring input and ``ring_id`` (215.9 to 219.6), ``ring_clk``
+                     (218.0), ``ring_rst_n`` (217.9), ``scan_en`` (199.4),
+                     ``scan_in`` (13.5 to 387.8)
+East   M4, M6  449   ``pt_out`` (4.1 to 397.1), coefficient writes from primitive
+                     setup (192.9 to 204.6), ring output (215.9 to 219.9),
+                     ``scan_out`` (13.5 to 387.8)
+North  M5, M7  885   pipe ``n0`` results (3.9 to 120.0), pipe ``n1`` results (205.0
+                     to 319.5), ``cred_n0``, ``cred_n1`` and ``cred_open`` (176.9
+                     to 177.0)
+South  M5, M7  884   pipe ``s0`` results (3.9 to 120.0), pipe ``s1`` results (205.0
+                     to 319.5), ``cred_s0`` and ``cred_s1`` (176.9)
 =====  ======  ====  ===================================================================
 
 ``ring_out`` of one unit drives ``ring_in`` of the next, and ``ring_id`` is tied
@@ -120,26 +147,27 @@ that height.
 The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
 straps, 1.6 um wide, which run the full height of the die on a 10.8 um pitch
 for each net: ``VSS`` at x = 1.2 + 10.8 k um and ``VDD`` at x = 4.4 + 10.8 k um
-(41 of each in the LEF of release 1.1). The M8 straps run from
+(37 of each in the LEF of release 1.3). The M8 straps run from
 west to east at the same width and pitch, ``VSS`` at y = 1.2 + 10.8 k um and
 ``VDD`` at 4.4 + 10.8 k um, and their ends at the west and east edges are pins
 as well. The chip's M9 straps must continue the block's at the same x, and its
 M8 straps may abut the block's at the same y. Below M8 the block grid has M7
 straps over the strip and the tiles, M5 and M6 straps in the strip, M5 straps
 over the SRAMs' M4 pins and M1 and M2 rails, and each tile has its own grid up
-to its M6 pins.
+to its M6 pins. The strip's M5 straps stand 2.7 um apart, so that every row
+segment between two SRAMs is fed near both of its ends.
 
 The specification limits the static drop to 3% per rail and splits it between
 the levels, because their drops add: 1.5% for the block grid from the M9 pins
 to the tile pins, the strip cells and the SRAMs, and 1.5% for the tile's own
-grid. Sign-off measured 1.27% in the block grid, with each tile loaded at its
-own run's power, and 0.337% in the tile (release 1.2.1). The chip's drop down
-to the M9 pins is outside both shares. The two levels together take 1.61%,
+grid. Sign-off measured 1.22% in the block grid, with each tile loaded at its
+own run's power, and 0.455% in the tile (release 1.3). The chip's drop down
+to the M9 pins is outside both shares. The two levels together take 1.68%,
 the sum of their worst points, so a chip that holds 3% from its supply to the
-cells would have 1.39% left for its grid above the block.
+cells would have 1.32% left for its grid above the block.
 
-The block takes 358.8 mW on the bench workload of release 1.2.1, with each tile
-at the 16.88 mW of its own run and the SRAMs as their Liberty view states.
+The block takes 360.1 mW on the bench workload of release 1.3, with each tile
+at the 16.96 mW of its own run and the SRAMs as their Liberty view states.
 
 5. Clocks
 =========
@@ -153,35 +181,40 @@ asynchronous.
 ============  =============  =====  ========  ==============  ======================
 Clock         Pin            Layer  ``func``  ``scan_shift``  Uncertainty
 ============  =============  =====  ========  ==============  ======================
-``clk``       west, 225.0    M6     1.0 ns    10 ns           30 ps setup, 8 ps hold
-``ring_clk``  west, 224.1    M6     10 ns     10 ns           30 ps setup, 8 ps hold
+``clk``       west, 210.3    M6     1.0 ns    10 ns           30 ps setup, 8 ps hold
+``ring_clk``  west, 218.0    M4     10 ns     10 ns           30 ps setup, 8 ps hold
 ============  =============  =====  ========  ==============  ======================
 
 Sign-off drove every input pin, the clock pins included, from a
 ``BUFx4_ASAP7_75t_L`` and loaded every output with 5 fF, under derates of 0.95
 early and 1.05 late (0.90 and 1.10 on the SRAMs). The chip must deliver both
-clocks with transitions no slower than that cell gives into the pin, which by
-the kit's table is about 46 ps rising and 37 ps falling at SS, and 23 ps rising
-at FF, into the 13.5 fF (14.0 fF at FF) that the Liberty views give for
+clocks with transitions no slower than that cell gives into the pin, which
+sign-off's timing of release 1.3 read as about 53 ps rising at SS and 26 ps
+rising at FF, into the 15.0 fF (15.5 fF at FF) that the Liberty views give for
 ``clk``. The views also state each pin's capacitance and ``max_transition``.
 
 The clock tree inside the block starts at the ``clk`` pin. The tiles of a
 column half hang on one strip buffer, and each column's half buffers stand at
 the mouth of the channel west of it, column 0's in the west edge band. The
 wires of this tree take twice the spacing on M6 and M7, so that no signal runs
-on the track beside them. The block's ECO measures the 16 tile clock pins on
-the extracted wires and puts a buffer ahead of an early tile only where that
-narrows the widest pair of neighbor pins at both corners, and one ahead of the
-strip's tree only where that narrows the gap between the strip's and the
-tiles' mean at both corners. The clock pins of neighbor tiles arrive at most
-16.7 ps apart at SS and 10.3 ps at FF, against the specification's 20 ps
-bound. The strip's registers that launch to the tiles are reached 471.3 ps
-after the ``clk`` pin at SS and 279.3 ps at FF on average, and the tiles'
-clock pins 296.9 to 327.6 ps after it at SS. Each tile's registers sit
-144.6 ps behind its pin at SS. The skew over all 82,895 register clock pins of
-the core domain, tiles included, is 57.8 ps at SS and 33.7 ps at FF against
-the specification's 100 ps. These figures come from the flat timing and the
-clock census of release 1.2.1 (census 04). The Liberty views include this insertion
+on the track beside them; the strip's own tree takes the same rule. The
+block's ECO measures the 16 tile clock pins on the extracted wires and puts a
+buffer ahead of a tile, a tile row, a column half or a column pair only where
+that narrows the neighbor pairs over both corners. It then puts one ahead of
+the strip's tree while the earliest strip register that launches into a tile
+leads that tile's mean by 20 ps or more, and only where that narrows the
+worst of those leads and of the strip's trail behind the tiles over both
+corners. The clock pins of neighbor tiles arrive at most 19.4 ps apart at SS
+and 18.2 ps at FF, against the specification's 20 ps bound, and the earliest
+strip register that launches into a tile leads its mean by at most 1.9 ps at
+SS and 13.2 ps at FF, against 25 ps. The strip's registers that launch to the
+tiles are reached 467.4 ps after the ``clk`` pin at SS and 281.1 ps at FF on
+average, and the tiles' clock pins 271.8 to 306.6 ps after it at SS. Each
+tile's registers sit 147.0 to 148.7 ps behind its pin at SS. The skew over all
+83,420 register clock pins of the core domain, tiles included, is 80.8 ps at
+SS and 49.1 ps at FF against the specification's 100 ps. These figures come
+from the flat timing and the clock census of release 1.3 (census 05) on the
+layouts of the release. The Liberty views include this insertion
 in their arcs, which start at the clock pins.
 
 6. Resets
@@ -272,10 +305,10 @@ hand-off are written by the timer on the final layout and name the register
 nearest that mean as the ``-reference_pin`` of every port delay, so the chip
 reads them without the sign-off's helper commands. The MANIFEST gives each
 reference register with its arrival after the clock pin at SS and at FF. In
-release 1.2.1 the ``clk`` budgets count from
-``u_launch.g_copy[7].launch_data[150]$_DFF_P_/CLK``, 468.0 ps after the
-``clk`` pin at SS and 288.3 ps at FF, and the ``ring_clk`` budgets from
-``u_ring.capture_data[3]$_DFF_P_/CLK``, 179.2 ps and 119.5 ps after the
+release 1.3 the ``clk`` budgets count from
+``u_coef_store.s2_set[292]$_DFF_P_/CLK``, 453.2 ps after the
+``clk`` pin at SS and 285.5 ps at FF, and the ``ring_clk`` budgets from
+``u_ring.last_data[21]$_DFF_P_/CLK``, 83.2 ps and 52.7 ps after the
 ``ring_clk`` pin. When the chip times a unit from its Liberty view, whose arcs
 start at the clock pin, each budget moves by that arrival: a ``clk`` input must
 reach the pin within the arrival plus its budget after the edge at the block's
@@ -285,14 +318,16 @@ reach the pin within the arrival plus its budget after the edge at the block's
 =======
 
 The block has 21 scan chains, given in the following table with their lengths
-in release 1.2.1. Every register is on a chain, the synchronizers included.
+in release 1.3. Every register is on a chain, the synchronizers and the spare
+flip-flops included.
 
 =========  ============  ==========================================  ================
 Chains     Clock         Route                                       Flip-flops
 =========  ============  ==========================================  ================
-0 to 15    ``clk``       chains 4r to 4r + 3 through the four tiles  4,620 to 4,628,
+0 to 15    ``clk``       chains 4r to 4r + 3 through the four tiles  4,656 each,
                          of row r from west to east                  and 4 latches
-16 to 19   ``clk``       strip, ordered by clock leaf                2,219 to 2,220
+16 to 19   ``clk``       strip, ordered by clock leaf, gated leaves  2,231 each
+                         first
 20         ``ring_clk``  ring registers                              169
 =========  ============  ==========================================  ================
 
@@ -323,9 +358,9 @@ them, so ``sculptor_tfe.gds`` holds the cell ``fakeregfile_128x64`` empty and
 places it seven times, as the MANIFEST notes. The chip must
 merge the SRAM layout into that cell by name before its own DRC and LVS. The
 instances ``u_coef_store.g_macro[0..6].u_ram.u_macro`` stand in one row across
-the middle of the strip at y = 201.120 um: macros 0 to 3 in R0 at x = 159.819,
-180.843, 202.011 and 223.035 um, and macros 4 to 6 mirrored (MY) at x =
-231.691, 252.715 and 273.739 um (release 1.1). The block's routing was
+the middle of the strip at y = 183.840 um: macros 0 to 3 in R0 at x = 144.267,
+163.275, 182.427 and 201.435 um, and macros 4 to 6 mirrored (MY) at x =
+210.091, 229.243 and 248.251 um (release 1.3). The block's routing was
 checked against the LEF's pins and obstructions only, so the merged layout must
 keep to them.
 
@@ -358,14 +393,12 @@ File                               Contents
 ``MANIFEST``                       commit, notes and the SHA-256 of every file
 =================================  ===========================================================
 
-In release 1.2 the tile's LEF and timing views differ from release 1.1's. Its
-``bcast_a_in`` and ``bcast_b_in`` bits 493..317 now reach the registers of the
-tile's stages 11, 16, 22 and 24 rather than its capture register, and its
-``rst_n`` takes the reset register near the pin, which the tile's constraints
-give 800 ps of the cycle outside the tile. The block's own LEF and views are
-new with its layout. The pass-through pin order is unchanged. Release 1.2.1
-keeps release 1.2's tile and its views, and the block's LEF; the block's
-layout, netlist, parasitics, constraints and timing views are new.
+In release 1.3 every file of both levels is new. The tile's outline is
+93.204 x 77.760 um in place of 103.140 x 86.400 um, so its LEF moves every
+pin, and the block's outline, pins and supply straps move with it. The ports,
+their directions and their timing arcs are those of release 1.2.1, and the
+pass-through keeps its order: bit 64r + k still enters and leaves tile row r
+at one height, which the pins check confirms on the new heights.
 
 The MANIFEST names the commit and whether the tree was clean, and its notes say
 what the files alone do not: that the SRAMs are empty black boxes in the GDS,
@@ -397,15 +430,15 @@ smoke SS, FF   two units instantiated from the LEF and Liberty view, ``pt_out``
 The sign-off command leaves out the following, by its own notes. The chip's
 own checks of the merged layout must cover them.
 
-* DRC ran on a sample of windows: 396 of the block's 1,980 and 36 of the
-  tile's 99 (release 1.2.1). The rules that stock blocks break too were not
-  judged, 263,002 markers in 17 rules on the block and 17,560 markers in 11
+* DRC ran on a sample of windows: 337 of the block's 1,681 and 36 of the
+  tile's 80 (release 1.3). The rules that stock blocks break too were not
+  judged, 271,952 markers in 18 rules on the block and 17,285 markers in 11
   rules on the tile.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the kit
   has no LVS deck. It took the SRAMs as their LEF pins and did not look inside
   the tile at the block level.
-* Equivalence held ``scan_en`` at 0 and rested 526 of 53,614 compare points on
-  random simulation cycles (release 1.2.1). The shift paths are covered by the
+* Equivalence held ``scan_en`` at 0 and rested 525 of 53,623 compare points on
+  random simulation cycles (release 1.3). The shift paths are covered by the
   project's scan-shift simulation of all 21 chains, not by a proof.
 * The SRAM has a typical-only timing view, which every corner reads with a 10%
   derate. Every figure that rests on it, such as the paths to and from the

@@ -1,30 +1,30 @@
 name,figure,value
 sculptor_tfe,bench_groups_per_cycle,1
 sculptor_tfe,bench_sets_per_cycle,0.25
-sculptor_tfe,cell_area_um2,6342.43
-sculptor_tfe,core_area_um2,192540
-sculptor_tfe,die_area_um2,192540
+sculptor_tfe,cell_area_um2,6304.39
+sculptor_tfe,core_area_um2,160804
+sculptor_tfe,die_area_um2,160804
 sculptor_tfe,excepted_endpoints,144
 sculptor_tfe,exceptions,16
-sculptor_tfe,hold_slack_ns,0.003216
+sculptor_tfe,hold_slack_ns,0.002931
 sculptor_tfe,max_delays_ns,11
 sculptor_tfe,period_ns,1
-sculptor_tfe,power_mw,358.808
-sculptor_tfe,setup_slack_ns,0.059866
-sculptor_tfe,synth_cells,23691
-sculptor_tfe,timed_endpoints,66842
-sculptor_tfe,wire_length_um,735157
+sculptor_tfe,power_mw,360.083
+sculptor_tfe,setup_slack_ns,0.069183
+sculptor_tfe,synth_cells,23682
+sculptor_tfe,timed_endpoints,66932
+sculptor_tfe,wire_length_um,722617
 tfe_tile,bench_groups_per_cycle,1
 tfe_tile,bench_sets_per_cycle,0.25
-tfe_tile,cell_area_um2,4450.44
-tfe_tile,core_area_um2,8506.56
-tfe_tile,die_area_um2,8911.3
+tfe_tile,cell_area_um2,4473.07
+tfe_tile,core_area_um2,6882.93
+tfe_tile,die_area_um2,7247.54
 tfe_tile,excepted_endpoints,0
 tfe_tile,exceptions,2
-tfe_tile,hold_slack_ns,0.010341
+tfe_tile,hold_slack_ns,0.010982
 tfe_tile,period_ns,1
-tfe_tile,power_mw,16.883
-tfe_tile,setup_slack_ns,0.011015
+tfe_tile,power_mw,16.9547
+tfe_tile,setup_slack_ns,0.008143
 tfe_tile,synth_cells,25026
-tfe_tile,timed_endpoints,21260
-tfe_tile,wire_length_um,219923
+tfe_tile,timed_endpoints,21320
+tfe_tile,wire_length_um,212760
