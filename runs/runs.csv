@@ -88,3 +88,4 @@ block-50,sculptor_tfe,088f467,final (ECO steps by the sum of squared neighbor ga
 block-51,sculptor_tfe,3ec8c32,final (strip M5 straps at 2.7 um; sign-off PASS at 8b8c4bc; flat timing strip lead 26.1/27.2 ps),+73.7,0,+4.7,1,0,6288.3,block-51-strip-grid.rst
 block-52,sculptor_tfe,7a30f37,final (ECO steps the strip by each tile's launch lead; flat timing passes),+70.8,0,+4.5,n/a,0,6304.4,block-52-strip-lead.rst
 census-05,both,7a30f37,census of tile-29 and block-52,n/a,n/a,n/a,n/a,n/a,n/a,census-05.rst
+release-1.3,both,13e0d0b,release (make signoff PASS at both levels with every own check; block --release PASS; tile --release PASS at 8b8c4bc),+69.2,0,+2.9,n/a,0,6304.4,release-1.3.rst
