@@ -63,9 +63,10 @@ proc step_ahead {cell name} {
   return [get_full_name $buffer]
 }
 
-# Widest neighbor pair over both corners, from {tile {slow fast}} arrivals
-proc widest_pair {arrivals} {
-  set widest 0.0
+# Gaps of every neighbor pair at both corners, from {tile {slow fast}}
+# arrivals: inner and outer tile of a column half, and row neighbors
+proc neighbor_gaps {arrivals} {
+  set gaps {}
   foreach row {0 1 2 3} {
     foreach column {0 1 2 3} {
       set tile u_tile_r${row}c$column
@@ -74,32 +75,25 @@ proc widest_pair {arrivals} {
       if {$column < 3} { lappend neighbors u_tile_r${row}c[expr {$column + 1}] }
       foreach other $neighbors {
         foreach corner {0 1} {
-          set gap [expr {abs([lindex [dict get $arrivals $tile] $corner] - [lindex [dict get $arrivals $other] $corner])}]
-          set widest [expr {max($widest, $gap)}]
+          lappend gaps [expr {abs([lindex [dict get $arrivals $tile] $corner] - [lindex [dict get $arrivals $other] $corner])}]
         }
       }
     }
   }
+  return $gaps
+}
+
+# Widest neighbor pair over both corners
+proc widest_pair {arrivals} {
+  set widest 0.0
+  foreach gap [neighbor_gaps $arrivals] { set widest [expr {max($widest, $gap)}] }
   return $widest
 }
 
 # Sum of squares of the neighbor gaps above 10 ps over both corners
 proc pair_excess {arrivals} {
   set excess 0.0
-  foreach row {0 1 2 3} {
-    foreach column {0 1 2 3} {
-      set tile u_tile_r${row}c$column
-      set neighbors {}
-      if {$row in {0 2}} { lappend neighbors u_tile_r[expr {$row + 1}]c$column }
-      if {$column < 3} { lappend neighbors u_tile_r${row}c[expr {$column + 1}] }
-      foreach other $neighbors {
-        foreach corner {0 1} {
-          set gap [expr {abs([lindex [dict get $arrivals $tile] $corner] - [lindex [dict get $arrivals $other] $corner])}]
-          set excess [expr {$excess + max(0.0, $gap - 10.0) ** 2}]
-        }
-      }
-    }
-  }
+  foreach gap [neighbor_gaps $arrivals] { set excess [expr {$excess + max(0.0, $gap - 10.0) ** 2}] }
   return $excess
 }
 
