@@ -170,7 +170,8 @@ Flat timing gave, among others, the following lines.
 
 The floorplan checks of CI (``make floorplan-check-tile`` and
 ``floorplan-check-block``) are not part of ``make signoff``; they ran in CI
-on the release's commit (the README names that run) and, on their faulty inputs, in
+on the release's commit (16 of 16 in 754 s on a clean checkout of b59c1a7
+with an empty ``HOME``) and, on their faulty inputs, in
 ``make checks-bad``.
 
 4. Hand-off
@@ -310,7 +311,10 @@ release 1.2.1 be explained in its run record. Four do:
   places with runs of six or more alike lines: two neighbor-gap procedures
   of the block's ECO (``widest_pair`` and ``pair_excess``), the spare-flop
   checks of the tile and block scan benches, and two parts of the block's
-  floorplan check. None was folded before the release.
+  floorplan check. None was folded before the release. After the tag,
+  03b9eaf took the ECO's two procedures' pair walk into one; the ECO run
+  again on block-52's routed database wrote the same database, byte for
+  byte. The benches' and the floorplan check's pairs stay as they are.
 - Open from release 1.2.1 and not taken up: the block's tile tree keeps its
   levels, output setup at FF reads about 40 ps more loosely in the flow than
   in sign-off, and the SRAM row trial.
