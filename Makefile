@@ -75,7 +75,7 @@ list-tests:
 # project's own checks on the final layouts. Every part runs, one at a time,
 # and the target fails when any part failed.
 SIGNOFF_PARTS := signoff-tile signoff-block flat-timing net-length-block tile-cover-block \
-                 scan-shift-block@SCAN_BLOCK_LAYOUT=final scan-shift-tile fourstate vt-share census-goals
+                 scan-shift-block@SCAN_BLOCK_LAYOUT=final scan-shift-tile fourstate settings-race vt-share census-goals
 
 # Each of the project's checks is also run on faulty inputs, where it must fail
 CHECKS_BAD_PARTS := checks-bad-inputs flat-timing-bad scan-shift-block-bad net-length-block-bad tile-cover-block-bad \

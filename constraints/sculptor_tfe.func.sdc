@@ -141,10 +141,12 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Crossing ring_clk to clk : settings vector and update toggle
 # ------------------------------------------------------------------------------
 
-# The ring side holds the settings vector stable for at least one ring cycle
-# after every toggle edge, and the core samples it 2 clk cycles after the
-# synchronized edge. One clk period bounds both the vector and the toggle, so
-# the vector has settled well before it is sampled. Hold is removed because the
-# vector is never sampled near the edge that launched it.
+# The settings vector changes only at a ring edge where the toggle flips, and
+# then holds for at least one ring cycle. The core copies it 2 clk cycles after
+# the synchronized edge, and one clk period bounds both the vector and the
+# toggle, so that copy takes a settled vector. The core's snapshot at its own
+# release can meet a change, and is then replaced by the toggle's copy before
+# any group is accepted. Hold is removed because no copy that a group uses is
+# taken near the edge that launched the vector.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -255,7 +255,7 @@ values within 16 ``clk`` cycles after it ends.
 ------------
 
 At power-up the settings registers hold no defined value until the ring reset
-has acted, and the core copies them at the release of ``rst_n`` and again when
+ends, and the core copies them at the release of ``rst_n`` and again when
 the ring reset ends. The chip must therefore send no group before the ring
 reset has ended and 16 ``clk`` cycles have passed, even if ``grp_ready`` is
 high earlier.

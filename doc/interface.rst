@@ -67,10 +67,11 @@ guard of section 5.3 has ended and every pipe holds a credit.
 --------------
 
 ``ring_rst_n`` is synchronized to ``ring_clk`` by two flip-flops in the same way.
-While the internal ring reset is asserted, the ring settings hold their reset
-values, ring writes are not applied and reads are forwarded with their data
-field unchanged. The ring transport registers have no reset, so words already
-on the ring are still forwarded.
+While the internal ring reset is asserted, the ring settings keep their values,
+ring writes are not applied and reads are forwarded with their data field
+unchanged. The settings take their reset values at the first ``ring_clk`` edge
+after the internal ring reset releases (section 5.3). The ring transport
+registers have no reset, so words already on the ring are still forwarded.
 
 The ring source must hold ``ring_in_valid`` low from 6 ``ring_clk`` cycles before
 ``ring_rst_n`` is asserted until it is released, and must keep ``ring_rst_n``
@@ -316,15 +317,20 @@ first edge out of reset and starts a guard of 16 ``clk`` cycles, during which
 the guard's count stops while that copy is pending, so a write that races the
 snapshot is taken before the first group.
 
-When the internal ring reset asserts with the toggle high, the toggle returns
-to 0 and the settings take their reset values one ``ring_clk`` cycle later. The
-core copies the settings on that toggle edge while they still hold their old
-values, so its copy is unchanged until the ring reset ends.
+The settings change only at an edge where the toggle flips, so every change
+is followed by a timed copy. They keep their values through a ring reset, in
+which a high toggle returns to 0 with the settings unchanged. At the first
+``ring_clk`` edge after the internal ring reset releases, the settings take
+their reset values and the toggle flips. A core released while the ring is in
+reset takes in its snapshot the settings that the ring held when its reset
+asserted, which are not defined after power-up, and takes the reset values
+when the ring reset ends.
 
 A write that reaches the fourth transport stage at the edge where the internal
 ring reset asserts may or may not be applied, and the reset values replace it
-either way. A write at the edge where the reset releases cannot occur while the
-ring keeps the rules of section 1.2, because the ring is empty by then.
+either way. A write applied at the first edge after the ring reset, which the
+rules of section 1.2 allow, sets its register on top of the reset values, with
+one toggle flip for both.
 
 6. Pass-through
 ===============

@@ -67,6 +67,26 @@ fourstate-tile: $(CHECKS_TILE_NETLIST)
 	 $(call check_result,$(CHECKS)/fourstate_tile.log,FOURSTATE PASS,fourstate placed tile,$$status)
 
 # -----------------------------------------------------------------------------
+# Settings copy against a ring reset
+# -----------------------------------------------------------------------------
+# The core is released at every clk edge around the ring edges at which a
+# ring reset asserts and ends, with the toggle low and high, the settings
+# unknown for 1 ns after each change and the toggle on time or 0.9 ns late.
+RACE_RTL    ?= $(FOURSTATE_RTL)
+RACE_DELAYS := 0.0 0.9
+
+.PHONY: settings-race
+settings-race:
+	@mkdir -p $(CHECKS)
+	@for delay in $(RACE_DELAYS); do \
+	   status=0; $(call sim_run,tfe_settings_race_tb,$(RACE_RTL) $(CHECKS_TB)/tfe_settings_race_tb.sv,$(CELL_MODELS_RTL),$(CHECKS)/settings_race_$$delay.log,+toggle_delay_ns=$$delay) || status=1; \
+	   grep -E "^race:" $(CHECKS)/settings_race_$$delay.log | head -12 || true; \
+	   if [ $$status -ne 0 ] || ! grep -q "^RACE PASS$$" $(CHECKS)/settings_race_$$delay.log; then \
+	       echo "CHECK FAIL: settings copy against a ring reset, toggle $$delay ns late, see $(CHECKS)/settings_race_$$delay.log"; exit 1; fi; \
+	   echo "CHECK PASS: settings copy against a ring reset, toggle $$delay ns late"; \
+	 done
+
+# -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
 # The tile RTL is dumped after two edges with rst_n low and again with rst_n
@@ -98,7 +118,7 @@ scan-shift-tile: $(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_MAP)
 	@status=0; $(call sim_run,tfe_tile_scan_tb,$(CHECKS_TILE_NETLIST) $(CHECKS_SCAN_MAP) $(CHECKS_TB)/tfe_tile_scan_tb.sv,$(CELL_MODELS),$(CHECKS)/scan_shift_tile.log) || status=1; \
 	 $(call check_result,$(CHECKS)/scan_shift_tile.log,SCAN PASS,scan shift placed tile,$$status)
 
-TEST_TARGETS += fourstate scan-shift-tile bench-tile-quad
+TEST_TARGETS += fourstate settings-race scan-shift-tile bench-tile-quad
 
 # -----------------------------------------------------------------------------
 # Tile quad bench
@@ -132,12 +152,13 @@ bench-tile-quad:
 # or give a register a spare flop's name, which the chain map must refuse.
 CHECKS_BAD    := $(CHECKS)/bad
 BAD_BLOCK_RTL  = $(subst rtl/strip/tfe_credits.sv,$(CHECKS_BAD)/tfe_credits.sv,$(FOURSTATE_RTL))
+BAD_RACE_RTL   = $(subst rtl/strip/tfe_ring.sv,$(CHECKS_BAD)/tfe_ring.sv,$(FOURSTATE_RTL))
 
 # $(call expect_fail,name,make arguments)
 expect_fail = if $(MAKE) --no-print-directory $(2) > $(CHECKS_BAD)/$(1).log 2>&1; then \
         echo "CHECK FAIL: the checks passed $(1)"; missed=1; \
     else echo "$(1) fails:"; \
-        { grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [A-Za-z ,]+: chain|scan_map: |ERROR edge [0-9]+:|checked [0-9]+ groups|BENCH FAIL: [0-9]+ errors)" $(CHECKS_BAD)/$(1).log || true; } | head -3 | sed 's/^/    /'; fi
+        { grep -E "^(fourstate: .*unknown in|scan: chain [0-9]:|scan: [A-Za-z ,]+: chain|scan_map: |ERROR edge [0-9]+:|checked [0-9]+ groups|BENCH FAIL: [0-9]+ errors|race: [0-9]+ groups)" $(CHECKS_BAD)/$(1).log || true; } | head -3 | sed 's/^/    /'; fi
 
 # $(call expect_reason,name,line) after expect_fail, for a check that could
 # also stop on another fault
@@ -156,6 +177,13 @@ $(TILE_QUAD_BAD_TILE): rtl/tile/tfe_tile.sv
 	@sed -E '/^\s*always_ff @\(posedge stage_clk\[24\]\)$$/{N;s/stage_clk\[24\](\)\n\s*lod_settings_q24 <=)/stage_clk[23]\1/}' $< > $@
 	@if cmp -s $< $@; then rm -f $@; echo "CHECK FAIL: no LOD settings register of stage 24 in $<"; exit 1; fi
 
+# The ring copy loads its settings in the ring reset as well, where the toggle
+# does not flip, as the ring of release 1.3 did.
+$(CHECKS_BAD)/tfe_ring.sv: rtl/strip/tfe_ring.sv
+	@mkdir -p $(@D)
+	@sed -E 's/^(\s*)if \(publish\) begin$$/\1if (publish | ~ring_sync_rst_n) begin/' $< > $@
+	@if cmp -s $< $@; then rm -f $@; echo "CHECK FAIL: no settings load on publish in $<"; exit 1; fi
+
 # $(call tile_quad_bad) in a recipe that counts misses in missed
 tile_quad_bad = rm -f $(CHECKS_BAD)/$(TILE_QUAD_BAD)_sim_*.log; \
     $(call expect_fail,$(TILE_QUAD_BAD),bench-tile-quad TILE_QUAD_RTL='$(BAD_TILE_QUAD_RTL)' \
@@ -169,12 +197,14 @@ bench-tile-quad-bad: $(TILE_QUAD_BAD_TILE)
 	 if [ $$missed -ne 0 ]; then exit 1; fi; echo "CHECK PASS: the tile quad bench fails on LOD settings taken a stage early"
 
 .PHONY: checks-bad-inputs
-checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_copies.py $(TILE_QUAD_BAD_TILE)
+checks-bad-inputs: $(CHECKS_TILE_PLACE).sim.v $(CHECKS_SCAN_MAP) scripts/bad_copies.py $(TILE_QUAD_BAD_TILE) $(CHECKS_BAD)/tfe_ring.sv
 	@python3 scripts/bad_copies.py --credits-rtl rtl/strip/tfe_credits.sv --netlist $(CHECKS_TILE_PLACE).sim.v \
 	    --def $(CHECKS_TILE_PLACE).def --map $(CHECKS)/tfe_tile_scan_map.sv --out $(CHECKS_BAD)
 	@rm -rf $(CHECKS_BAD)/spare_live $(CHECKS_BAD)/spare_renamed
 	@missed=0; \
 	 $(call expect_fail,block_credit_reset,fourstate-block FOURSTATE_RTL='$(BAD_BLOCK_RTL)'); \
+	 $(call expect_fail,ring_reset_untoggled,settings-race RACE_RTL='$(BAD_RACE_RTL)'); \
+	 $(call expect_reason,ring_reset_untoggled,^race: [0-9]+ groups accepted on a torn copy); \
 	 $(call expect_fail,tile_no_reset,fourstate-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_no_reset.v); \
 	 $(call expect_fail,tile_swapped,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_swapped.v); \
 	 $(call expect_fail,tile_crossed,scan-shift-tile CHECKS_TILE_NETLIST=$(CHECKS_BAD)/tfe_tile_crossed.v); \

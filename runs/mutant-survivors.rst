@@ -2,8 +2,11 @@
 Surviving mutants and the ratio boundaries
 ==========================================
 
-The sign-off's mutant draw for the block leaves four survivors, the same in
-every run since the RTL freeze:
+The sign-off's mutant draw for the block left four survivors in every run
+from the RTL freeze to release 1.3, numbered as below. The checks and their
+scratch copies are named by these numbers. The draw renumbers them when the
+RTL changes (sections 7 and 8), and since the settings registers changed
+after release 1.3 it leaves a fifth, 106 (section 2.4):
 
 ==========  ================================================================
 Survivor    Mutation
@@ -48,6 +51,9 @@ Survivor      Make target            Check
 20, 102       ``proof-formal``       the synchronizer's delay, and the settings
                                      copy forgetting its power-up state
 26 (premise)  ``proof-formal``       a nonzero footprint length is normalized
+106           ``settings-race``      the core released at every ``clk`` edge
+                                     around a ring reset, with the settings
+                                     unknown while they settle
 ============  =====================  ==========================================
 
 2.1 Survivor 26
@@ -122,6 +128,34 @@ with the design read by ``read_slang``:
    CHECK PASS: proof settings
    CHECK PASS: proof length
 
+2.4 Survivor 106
+----------------
+
+Mutant 106 holds ``publish`` at 1 as the load condition of the ring's
+settings registers. Out of the ring reset they then load their own values
+at every edge, which changes nothing, but in the ring reset they take the
+reset values at an edge where the toggle does not flip. A core released in
+the 1 ns in which that change crosses takes a torn snapshot that no timed
+copy follows.
+
+``tb/checks/tfe_settings_race_tb.sv`` (``make settings-race``) runs the block
+in four states with the settings forced unknown at the settings copy for
+1 ns after every change of the ring's registers, and the toggle on time or
+0.9 ns late. It releases the core at every ``clk`` edge from 10 ns before
+``ring_rst_n`` falls to 130 ns after, with the toggle low and high, offers a
+group in every cycle, and fails when a group is accepted while the copy
+holds an unknown bit, or when one accepted 4 ``ring_clk`` and 8 ``clk``
+cycles after ``ring_rst_n`` rises does not take the reset values. The bad
+input of ``make checks-bad`` (``ring_reset_untoggled``) loads the settings at
+every edge of the ring reset, which is the mutant's behaviour, and the check
+fails on it:
+
+.. code-block:: text
+
+   race: toggle low, core released -10 to 130 ns after ring_rst_n fell: 38 groups on a torn copy, 1 trials with an unknown copy
+   race: toggle high, core released -10 to 130 ns after ring_rst_n fell: 38 groups on a torn copy, 1 trials with an unknown copy
+   race: 76 groups accepted on a torn copy, the first with the core released 33 ns after ring_rst_n fell
+
 3. Bad inputs
 =============
 
@@ -169,7 +203,7 @@ the guard copy.
 =================================
 
 The sign-off bench is unchanged, so the draw gives the same four survivors
-(section 5).
+(section 5), and 106 since the settings registers changed (section 8).
 
 * 95: tile r2c0 reaches the ports only through ``res_s0_data`` pixel 0, and
   ``res_s0_valid`` comes from tile r3c0. The mutant changes ``res_s0_data``
@@ -186,6 +220,9 @@ The sign-off bench is unchanged, so the draw gives the same four survivors
   The sign-off's own proof cuts the synchronizer instances out, which leaves
   ``core_rst_n`` free at power-up, so it cannot show them equivalent.
 * 26: the enumeration finds no input on which the mutant changes a count.
+* 106: in zero-delay simulation the core's snapshot takes either the old or
+  the new settings whole, never a torn vector, and the bench releases the
+  core only outside a ring reset.
 
 5. Sign-off's mutant result
 ===========================
@@ -241,3 +278,22 @@ table above. The checks of section 2 stand for them as before. Of the drawn
 mutants, two fell in the new strip registers (``u_late_delay`` stage 4 of the
 derivative mode, and a late launch copy of the anisotropy limit), and the
 bench caught both.
+
+8. The settings registers after release 1.3
+===========================================
+
+The ring's settings registers now change only where the update toggle flips
+(interface, section 5.3). The draw on that RTL
+(``make bench-block``, 278 s for the mutants) numbers the four survivors of
+section 1 as 21, 27, 93 and 100, in the order of the table there, and adds
+106:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 278 s
+      all:     93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+      control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+      survivor 106 (control): rtl/strip/tfe_ring.sv:95: u_ring.publish stuck at 1 as the condition of 'if (publish) begin', in the logic of u_ring.lod_min
+
+``make settings-race`` kills 106 (section 2.4). It cannot enter sign-off's
+bench, for the reason given in section 4.

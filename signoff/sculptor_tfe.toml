@@ -98,7 +98,7 @@ reason = "the ring's update toggle, taken into the core by a two-flop synchroniz
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.aniso_limit*", "u_ring.deriv_mode*", "u_ring.lod_bias*", "u_ring.lod_min*", "u_ring.lod_max*"]
-reason = "the settings vector is held for at least one ring cycle after every toggle edge and copied through a clock gate that opens 2 clk cycles after the synchronized edge"
+reason = "the settings vector changes only with a toggle edge, holds for at least one ring cycle after it and is copied through a clock gate that opens 2 clk cycles after the synchronized edge, and a snapshot at the core release that meets a change is replaced by that copy before any group is accepted"
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -39,6 +39,13 @@ module tfe_ring (
   logic [8:0]  lod_min;
   logic [8:0]  lod_max;
 
+  logic        publish;
+  logic [4:0]  aniso_now;
+  logic        deriv_now;
+  logic [8:0]  bias_now;
+  logic [8:0]  min_now;
+  logic [8:0]  max_now;
+
   // Transport
   always_ff @(posedge ring_clk) begin
     capture_valid  <= ring_in_valid;
@@ -58,47 +65,58 @@ module tfe_ring (
   assign mapped        = (address < 4'd4);
   assign write_applied = addressed & ~is_read & mapped;
 
+  // Values in force at this edge: the reset values at the first edge after
+  // the ring reset, the registers after it
+  assign aniso_now = ring_started ? aniso_limit : AnisoReset;
+  assign deriv_now = ring_started ? deriv_mode  : 1'b0;
+  assign bias_now  = ring_started ? lod_bias    : 9'd0;
+  assign min_now   = ring_started ? lod_min     : LodMinReset;
+  assign max_now   = ring_started ? lod_max     : LodMaxReset;
+
   always_comb
     case (address)
-      4'd0:    read_value = {7'd0, deriv_mode, 3'd0, aniso_limit};
-      4'd1:    read_value = {7'd0, lod_bias};
-      4'd2:    read_value = {7'd0, lod_min};
-      4'd3:    read_value = {7'd0, lod_max};
+      4'd0:    read_value = {7'd0, deriv_now, 3'd0, aniso_now};
+      4'd1:    read_value = {7'd0, bias_now};
+      4'd2:    read_value = {7'd0, min_now};
+      4'd3:    read_value = {7'd0, max_now};
       default: read_value = 16'd0;
     endcase
 
-  // Settings registers
-  // A ring reset that finds the toggle high clears it, and the core copies the
-  // settings on that edge. The settings therefore keep their old values for
-  // that ring cycle and take the reset values one cycle later.
-  always_ff @(posedge ring_clk)
-    if (!ring_sync_rst_n) begin
-      if (!update_toggle) begin
-        aniso_limit <= AnisoReset;
-        deriv_mode  <= 1'b0;
-        lod_bias    <= 9'd0;
-        lod_min     <= LodMinReset;
-        lod_max     <= LodMaxReset;
-      end
-    end else if (write_applied)
-      case (address[1:0])
-        2'd0: begin
-          aniso_limit <= last_data[4:0];
-          deriv_mode  <= last_data[8];
-        end
-        2'd1:    lod_bias <= last_data[8:0];
-        2'd2:    lod_min  <= last_data[8:0];
-        default: lod_max  <= last_data[8:0];
-      endcase
+  // Settings registers and update toggle
+  // The settings change only at an edge where the toggle flips: at an applied
+  // write, and at the first edge after the ring reset, which loads the reset
+  // values and then the write of that edge, if any. They keep their values
+  // through the ring reset, so the core's copy is never left behind by a
+  // change that no toggle edge follows. The toggle returns to 0 in the ring
+  // reset, with the settings unchanged.
+  assign publish = ring_sync_rst_n & (write_applied | ~ring_started);
 
-  // Update toggle
+  always_ff @(posedge ring_clk)
+    if (publish) begin
+      aniso_limit <= aniso_now;
+      deriv_mode  <= deriv_now;
+      lod_bias    <= bias_now;
+      lod_min     <= min_now;
+      lod_max     <= max_now;
+      if (write_applied)
+        case (address[1:0])
+          2'd0: begin
+            aniso_limit <= last_data[4:0];
+            deriv_mode  <= last_data[8];
+          end
+          2'd1:    lod_bias <= last_data[8:0];
+          2'd2:    lod_min  <= last_data[8:0];
+          default: lod_max  <= last_data[8:0];
+        endcase
+    end
+
   always_ff @(posedge ring_clk)
     if (!ring_sync_rst_n) begin
       ring_started  <= 1'b0;
       update_toggle <= 1'b0;
     end else begin
       ring_started <= 1'b1;
-      if (write_applied | ~ring_started)
+      if (publish)
         update_toggle <= ~update_toggle;
     end
 
