@@ -248,17 +248,19 @@ All units of the ring take one ``ring_rst_n``. It must be held low with
 48 units. The source holds ``ring_in_valid`` low from 6 ``ring_clk`` cycles
 before the assertion until the release (interface, section 1.2). A shorter ring
 reset can let a write from before the reset reach a unit after its release. The
-core keeps its copy of the settings during the ring reset and takes the reset
-values within 16 ``clk`` cycles after it ends.
+core keeps its copy of the settings during the ring reset. Every group accepted
+from 4 ``ring_clk`` cycles and 8 ``clk`` cycles after ``ring_rst_n`` rises uses
+the reset values, which is about 48 ``clk`` cycles at the rated clocks
+(interface, section 5.3).
 
 6.3 Power-up
 ------------
 
 At power-up the settings registers hold no defined value until the ring reset
 ends, and the core copies them at the release of ``rst_n`` and again when
-the ring reset ends. The chip must therefore send no group before the ring
-reset has ended and 16 ``clk`` cycles have passed, even if ``grp_ready`` is
-high earlier.
+the ring reset ends. The chip must therefore send no group before 4
+``ring_clk`` cycles and 8 ``clk`` cycles have passed after ``ring_rst_n`` rises,
+even if ``grp_ready`` is high earlier.
 
 7. Port budgets
 ===============

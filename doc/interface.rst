@@ -27,6 +27,8 @@ Port            Domain    Description
 ``ring_rst_n``  ring      ring reset, active low, asynchronous at the pin
 ==============  ========  ==========================================================
 
+``ring_clk`` may stop while no word is on the ring and ``ring_rst_n`` is high.
+
 1.1 Core reset
 --------------
 
@@ -66,10 +68,12 @@ guard of section 5.3 has ended and every pipe holds a credit.
 1.2 Ring reset
 --------------
 
-``ring_rst_n`` is synchronized to ``ring_clk`` by two flip-flops in the same way.
-While the internal ring reset is asserted, the ring settings keep their values,
-ring writes are not applied and reads are forwarded with their data field
-unchanged. The settings take their reset values at the first ``ring_clk`` edge
+``ring_rst_n`` is synchronized to ``ring_clk`` by two flip-flops in the same way,
+with the edges counted as in section 1.1. At edge 1 a write is still applied
+and a read still returns the register's value. From edge 2 on, while the
+internal ring reset is asserted, the ring settings keep their values, ring
+writes are ignored and reads are forwarded with their data field unchanged.
+The settings take their reset values at the first ``ring_clk`` edge
 after the internal ring reset releases (section 5.3). The ring transport
 registers have no reset, so words already on the ring are still forwarded.
 
@@ -83,8 +87,10 @@ after it. A unit inside the ring may see ``ring_in_valid`` high during its
 reset, from an upstream unit that is draining, and ignores such words.
 
 The core keeps using its copy of the settings while the ring is in reset. When
-the ring reset ends, the ring side publishes the reset values (section 5.3) and
-the core takes them within 16 ``clk`` cycles.
+the ring reset ends, the ring side publishes the reset values, and every group
+accepted from 4 ``ring_clk`` cycles and 8 ``clk`` cycles after ``ring_rst_n``
+rises uses them (section 5.3). At the rated clocks this is about 48 ``clk``
+cycles.
 
 A write that arrives at ``ring_in`` in the first ``ring_clk`` cycle after
 ``ring_rst_n`` rises is applied and forwarded.
@@ -95,15 +101,19 @@ A write that arrives at ``ring_in`` in the first ``ring_clk`` cycle after
 The group input is a valid/ready interface on ``clk``, at the west edge. A
 transfer takes place at a rising edge where ``grp_valid`` and ``grp_ready`` are
 both high. ``grp_ready`` is a register output and never depends on ``grp_valid``
-in the same cycle.
+in the same cycle. ``grp_valid`` and the group fields may change or fall while
+no transfer takes place, and the block takes only the values at the
+transferring edge.
 
 ================  =====  ===  =======================================================
 Port              Width  Dir  Description
 ================  =====  ===  =======================================================
 ``grp_valid``     1      in   a group is offered
 ``grp_ready``     1      out  the block accepts a group at this edge
-``grp_x``         12     in   group origin in x, in groups (pixel x = 4 * grp_x + dx)
-``grp_y``         12     in   group origin in y, in groups (pixel y = 4 * grp_y + dy)
+``grp_x``         12     in   group origin in x, in groups, unsigned
+                              (pixel x = 4 * grp_x + dx)
+``grp_y``         12     in   group origin in y, in groups, unsigned
+                              (pixel y = 4 * grp_y + dy)
 ``grp_prim``      7      in   primitive index, which selects the coefficient set
 ``grp_cov``       16     in   coverage, bit 4 * dy + dx for pixel (dx, dy)
 ================  =====  ===  =======================================================
@@ -132,8 +142,12 @@ Port              Width  Dir  Description
 ``cw_data``       128    in   beat data, bits 128 * beat + 127 .. 128 * beat of the set
 ================  =====  ===  =======================================================
 
-Beat 3 carries set bits 447..384 in ``cw_data[63:0]``, and ``cw_data[127:64]``
-is ignored. Beats can arrive in any order and need not be consecutive. A set is
+A beat is transferred at a rising edge where ``cw_valid`` and ``cw_ready`` are
+both high. ``cw_valid`` and the beat fields may change or fall while no
+transfer takes place, and the block takes only the values at the transferring
+edge. Beat 3 carries set bits 447..384 in ``cw_data[63:0]``, and
+``cw_data[127:64]`` is ignored. Beats can arrive in any order and need not be
+consecutive. A set is
 448 bits, laid out as in the table below. Plane terms are s7.24, vertex terms
 s15.8, and the LOD bias s3.4.
 
@@ -277,8 +291,9 @@ A write to this unit sets the addressed register from the data field, and the
 word is forwarded unchanged. A read of this unit is forwarded with its data
 field replaced by the register's value, zero-extended to 16 bits. The value is
 the one held before a write carried by the same word would apply, which for a
-read is the current value. A read or write of an address that the map does not
-give returns 0 and changes nothing. Every other field is forwarded unchanged.
+read is the current value. A read of an address that the map does not give
+returns 0. A write to one changes nothing and is forwarded unchanged. Every
+other field is forwarded unchanged.
 
 5.2 Register map
 ----------------
@@ -319,18 +334,28 @@ snapshot is taken before the first group.
 
 The settings change only at an edge where the toggle flips, so every change
 is followed by a timed copy. They keep their values through a ring reset, in
-which a high toggle returns to 0 with the settings unchanged. At the first
-``ring_clk`` edge after the internal ring reset releases, the settings take
-their reset values and the toggle flips. A core released while the ring is in
+which a high toggle returns to 0 at edge 2 of the count of section 1.1 with the
+settings unchanged. At the first ``ring_clk`` edge after the internal ring
+reset releases, the settings take their reset values and the toggle flips. A core released while the ring is in
 reset takes in its snapshot the settings that the ring held when its reset
 asserted, which are not defined after power-up, and takes the reset values
 when the ring reset ends.
 
-A write that reaches the fourth transport stage at the edge where the internal
-ring reset asserts may or may not be applied, and the reset values replace it
-either way. A write applied at the first edge after the ring reset, which the
+A write that reaches the fourth transport stage at edge 1 of a ring reset is
+applied, and one at edge 2 or later is ignored. The reset values replace it
+either way when the ring reset ends. A write applied at the first edge after the ring reset, which the
 rules of section 1.2 allow, sets its register on top of the reset values, with
 one toggle flip for both.
+
+The reset values reach every group after a fixed time from the pin. The ring's
+reset synchronizer releases after two ``ring_clk`` edges, or three when the pin
+is sampled late, and the toggle flips at the next edge, so it flips by the
+fourth ``ring_clk`` edge after ``ring_rst_n`` rises. The toggle and the settings
+cross within 1 ns. The toggle is sampled at the first or second ``clk`` edge
+after it arrives and copied four edges later, and the first group that uses
+the copy is accepted one edge after that, at most 8 ``clk`` cycles after the
+flip at 1.0 GHz. Every group accepted from 4 ``ring_clk`` cycles and 8 ``clk``
+cycles after ``ring_rst_n`` rises therefore uses the reset values.
 
 6. Pass-through
 ===============

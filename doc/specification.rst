@@ -146,15 +146,18 @@ mode is a ring setting.
 
 The squared footprint lengths Sx = (du/dx)^2 + (dv/dx)^2 and Sy, alike in y, are
 formed exactly (48 bits, 16 fraction bits) and rounded to a 12-bit mantissa with
-a 6-bit exponent. The longer of the two (x when equal) is the major axis. With
+a 6-bit exponent. The longer of the two rounded lengths (x when equal) is the
+major axis. With
 the anisotropy limit L (1 to 16), the sample count N is the least k in 1..L for
 which the major squared length is at most k^2 times the minor one, compared
 exactly on the rounded values, and L if there is none. This is N =
 min(ceil(Pmax / Pmin), L) for the lengths Pmax and Pmin, without a square root.
 
 The LOD is log2(Pmax / N) = (log2 Smax - 2 log2 N) / 2. The log of the major
-squared length is its exponent plus a 64-entry table of log2 of the mantissa
-(index: the six bits below the leading one, value in 1/32 units), and 2 log2 N
+squared length is its exponent plus a 64-entry table of log2 of the mantissa,
+in 1/32 units. The table's index i is bits 10 to 5 of the 12-bit mantissa,
+normalized with its leading one at bit 11, and entry i holds
+round(32 log2(1 + (i + 0.5) / 64)), at the middle of each interval. 2 log2 N
 comes from a 16-entry table in 1/32 units. The difference is rounded to s4.4. A
 zero major length gives -16.0. The sum of the primitive's bias and the unit's
 bias is added, the result is limited to the upper clamp (the lesser of
@@ -219,7 +222,7 @@ which are the coefficient set and settings attached to it at edge n, as
 before. A core reset clears the strip's chain one edge before the tile's
 (the tile registers ``rst_n``); the tile's stages that still load at that
 edge belong to groups that the reset discards, and no output is valid from
-them.
+them, except the result register, whose quad is presented in the next cycle.
 
 4.2 Tile
 --------
