@@ -11,12 +11,13 @@ M8 and M9. The core clock runs at 1.0 GHz and the register-ring clock at
 100 MHz. Ports, registers and protocols are defined in the Sculptor-TFE
 interface document and are not repeated here.
 
-Figures describe release 1.3, which was built from commit 13e0d0b in a
+Figures describe release 1.3.1, which was built from commit 1f77d67 in a
 clean checkout, unless another run is named. Its layouts are those of runs
-tile-29 and block-52. Release 1.3 gives the tile the outline that 58%
-starting utilization asks for, floorplans the block around it, and places
-spare cells in both levels; the RTL, the ports and the protocols are those of
-release 1.2.1. The broadcast's late fields leave the strip delayed for the
+tile-29 and block-53. Release 1.3 gave the tile the outline that 58%
+starting utilization asks for, floorplanned the block around it, and placed
+spare cells in both levels. Release 1.3.1 changes only the ring's settings
+registers, which now change only where their update toggle flips (interface
+section 5.3); the ports are those of release 1.2.1. The broadcast's late fields leave the strip delayed for the
 tile stage that takes them (interface section 8.2), and the tile takes
 ``rst_n`` 800 ps into the cycle.
 
@@ -28,20 +29,20 @@ The main figures of the block are given in the following table.
 ==================================  =========================================  =============
 Item                                Value                                      Run
 ==================================  =========================================  =============
-Block die                           400.788 x 401.220 um, 160,804 um2          release 1.3
-Tile die                            93.204 x 77.760 um, 7,247.5 um2            release 1.3
+Block die                           400.788 x 401.220 um, 160,804 um2          release 1.3.1
+Tile die                            93.204 x 77.760 um, 7,247.5 um2            release 1.3.1
 Corners                             SS 0.63 V 100 C, TT 0.70 V 25 C,
                                     FF 0.77 V 0 C
 Routing layers                      signals M1 to M7 (tiles M1 to M6),
                                     supply mesh M8 and M9
-Signal pins                         2,588                                      release 1.3
-Worst setup slack, SS               +69.2 ps (tile: +8.1 ps)                   release 1.3
-Worst hold slack, FF                +2.9 ps (tile: +11.0 ps)                   release 1.3
-Core-domain skew, flat              80.8 ps at SS, 49.1 ps at FF               release 1.3
-Power, bench workload               360.1 mW (tile: 16.96 mW)                  release 1.3
-Static IR drop                      block grid 1.22%, tile 0.455%              release 1.3
-Spare cells                         5,250 in 525 groups (section 2.1)          release 1.3
-Throughput                          1 group per cycle, 1 coefficient set       release 1.3
+Signal pins                         2,588                                      release 1.3.1
+Worst setup slack, SS               +48.3 ps (tile: +8.1 ps)                   release 1.3.1
+Worst hold slack, FF                +4.9 ps (tile: +11.0 ps)                   release 1.3.1
+Core-domain skew, flat              74.5 ps at SS, 41.9 ps at FF               release 1.3.1
+Power, bench workload               360.2 mW (tile: 16.96 mW)                  release 1.3.1
+Static IR drop                      block grid 1.22%, tile 0.455%              release 1.3.1
+Spare cells                         5,250 in 525 groups (section 2.1)          release 1.3.1
+Throughput                          1 group per cycle, 1 coefficient set       release 1.3.1
                                     per 4 cycles
 ==================================  =========================================  =============
 
@@ -104,18 +105,18 @@ tile on its chains and 45 in the strip on chains 17 and 18.
 ---------------
 
 The signal pins sit on the edges and layers given in the following table, with
-their positions along the edge in release 1.3. The LEF gives every pin exactly.
+their positions along the edge in release 1.3.1. The LEF gives every pin exactly.
 
 =====  ======  ====  ===================================================================
 Edge   Layers  Pins  Ports, position along the edge (um)
 =====  ======  ====  ===================================================================
 West   M4, M6  370   ``pt_in`` (4.1 to 397.1), group input from the rasterizer
-                     (181.0 to 214.4), ``clk`` (210.3), ``rst_n`` (213.9),
-                     ring input and ``ring_id`` (215.9 to 219.6), ``ring_clk``
-                     (218.0), ``ring_rst_n`` (217.9), ``scan_en`` (199.4),
+                     (188.6 to 217.4), ``clk`` (209.8), ``rst_n`` (216.8),
+                     ring input and ``ring_id`` (213.4 to 219.5), ``ring_clk``
+                     (217.7), ``ring_rst_n`` (217.5), ``scan_en`` (200.1),
                      ``scan_in`` (13.5 to 387.8)
 East   M4, M6  449   ``pt_out`` (4.1 to 397.1), coefficient writes from primitive
-                     setup (192.9 to 204.6), ring output (215.9 to 219.9),
+                     setup (193.2 to 204.1), ring output (213.3 to 220.2),
                      ``scan_out`` (13.5 to 387.8)
 North  M5, M7  885   pipe ``n0`` results (3.9 to 120.0), pipe ``n1`` results (205.0
                      to 319.5), ``cred_n0``, ``cred_n1`` and ``cred_open`` (176.9
@@ -147,7 +148,7 @@ that height.
 The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
 straps, 1.6 um wide, which run the full height of the die on a 10.8 um pitch
 for each net: ``VSS`` at x = 1.2 + 10.8 k um and ``VDD`` at x = 4.4 + 10.8 k um
-(37 of each in the LEF of release 1.3). The M8 straps run from
+(37 of each in the LEF of release 1.3.1). The M8 straps run from
 west to east at the same width and pitch, ``VSS`` at y = 1.2 + 10.8 k um and
 ``VDD`` at 4.4 + 10.8 k um, and their ends at the west and east edges are pins
 as well. The chip's M9 straps must continue the block's at the same x, and its
@@ -161,13 +162,13 @@ The specification limits the static drop to 3% per rail and splits it between
 the levels, because their drops add: 1.5% for the block grid from the M9 pins
 to the tile pins, the strip cells and the SRAMs, and 1.5% for the tile's own
 grid. Sign-off measured 1.22% in the block grid, with each tile loaded at its
-own run's power, and 0.455% in the tile (release 1.3). The chip's drop down
+own run's power, and 0.455% in the tile (release 1.3.1). The chip's drop down
 to the M9 pins is outside both shares. The two levels together take 1.68%,
 the sum of their worst points, so a chip that holds 3% from its supply to the
 cells would have 1.32% left for its grid above the block.
 
-The block takes 360.1 mW on the bench workload of release 1.3, with each tile
-at the 16.96 mW of its own run and the SRAMs as their Liberty view states.
+The block takes 360.2 mW on the bench workload of release 1.3.1, with each
+tile at the 16.96 mW of its own run and the SRAMs as their Liberty view states.
 
 5. Clocks
 =========
@@ -181,8 +182,8 @@ asynchronous.
 ============  =============  =====  ========  ==============  ======================
 Clock         Pin            Layer  ``func``  ``scan_shift``  Uncertainty
 ============  =============  =====  ========  ==============  ======================
-``clk``       west, 210.3    M6     1.0 ns    10 ns           30 ps setup, 8 ps hold
-``ring_clk``  west, 218.0    M4     10 ns     10 ns           30 ps setup, 8 ps hold
+``clk``       west, 209.8    M6     1.0 ns    10 ns           30 ps setup, 8 ps hold
+``ring_clk``  west, 217.7    M6     10 ns     10 ns           30 ps setup, 8 ps hold
 ============  =============  =====  ========  ==============  ======================
 
 Sign-off drove every input pin, the clock pins included, from a
@@ -204,16 +205,16 @@ that narrows the neighbor pairs over both corners. It then puts one ahead of
 the strip's tree while the earliest strip register that launches into a tile
 leads that tile's mean by 20 ps or more, and only where that narrows the
 worst of those leads and of the strip's trail behind the tiles over both
-corners. The clock pins of neighbor tiles arrive at most 19.4 ps apart at SS
-and 18.2 ps at FF, against the specification's 20 ps bound, and the earliest
-strip register that launches into a tile leads its mean by at most 1.9 ps at
-SS and 13.2 ps at FF, against 25 ps. The strip's registers that launch to the
-tiles are reached 467.4 ps after the ``clk`` pin at SS and 281.1 ps at FF on
-average, and the tiles' clock pins 271.8 to 306.6 ps after it at SS. Each
-tile's registers sit 147.0 to 148.7 ps behind its pin at SS. The skew over all
-83,420 register clock pins of the core domain, tiles included, is 80.8 ps at
-SS and 49.1 ps at FF against the specification's 100 ps. These figures come
-from the flat timing and the clock census of release 1.3 (census 05) on the
+corners. The clock pins of neighbor tiles arrive at most 11.8 ps apart at SS
+and 17.0 ps at FF, against the specification's 20 ps bound, and the earliest
+strip register that launches into a tile leads its mean by at most 18.0 ps at
+FF, against 25 ps, and trails it at SS. The strip's registers that launch to
+the tiles are reached 469.7 ps after the ``clk`` pin at SS and 273.2 ps at FF
+on average, and the tiles' clock pins 278.9 to 304.5 ps after it at SS. Each
+tile's registers sit 147.0 to 147.1 ps behind its pin at SS. The skew over all
+83,420 register clock pins of the core domain, tiles included, is 74.5 ps at
+SS and 41.9 ps at FF against the specification's 100 ps. These figures come
+from the flat timing and the clock census of release 1.3.1 (census 06) on the
 layouts of the release. The Liberty views include this insertion
 in their arcs, which start at the clock pins.
 
@@ -307,10 +308,10 @@ hand-off are written by the timer on the final layout and name the register
 nearest that mean as the ``-reference_pin`` of every port delay, so the chip
 reads them without the sign-off's helper commands. The MANIFEST gives each
 reference register with its arrival after the clock pin at SS and at FF. In
-release 1.3 the ``clk`` budgets count from
-``u_coef_store.s2_set[292]$_DFF_P_/CLK``, 453.2 ps after the
-``clk`` pin at SS and 285.5 ps at FF, and the ``ring_clk`` budgets from
-``u_ring.last_data[21]$_DFF_P_/CLK``, 83.2 ps and 52.7 ps after the
+release 1.3.1 the ``clk`` budgets count from
+``u_origin.s3_a_low[1][18]$_DFF_P_/CLK``, 458.5 ps after the
+``clk`` pin at SS and 272.5 ps at FF, and the ``ring_clk`` budgets from
+``u_ring.middle_data[27]$_DFF_P_/CLK``, 170.3 ps and 113.0 ps after the
 ``ring_clk`` pin. When the chip times a unit from its Liberty view, whose arcs
 start at the clock pin, each budget moves by that arrival: a ``clk`` input must
 reach the pin within the arrival plus its budget after the edge at the block's
@@ -320,7 +321,7 @@ reach the pin within the arrival plus its budget after the edge at the block's
 =======
 
 The block has 21 scan chains, given in the following table with their lengths
-in release 1.3. Every register is on a chain, the synchronizers and the spare
+in release 1.3.1. Every register is on a chain, the synchronizers and the spare
 flip-flops included.
 
 =========  ============  ==========================================  ================
@@ -395,12 +396,11 @@ File                               Contents
 ``MANIFEST``                       commit, notes and the SHA-256 of every file
 =================================  ===========================================================
 
-In release 1.3 every file of both levels is new. The tile's outline is
-93.204 x 77.760 um in place of 103.140 x 86.400 um, so its LEF moves every
-pin, and the block's outline, pins and supply straps move with it. The ports,
-their directions and their timing arcs are those of release 1.2.1, and the
-pass-through keeps its order: bit 64r + k still enters and leaves tile row r
-at one height, which the pins check confirms on the new heights.
+In release 1.3.1 every file of the tile is release 1.3's, byte for byte, and
+every file of the block is new. The block's outline is release 1.3's, and so
+is the pass-through pin order, byte for byte. The pin placer moved some of the
+strip's pins along their edge (section 3.1). The ports, their directions
+and their timing arcs are those of release 1.2.1.
 
 The MANIFEST names the commit and whether the tree was clean, and its notes say
 what the files alone do not: that the SRAMs are empty black boxes in the GDS,

@@ -438,16 +438,16 @@ ahead of the receiving tile's mean the neighbor's data can reach the pin. For
 each boundary it is the capture register's late arrival less the launch
 register's early arrival less the common-path credit, which the timer gives
 with every derate in place, less the least clock-to-output. The following
-table gives these terms from census 05, on the layouts of release 1.3
-(tile-29 and block-52), with census 03's need (release 1.2) beside them.
+table gives these terms from census 06, on the layouts of release 1.3.1
+(tile-29 and block-53), with census 03's need (release 1.2) beside them.
 
 ==========================  ============  ============  =======  =======  =============
 Boundary                    Late less     Least clock-  Needed   Needed   Census 03,
                             early, FF/SS  to-output     at FF    at SS    FF / SS
 ==========================  ============  ============  =======  =======  =============
-Vertical, column half       43.9 / 60.8   22.2 / 39.8   21.7     21.0     10.2 / 19.3
-Horizontal, column pair     42.4 / 56.7   22.4 / 39.6   20.0     17.1     11.8 / 12.9
-Columns 1 and 2             50.4 / 72.1   22.4 / 39.6   28.0     32.5     19.5 / 25.1
+Vertical, column half       42.7 / 55.9   22.2 / 39.8   20.5     16.1     10.2 / 19.3
+Horizontal, column pair     40.0 / 63.0   22.4 / 39.6   17.6     23.4     11.8 / 12.9
+Columns 1 and 2             36.6 / 61.7   22.4 / 39.6   14.2     22.1     19.5 / 25.1
 ==========================  ============  ============  =======  =======  =============
 
 The tile's tree of release 1.2 puts its registers 145 ps behind its pin at SS,
@@ -456,17 +456,16 @@ the strip's registers at 460 ps flat, where it took 528 ps. The spread that
 the derates open across a boundary shrank with that insertion, most across
 the centre split.
 
-The neighbor inputs keep 34 ps, which covered the boundary across the
-centre split at SS with 8.9 ps to spare in census 03 and covers it with
-1.5 ps in census 05, where the neighbor pins stand 19.4 ps apart at SS
-against 16.8 ps. Those figures hold while the clock pins of two neighbor tiles
+The neighbor inputs keep 34 ps. In census 06 the horizontal boundary at SS
+needs the most, 23.4 ps, which leaves 10.6 ps, with the neighbor pins at most
+11.8 ps apart at SS. Those figures hold while the clock pins of two neighbor tiles
 arrive at most 20 ps apart and a launching register is at most 10 ps ahead of
 its tile's mean (census 02: 15.3 ps and 3.7 ps). Flat timing enforces both:
 it fails when two neighbor tiles' pins arrive more than 20 ps apart at either
 corner, or when a launching register arrives more than 30 ps ahead of the
 capturing tile's mean. It also times the hold of every boundary on the real
 registers, where the least slack in census 02 is 65.5 ps at FF and in
-census 05 61.6 ps.
+census 06 65.2 ps.
 
 A tile times its strip inputs with no hold budget, so the strip's launch
 registers may lead a tile's mean by no more than their least clock-to-output,

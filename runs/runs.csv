@@ -89,3 +89,6 @@ block-51,sculptor_tfe,3ec8c32,final (strip M5 straps at 2.7 um; sign-off PASS at
 block-52,sculptor_tfe,7a30f37,final (ECO steps the strip by each tile's launch lead; flat timing passes),+70.8,0,+4.5,n/a,0,6304.4,block-52-strip-lead.rst
 census-05,both,7a30f37,census of tile-29 and block-52,n/a,n/a,n/a,n/a,n/a,n/a,census-05.rst
 release-1.3,both,13e0d0b,release (make signoff PASS at both levels with every own check; block --release PASS; tile --release PASS at 8b8c4bc),+69.2,0,+2.9,n/a,0,6304.4,release-1.3.rst
+block-53,sculptor_tfe,1f77d67,final (ring settings publish with the toggle; new block run on release 1.3's floorplan and tile; sign-off PASS),+22.4,0,+5.3,1,0,6400.9,release-1.3.1.rst
+census-06,both,1f77d67,census of tile-29 and block-53,n/a,n/a,n/a,n/a,n/a,n/a,census-06.rst
+release-1.3.1,both,1f77d67,release (make signoff PASS at both levels with every own check; block --release PASS),+48.3,0,+4.9,n/a,0,6400.9,release-1.3.1.rst

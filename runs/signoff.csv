@@ -1,19 +1,19 @@
 name,figure,value
 sculptor_tfe,bench_groups_per_cycle,1
 sculptor_tfe,bench_sets_per_cycle,0.25
-sculptor_tfe,cell_area_um2,6304.39
+sculptor_tfe,cell_area_um2,6400.85
 sculptor_tfe,core_area_um2,160804
 sculptor_tfe,die_area_um2,160804
 sculptor_tfe,excepted_endpoints,144
 sculptor_tfe,exceptions,16
-sculptor_tfe,hold_slack_ns,0.002931
+sculptor_tfe,hold_slack_ns,0.004904
 sculptor_tfe,max_delays_ns,11
 sculptor_tfe,period_ns,1
-sculptor_tfe,power_mw,360.083
-sculptor_tfe,setup_slack_ns,0.069183
-sculptor_tfe,synth_cells,23682
+sculptor_tfe,power_mw,360.153
+sculptor_tfe,setup_slack_ns,0.048293
+sculptor_tfe,synth_cells,23907
 sculptor_tfe,timed_endpoints,66932
-sculptor_tfe,wire_length_um,722617
+sculptor_tfe,wire_length_um,718583
 tfe_tile,bench_groups_per_cycle,1
 tfe_tile,bench_sets_per_cycle,0.25
 tfe_tile,cell_area_um2,4473.07
