@@ -151,6 +151,64 @@ the new ``ring_reset_untoggled`` copy among them:
 faulty view, DEF and LEF (``CHECK PASS: every bad input fails its hand-off
 check``).
 
+The README's status, the datasheet's figures, the specification's section
+7.2, the census and the sign-off record that ``make signoff`` had written
+were committed as c242f55; no file that the layouts or views are built from
+changed. The checkout was moved to c242f55 and ``make handoff`` run again
+(2026-12-23T05:50:03Z to 05:50:07Z). It found every view and check current
+and wrote the manifest anew with the committed documents, on a clean tree.
+The manifest holds these lines among its notes.
+
+.. code-block:: text
+
+   commit  c242f557e376fbd645ac2077da6bb160f0352368
+   tree    clean
+   note: port budgets of clk count from u_origin.s3_a_low[1][18]$_DFF_P_/CLK, 458.5 ps after the clk pin at SS
+   note: port budgets of ring_clk count from u_ring.middle_data[27]$_DFF_P_/CLK, 170.3 ps after the ring_clk pin at SS
+   note: port budgets of clk count from u_origin.s3_a_low[1][18]$_DFF_P_/CLK, 272.5 ps after the clk pin at FF
+   note: port budgets of ring_clk count from u_ring.middle_data[27]$_DFF_P_/CLK, 113.0 ps after the ring_clk pin at FF
+   note: the SRAM has a typical view only, read at every corner with a 10% derate, so a figure that rests on it is an estimate; 0 of the 188 port paths compared start or end at an SRAM
+   note: the block was laid out on the tile views handed off
+
+Its files and their sha256 follow. Against release 1.3 every file of the
+tile, the views check's list and the pass-through pin order are the same;
+every file of the block, the other checks' reports and the documents are
+new.
+
+.. code-block:: text
+
+   3d7c1c03bade75b11132145587d7efa4b5a67f7b1df5a053a1da2f77d58fe4f8  checks/compare.txt
+   33aa2436f1584b216bd20f47216330d07f42b4420d133f001783fb1b9a6e7c8b  checks/pins.txt
+   9f044f6cd5f4de50c598480c22fc203d6859a2b9c33dc86006df892d5736737c  checks/smoke_ff.txt
+   3bf7cb8f427979c0fa0bd72be925efa9841fe38b1b2fc6975906f8156bcbb52a  checks/smoke_ss.txt
+   72f38976ec0fa0d39381460793f310a859004ce80eb2f14d39571f48387ea8f4  checks/views.txt
+   5e14970db7be4b0441b98ce4dcca6b16626cd256f29e10241855ffad9d087701  doc/integration.rst
+   46e80d8debdb60fd382fec37c1936091e0507c52eb3c109553441f0c0cac882c  doc/interface.rst
+   7b2b93ed44423a8fee858c74ebb90ece73d3dd783c0b85b54ec7781ca0587d1d  doc/signoff.csv
+   96f403bfee9782ecfccc42e3d89a621ae0e98e28347c11a2fb66ab7536053e79  sculptor_tfe/sculptor_tfe.def
+   85862b72f97de6a71ea0b4de6266d70ac0bf211d195bc94fa30e4b1c807b99bf  sculptor_tfe/sculptor_tfe.func.sdc
+   9fafd9ee8bd335fbbd4f9c91be8ab6ec4c94e6413b1639bc8da561660775b951  sculptor_tfe/sculptor_tfe.gds
+   5fa99add4dd7f1860f079063f28bafffe5a63269acc608658b7cbf102c482eb3  sculptor_tfe/sculptor_tfe.lef
+   e151387c0f8d3cfe0f5de6ccce3512d980909c3f5da65d49b1cc6c213a37598a  sculptor_tfe/sculptor_tfe.pass_through.csv
+   8359320c3a1fe1f2c0815d6ecd36a5c0dd15487d6fa03ba92eeb2d687c69c5f9  sculptor_tfe/sculptor_tfe.pg.v
+   428c267d5cca12e690da07f42268432f0ea27f7a4835b1179ec7f9b062007301  sculptor_tfe/sculptor_tfe.scan_shift.sdc
+   4bc8bd56723a4e02480a76bd483df319ad382010e3b4b62ee7e6af8f60ce0c89  sculptor_tfe/sculptor_tfe.spef
+   ca39b216977c84a16e5e877f7584b513994174e429c3ec783fffb4cba155b847  sculptor_tfe/sculptor_tfe.v
+   26f4bfbc1fdcd76b06fe1450c1e162af204552d45d041e644cd4c0d8d3386d97  sculptor_tfe/sculptor_tfe_ff.lib
+   79277765990087c0dab28a1b7106c68eb97910df8d185ec528337be9fa577aea  sculptor_tfe/sculptor_tfe_ss.lib
+   89786b3e5a9808ec27e7e1cdee3caff574ede277b4984caa7bd0b7256bc00a9e  sculptor_tfe/sculptor_tfe_tt.lib
+   88c8d1b5c45160835b0225880a8673dc39236db9b9958d06f9646e7dea52c5c7  tfe_tile/tfe_tile.def
+   07770751806880cab3a5ae2e08b736b9df2ff462f466b2dc2a0f6fa86d62a6e4  tfe_tile/tfe_tile.func.sdc
+   cae12068983c40c190a67769aa8d2933b11909c55a11089900c147b7e158d681  tfe_tile/tfe_tile.gds
+   6c7632aa33971ac19f62f572577e73885d9caa0d05cec56cb37dd78e842a7d1c  tfe_tile/tfe_tile.lef
+   a62847a477043569f83dbe1d8889de5c4eafde9390571362c7d499ccdac66474  tfe_tile/tfe_tile.pg.v
+   81ee94170c47bbf30f64ca5ecbd297999be35d0905a35b08bb2f2693e53a398b  tfe_tile/tfe_tile.scan_shift.sdc
+   6598b9bc0396d100a66c3ce5a6359228b61ee3724a4fb33febeabba74f34fdad  tfe_tile/tfe_tile.spef
+   d62af5cd612e9a33b923245bd29215771eead735f949a162c83b2a37da9efa52  tfe_tile/tfe_tile.v
+   91a3c084fd9b3d417621ec931b31236a321ee82efaed0c6d45c757bf94e56c7c  tfe_tile/tfe_tile_ff.lib
+   b4f7887a9f561068724a906ee00f5a19f1490d44a0046c354674fdb3b66ee8bf  tfe_tile/tfe_tile_ss.lib
+   bfee13564b3dc71c6d2654fae1cf83a669145a82fbe0c20d7e725dc2f3843555  tfe_tile/tfe_tile_tt.lib
+
 5. Against release 1.3
 ======================
 
