@@ -73,9 +73,9 @@ with the edges counted as in section 1.1. At edge 1 a write is still applied
 and a read still returns the register's value. From edge 2 on, while the
 internal ring reset is asserted, the ring settings keep their values, ring
 writes are ignored and reads are forwarded with their data field unchanged.
-The settings take their reset values at the first ``ring_clk`` edge
-after the internal ring reset releases (section 5.3). The ring transport
-registers have no reset, so words already on the ring are still forwarded.
+The settings take their reset values at the first ``ring_clk`` edge after the
+internal ring reset releases (section 5.3). The ring transport registers have
+no reset, so words already on the ring are still forwarded.
 
 The ring source must hold ``ring_in_valid`` low from 6 ``ring_clk`` cycles before
 ``ring_rst_n`` is asserted until it is released, and must keep ``ring_rst_n``
@@ -334,18 +334,19 @@ snapshot is taken before the first group.
 
 The settings change only at an edge where the toggle flips, so every change
 is followed by a timed copy. They keep their values through a ring reset, in
-which a high toggle returns to 0 at edge 2 of the count of section 1.1 with the
-settings unchanged. At the first ``ring_clk`` edge after the internal ring
-reset releases, the settings take their reset values and the toggle flips. A core released while the ring is in
-reset takes in its snapshot the settings that the ring held when its reset
-asserted, which are not defined after power-up, and takes the reset values
-when the ring reset ends.
+which a high toggle returns to 0 at edge 2 of the count of section 1.1 with
+the settings unchanged. At the first ``ring_clk`` edge after the internal ring
+reset releases, the settings take their reset values and the toggle flips. A
+core released while the ring is in reset takes in its snapshot the settings
+that the ring held when its reset asserted, which are not defined before the
+first ring reset after power-up has ended, and takes the reset values when
+the ring reset ends.
 
 A write that reaches the fourth transport stage at edge 1 of a ring reset is
-applied, and one at edge 2 or later is ignored. The reset values replace it
-either way when the ring reset ends. A write applied at the first edge after the ring reset, which the
-rules of section 1.2 allow, sets its register on top of the reset values, with
-one toggle flip for both.
+applied, and the reset values replace it when the ring reset ends. One that
+reaches it at edge 2 or later is ignored. A write applied at the first edge
+after the ring reset, which the rules of section 1.2 allow, sets its register
+on top of the reset values, with one toggle flip for both.
 
 The reset values reach every group after a fixed time from the pin. The ring's
 reset synchronizer releases after two ``ring_clk`` edges, or three when the pin

@@ -69,10 +69,11 @@ the interface document, section 1.1.
 The ring reset ignores ring writes while it lasts and returns the settings to
 their reset values when it ends, with a toggle edge. Ring transport goes on,
 so words already on the ring drain out of it. The core keeps its copy until
-the ring reset ends and then takes the reset values. The GPU must hold ``ring_rst_n`` asserted for at least
-the transport depth of the whole ring plus 2 ``ring_clk`` cycles with the source
-idle (for 48 units, 4 x 48 + 2 = 194 cycles). Only then can no write from before
-the reset reach a unit after its release.
+the ring reset ends and then takes the reset values. The GPU must hold
+``ring_rst_n`` asserted for at least the transport depth of the whole ring
+plus 2 ``ring_clk`` cycles with the source idle (for 48 units, 4 x 48 + 2 =
+194 cycles). Only then can no write from before the reset reach a unit after
+its release.
 
 3. Arithmetic
 =============
