@@ -153,15 +153,17 @@ check``).
 
 The README's status, the datasheet's figures, the specification's section
 7.2, the census and the sign-off record that ``make signoff`` had written
-were committed as c242f55; no file that the layouts or views are built from
-changed. The checkout was moved to c242f55 and ``make handoff`` run again
-(2026-12-23T05:50:03Z to 05:50:07Z). It found every view and check current
-and wrote the manifest anew with the committed documents, on a clean tree.
-The manifest holds these lines among its notes.
+were committed as c242f55, and a rewording of the interface document's
+sections 1.2 and 5.3 as 1eda4ee; no file that the layouts or views are built
+from changed. The checkout was moved to c242f55 and ``make handoff`` run
+again (2026-12-23T05:50:03Z to 05:50:07Z), and once more at 1eda4ee. Each
+found every view and check current and wrote the manifest anew with the
+committed documents, on a clean tree. The manifest of 1eda4ee holds these
+lines among its notes.
 
 .. code-block:: text
 
-   commit  c242f557e376fbd645ac2077da6bb160f0352368
+   commit  1eda4ee4dbd5b66610db27cb824472143e2ad950
    tree    clean
    note: port budgets of clk count from u_origin.s3_a_low[1][18]$_DFF_P_/CLK, 458.5 ps after the clk pin at SS
    note: port budgets of ring_clk count from u_ring.middle_data[27]$_DFF_P_/CLK, 170.3 ps after the ring_clk pin at SS
@@ -183,7 +185,7 @@ new.
    3bf7cb8f427979c0fa0bd72be925efa9841fe38b1b2fc6975906f8156bcbb52a  checks/smoke_ss.txt
    72f38976ec0fa0d39381460793f310a859004ce80eb2f14d39571f48387ea8f4  checks/views.txt
    5e14970db7be4b0441b98ce4dcca6b16626cd256f29e10241855ffad9d087701  doc/integration.rst
-   46e80d8debdb60fd382fec37c1936091e0507c52eb3c109553441f0c0cac882c  doc/interface.rst
+   c20490a5e688a0216da30cdbe3b13c6a24be305914263e47e8c8f7694ced9910  doc/interface.rst
    7b2b93ed44423a8fee858c74ebb90ece73d3dd783c0b85b54ec7781ca0587d1d  doc/signoff.csv
    96f403bfee9782ecfccc42e3d89a621ae0e98e28347c11a2fb66ab7536053e79  sculptor_tfe/sculptor_tfe.def
    85862b72f97de6a71ea0b4de6266d70ac0bf211d195bc94fa30e4b1c807b99bf  sculptor_tfe/sculptor_tfe.func.sdc
