@@ -40,7 +40,9 @@ Run                                                  Start                  End
 ===================================================  =====================  =====================
 
 CI passed all 17 checks in 738 s, the new ``settings-race`` among them
-(24 s).
+(24 s). After the tag it ran again on clean checkouts of 1d7fdc0 and of the
+tagged commit 40af1b2 (``v1.3.1``), each with an empty ``HOME``, and passed
+all 17 checks in 635 s each time.
 
 2. Sign-off
 ===========
